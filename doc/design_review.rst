@@ -1,0 +1,199 @@
+Caerleon-CMS design review
+==========================
+
+The architecture was reviewed before any design work by reviewers who had no
+part in it and saw only the requirements and the plan. Each finding below
+comes with the case that fails, and the plan was changed for every one. This
+table keeps the result. A serious finding (critical or major) is closed only by
+the test or run named in its row, and the last column says what that test or
+run has shown so far.
+
+Findings of the plan review
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 24 20 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - R1
+     - critical
+     - Bank flags lag the table by up to three picks. With one row-miss entry
+       and two row hits to one bank queued, slot 0 picks a hit, the row pick
+       then precharges the bank, and slot 1 still sees it open. A PRE and two
+       reads to one bank go out together.
+     - Commands picked but not yet in the flags mask every pick: no PRE or
+       ACT to a bank with a column command in flight, no column command to a
+       bank with a PRE in flight. Timers count from each command's slot
+       cycle.
+     - Pipeline model (in-flight masking, bank table). Bench: the DIMM model
+       checks every command against bank state and timers, with two ports
+       interleaving two rows of one bank.
+     - Open until both have run.
+   * - R2
+     - critical
+     - Return records queued in grant order. With RL(1) = RL(0) + 5, a
+       position 1 read in slot 0 and a position 0 read in slot 1 return in
+       the other order, and data goes to the wrong port and slot.
+     - A return calendar per channel, indexed by the landing cycle.
+     - Bench: two ports on one channel, one per cascade position, RL
+       differences of 4 and 5, every released line checked. Pipeline model.
+     - Open until run.
+   * - R3
+     - critical
+     - A channel whose read has the longer RL decides each landing cycle a
+       frame ahead. Port 0 streaming channel 1 position 1 starves a port 0
+       read on channel 0 position 0, which blocks port 1's reads behind it.
+     - A refused candidate leaves a claim at the cycle it would land N
+       frames later, which other channels treat as taken. The interface
+       specification states the bound (13 frames).
+     - Bench: the finding's traffic (RL0 = 20, RL1 = 24), every READ done
+       within 200 cycles. Pipeline model with a refusal counter.
+     - Open until run.
+   * - R4
+     - critical
+     - A reset in mid-traffic clears the bank table but not the DIMMs. The
+       first READ after reset sends an ACT to an open bank, or inside tRFC,
+       and stale beats collide with new ones.
+     - A fixed recovery after reset: ignore the link, wait out the largest
+       tRAS, tWR, tRFC and RL, precharge every rank, wait tRP.
+       ``req_ready`` rises exactly 600 cycles after the reset ends.
+     - Bench with a DIMM model that is not reset: reset pulses of 1, 2 and 20
+       cycles a frame after an ACT, a REF and a WR, and an access to the
+       same bank, other row, in the first ready cycle.
+     - Open until run. The first access is a WRITE, see R16.
+   * - R5
+     - critical
+     - Reset during a write packet. After reset the port takes the held data
+       beat as a header and loads user data as timing parameters or shifts
+       every later packet.
+     - ``req_head`` marks headers. A beat that does not match the packet
+       state is dropped and reported, and so is a header that cuts a WRITE
+       short.
+     - Bench: reset after the first data beat, with the second decoding as a
+       CONFIG and as a WRITE; a write cut short without reset.
+     - Open until run.
+   * - R6
+     - major
+     - No RL reset value is safe. A READ issued under the default RL returns
+       idle-link data as the line.
+     - READs are refused until the first CONFIG after reset has taken
+       effect. Port 0's status interface reports when it has.
+     - Bench: CONFIG on port 0 and READ on port 1 in the first ready cycle,
+       with the DIMM model's RL different from the default.
+     - Open until run.
+   * - R7
+     - major
+     - Completions and refusals share one report per cycle with no
+       back-pressure, so refusals are lost when lines land every cycle.
+     - Completions keep their own interface. Refusals and ``config_done`` go
+       on a separate status interface, one report per header two cycles
+       after it was taken.
+     - Bench: 64 reads outstanding on one port across two channels landing
+       every cycle, while headers refused in both parts arrive back to back.
+     - Open until run.
+   * - R8
+     - major
+     - One candidate per channel. Heads of the four queues often go to the
+       same port, and four sequential streams reach 74 to 88 GB/s instead of
+       115.
+     - Each channel offers its oldest ready read per port, and the checker
+       matches channels to ports greedily in rotating order.
+     - Bench: four sequential streams with 25% random gaps, aggregate rate
+       recorded. Checker timing at trial synthesis.
+     - Open until run.
+   * - R9
+     - major
+     - The read pick ignores the upstream link. Two ports on one channel, one
+       per position, lose one slot in five with RL differing by 6, more with
+       5.
+     - The link window moves into the scheduler as a ready flag. The
+       interface specification states the rate for an odd difference.
+     - Bench: one channel, two ports, one per position, RL differences of 5
+       and 6, channel rate recorded.
+     - Open until run.
+   * - R10
+     - major
+     - Clock-gated port registers with an own trunk sit about 61 ps from the
+       mean clock arrival, outside the port-register window.
+     - Pin registers are free-running leaves with recirculating
+       multiplexers. An own trunk only above the first taps.
+     - Post-CTS report of every port register's arrival against the mean at
+       SS and FF, and ``port_skew_ns`` in the first full timing run.
+     - Script prepared for the clock-tree stage. Not run yet.
+   * - R11
+     - major
+     - IR drop over the SRAM columns. At one feed point per 50 um landing
+       the drop scales to about 3.3% against the 2% limit.
+     - Feed each landing over its footprint at no more than a 50 um pitch,
+       widen M8 and M9 over the SRAM columns, check IR on the first gridded
+       database.
+     - Static-drop estimate on the first placed database with the grid,
+       footprint sources and 3 mW per SRAM. Sign-off IR in the full run.
+     - Open until run.
+   * - R12
+     - minor
+     - Only M6 crosses the SRAM columns east to west. About 1,100 to 1,300
+       nets use some 60% of M6 over each column pair.
+     - M6 straps kept sparse over the columns.
+     - Global-route overflow per layer, M6 over the SRAM columns apart.
+     - Open until run.
+   * - R13
+     - minor
+     - Clock root at the west edge gives about 390 to 450 ps of insertion.
+     - Clock pin at the middle of the south edge.
+     - Largest insertion at SS after the tree, by the project's own script.
+     - Script prepared for the clock-tree stage. Not run yet.
+   * - R14
+     - minor
+     - No bare RELEASE, so the last line of a burst cannot be released
+       alone.
+     - NONE command code.
+     - Bench: a burst ending with a bare RELEASE.
+     - Open until run.
+   * - R15
+     - minor
+     - An SRAM clock advance set at SS shrinks to about 36 ps at FF and
+       leaves little hold at the SRAM inputs.
+     - The advance is defined at FF.
+     - Hold at the SRAM inputs at FF in the first full timing run.
+     - Script prepared for the clock-tree stage. Not run yet.
+
+Findings since
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 24 20 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - R16
+     - minor
+     - The fixes of R4 and R6 meet. R4's test sends a READ in the first
+       ready cycle after reset, but R6 refuses every READ until a CONFIG has
+       taken effect, so that READ can never reach the DIMMs.
+     - The first access after reset is a WRITE to the same bank and another
+       row, which needs an ACT and so shows whether the recovery closed the
+       bank. The READ to that bank follows right after ``config_done``.
+     - Bench: the reset run.
+     - Open until run.
+   * - R17
+     - major
+     - A CONFIG stops intake while another port is between a WRITE header
+       and its data. If data beats were held too, the WRITE could never
+       complete, the queues never empty and the CONFIG never take effect.
+     - During a CONFIG only headers are held. A port in the middle of a
+       WRITE still takes its data beats.
+     - Bench: CONFIG in mid-traffic with WRITE packets in flight on other
+       ports. Message model.
+     - Open until run.

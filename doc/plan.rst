@@ -1,0 +1,452 @@
+Caerleon-CMS plan
+=================
+
+Caerleon-CMS is a memory switch for a processor's memory host. Four requester
+ports from the on-chip fabric reach four DRAM channels, and every channel
+runs on a fixed four-cycle frame, so that read data comes back at a cycle the
+switch has chosen in advance. The switch steers each returning beat into the
+requester's read-data buffer by its own schedule, with no tag on the upstream
+link. The block runs at 900 MHz on ASAP7, holds sixteen 64x256 SRAMs, and is
+instanced three times in the memory host.
+
+This plan is the specification of the block's inside: units, pipeline,
+clocking, reset, test, floorplan and the derivation of the main sizes. What
+is seen at the ports (header layout, address map, frame format, timing
+parameters, status codes, reset behaviour) is in the Caerleon-CMS interface
+specification and is not repeated here.
+
+
+Data flow
+---------
+
+A request enters at its requester port, is decoded and checked against the
+port's slot states, and waits in a short queue. The request crossbar moves it
+to the channel that the address selects, where it joins the channel
+scheduler's queue. WRITE data goes straight into the channel's write buffer.
+
+Each channel scheduler keeps the state of its 32 banks and four ranks and
+builds one frame every four cycles: a row command and two column commands.
+Before a read is placed into a column slot, the return-slot checker, shared by
+all four channels, checks that its two beats will not hit the port buffer in a
+cycle that another channel's read already owns. A granted read writes a record
+into its channel's return calendar, indexed by the cycle at which its first
+beat will arrive.
+
+Upstream beats arrive at the channel port at the cycle that the calendar
+predicts. The return crossbar looks up the record and steers the beat to the
+port's read buffer, which writes it exactly four cycles after the beat was on
+the pins. When the requester releases the slot, the read buffer reads the line
+back out and the response port sends it.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Job
+   * - ``cms_req_port``
+     - 4
+     - Pin registers, framing, header decode, slot checks, status reports, queue toward the crossbar
+   * - ``cms_req_xbar``
+     - 1
+     - 4 x 4 request crossbar, round-robin per channel, queue credits, write-buffer line allocation
+   * - ``cms_chan_sched``
+     - 4
+     - Request queue, bank and rank tables, refresh, frame builder, read candidates, link window, recovery
+   * - ``cms_wrbuf``
+     - 4
+     - Write buffer of 64 lines in two SRAMs, read out as four 128-bit quarters
+   * - ``cms_slot_checker``
+     - 1
+     - One decision per column slot for all four channels, port windows and claims
+   * - ``cms_ret_xbar``
+     - 1
+     - Upstream pin registers, return calendars, 4 x 4 return crossbar with two lanes per port
+   * - ``cms_rdbuf``
+     - 4
+     - Read buffer of 64 lines in two SRAMs, slot states, release reads, completion reports
+   * - ``cms_rsp_port``
+     - 4
+     - Response pin registers and skid buffer
+   * - ``cms_config``
+     - 1
+     - Timing parameters, CONFIG sequencing, intake stop
+   * - ``cms_reset_pipe``
+     - 1
+     - Reset pin register and a two-level register tree
+   * - ``cms_sram_64x256``
+     - 16
+     - Wrapper around ``fakeram7_64x256``
+   * - ``cms_clock_gate``
+     - many
+     - Wrapper around the kit's integrated clock gate
+
+Every unit that needs the frame phase keeps its own two-bit phase counter and
+six-bit cycle counter. All of them leave reset in the same cycle with the
+value 0 and count every cycle, so they agree. Phase 0 is the cycle in which a
+frame's commands are on the channel pins. The cycle counter names upstream
+arrival cycles in the return calendars.
+
+
+Request path
+------------
+
+Port
+~~~~
+
+Each port registers ``req_valid``, ``req_head`` and ``req_data`` at the pin in
+every cycle. The cycle after a beat is taken is the decode cycle. There the
+port applies framing, decodes the header, and checks the READ and RELEASE
+parts against the read buffer's slot states. The decode never stalls, so that
+every status report leaves exactly two cycles after its beat was taken.
+Accepted READs allocate their slot and accepted RELEASEs mark theirs in the
+read buffer at the end of the decode cycle, so the next header already sees
+the change.
+
+Decoded requests (READ header, WRITE header, data beat, or the abort of a
+WRITE cut short) enter a small queue toward the crossbar. ``req_ready`` is a
+register, so the port drops it early enough that the beats already on their
+way always fit. A CONFIG on port 0 goes from the decode cycle straight to
+``cms_config``, and the ports stop taking headers two cycles after it was
+taken.
+
+Request crossbar
+~~~~~~~~~~~~~~~~
+
+Each channel has a round-robin arbiter over the four ports' queue heads. A
+WRITE keeps its grant for the header and both data beats. The crossbar keeps
+one credit per free queue entry of each channel and grants a header only with
+a credit in hand. At a WRITE header it takes a line from the channel's
+write-buffer free list. The two data beats go to the write buffer's SRAM 0
+and SRAM 1 at that line. The queue entry of a WRITE is pushed after its
+second beat has been written, and the entry of a READ at its header. An
+abandoned WRITE returns its line to the free list and pushes nothing.
+
+Write-buffer SRAMs are read for outgoing data in fixed phases (SRAM 0 in
+phase 2, SRAM 1 in phase 0), and the crossbar never writes an SRAM in its
+read phase. A data beat waits for the next cycle instead.
+
+
+Channel scheduler
+-----------------
+
+Queue and flags
+~~~~~~~~~~~~~~~
+
+The queue holds ``QUEUE_DEPTH`` entries (8 planned, 6 to 12 allowed). Each
+entry keeps its request, an age matrix row and a set of flags that are
+recomputed every cycle from the bank and rank tables: the bank is open, the
+row hits, a column command is allowed, an ACT is allowed, a PRE is allowed,
+the entry is the oldest to its bank, and an older entry goes to the same
+line. Selection is then an oldest-first pick among ready entries over the age
+matrix, never a 32-way table lookup in the critical path.
+
+A request to a line never passes an older request to the same line. Anything
+else may be reordered for row hits.
+
+Frame pipeline
+~~~~~~~~~~~~~~
+
+A frame whose commands are on the pins in cycle F (phase 0) is built in the
+five cycles before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Phase
+     - Step
+   * - F-5
+     - 3
+     - Slot 0 candidates formed from the flags
+   * - F-4
+     - 0
+     - Checker decides slot 0 for all channels
+   * - F-3
+     - 1
+     - Slot 1 candidates formed, masked by the slot 0 grant
+   * - F-2
+     - 2
+     - Checker decides slot 1; row pick
+   * - F-1
+     - 3
+     - Frame assembled from the registered picks
+   * - F
+     - 0
+     - Commands on the pins; bank and rank tables updated
+
+Slot 0 may carry a WR. If the channel's oldest ready column entry is a WRITE,
+it takes slot 0 and the channel offers no reads for slot 0. Otherwise the
+channel offers its reads, and if none is granted, the oldest ready WRITE takes
+slot 0. Slot 1 carries reads only.
+
+The row pick chooses, in this order, a refresh step that is due (PREA, then
+REF), a PRE for the oldest entry of a bank that is open on another row, or an
+ACT for the oldest entry of a closed bank. It is made in the same cycle as the
+slot 1 decision, so it is masked against every slot 1 candidate.
+
+In-flight masking
+~~~~~~~~~~~~~~~~~
+
+The tables are updated when a frame reaches the pins, and the flags follow a
+cycle later, so the slot 0 candidates of the next frame see flags that do not
+yet include the frame just built. The scheduler keeps the commands picked but
+not yet in the flags (bank, rank, kind, slot cycle) and masks every pick
+against them: no PRE or ACT to a bank with a column command in flight, no
+column command to a bank with a PRE or ACT in flight, no RD to a rank with a WR
+in flight, and no ACT to a rank with an ACT in flight. This closes design
+review finding R1.
+
+Timers
+~~~~~~
+
+Every timer counts from its command's own slot cycle, the frame's first cycle
+for row commands and slot 0, and its third cycle for slot 1. Each bank has
+down-counters until an ACT, a column command and a PRE are allowed. Each rank
+has counters for tRRD, tWTR and tRFC, the times of its last four ACTs for
+tFAW, and its refresh state. A flag compares a counter against the number of
+cycles between the flag's computation and the slot cycle it is used for (six
+for column commands, three for row commands), so a flag is never late and at
+most a cycle early.
+
+Refresh
+~~~~~~~
+
+Each rank has a refresh interval counter. The four ranks start a quarter of
+tREFI apart, so their refreshes do not fall together. A due refresh is
+postponed while the rank has queued row hits, up to eight intervals. Then the
+rank takes no new ACT or column command, gets a PREA once its banks allow it,
+a REF after tRP, and is blocked for tRFC.
+
+Read candidates and the link window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each column slot a channel offers the checker its oldest ready read for
+each port, so up to four candidates, with their cascade positions and their
+relative age (design review finding R8). A read is ready only when the
+channel's upstream link is free for both its beats. The scheduler keeps that
+link window as a shift register of future link cycles, marked at each grant
+and at each claim (design review finding R9). With two cascade positions
+whose RL differ by an odd number, each change of position costs one link
+cycle.
+
+Return calendar
+~~~~~~~~~~~~~~~
+
+On a grant the scheduler writes the record (port, slot) into its calendar in
+``cms_ret_xbar`` at the arrival cycle of beat 0, F+RL(k) for slot 0 and
+F+2+RL(k) for slot 1, taken modulo 64. Reads from the two cascade positions
+can overtake each other, and a calendar indexed by cycle, unlike a queue in
+grant order, steers each beat correctly (design review finding R2).
+
+Write data
+~~~~~~~~~~
+
+When a frame with a WR reaches the pins, the scheduler tells the write buffer
+the line. The write buffer reads SRAM 0 two cycles later and SRAM 1 four
+cycles later, and drives the four quarters in the following frame. The line
+goes back to the free list after its SRAM 1 read.
+
+Recovery
+~~~~~~~~
+
+After the internal reset ends, each scheduler waits 528 cycles, which covers
+the largest legal tRAS, tWR, tRFC and RL, sends a PREA to each of its four
+ranks in four consecutive frames, and waits out the largest tRP. The ports'
+``req_ready`` rises 600 cycles after ``rst_n`` is first sampled high, whatever
+the reset's length (design review finding R4). The tables come out of reset
+with every bank closed and every timer run out, which the PREAs make true on
+the DIMMs.
+
+
+Return-slot checker
+-------------------
+
+The checker decides one column slot for all four channels in one cycle,
+because each decision depends on the latest reservations of all four
+channels. Per port it keeps a window of future SRAM 0 landing cycles as a shift
+register. Because RL(k) only changes with a CONFIG, the bits that a candidate
+needs are read from a fixed tap, RL(k)+4 cycles ahead of the decision.
+
+The checker matches channels to ports greedily in a channel order that
+rotates every decision. Each channel takes its oldest candidate whose landing
+cycle is free and not taken by an earlier channel in this decision, so a
+channel gets at most one read and a port at most one landing per cycle. A
+granted read marks the port window.
+
+A channel whose candidate has the longer RL decides a landing cycle earlier
+than the others and would otherwise win every contested cycle (design review
+finding R3). So a candidate refused for a port conflict leaves a claim in that
+port's window at the cycle it would land if offered in the same slot N frames
+later. N is the smallest number of frames that puts the claim beyond every
+tap, so that no other channel has decided that cycle yet. Other channels
+treat a claim as taken, the claiming channel's candidate for that port has
+priority when the claim comes round, and an unused claim expires. The
+scheduler marks the claimed cycles in its link window too, so that its own
+reads to other ports cannot take them.
+
+With RL between 8 and 40 the largest N is 9 frames. A read that stays its
+channel's oldest ready read for its port is granted at its claim unless
+another channel's claim already holds that cycle, in which case it claims
+again. The interface specification states the resulting bound of 13 frames
+from the first refusal.
+
+
+Return path
+-----------
+
+An upstream beat on the pins in cycle T moves through four registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - T
+     - Beat on ``ch<c>_up_data``
+   * - T+1
+     - Input register; calendar lookup
+   * - T+2
+     - Crossbar register, lane 0 for SRAM 0 and lane 1 for SRAM 1
+   * - T+3
+     - Buffer-side register driving the SRAM
+   * - T+4
+     - Written in the SRAM; completion report for a beat 1
+
+Beat 0 of a line goes to the port buffer's SRAM 0 and beat 1 to SRAM 1 in the
+next cycle, both at the slot's address. Two lines can land at one port in
+consecutive cycles, so a port can receive a beat 1 and another line's beat 0
+in the same cycle. The crossbar therefore has two lanes per port.
+
+Read buffer
+~~~~~~~~~~~
+
+Each slot has a state: empty, outstanding, outstanding and released, landed,
+or sending. The read buffer gives the port a bit vector of busy slots and one
+of releasable slots.
+
+Landing writes always win the SRAMs. A release reads SRAM 0 in the first
+cycle with no landing write there, and SRAM 1 in the next cycle, which is
+then free, because a free SRAM 0 in one cycle means no beat 1 in the next.
+With one channel returning to one port, SRAM 0 is written every other cycle
+and read in the others, so the port drains at the full 28.8 GB/s. A line is
+read out only when the response port has room for both beats, counted by
+credits. Several waiting lines are served in rotating slot order.
+
+Response port
+~~~~~~~~~~~~~
+
+The SRAM data goes into the response pin registers, or into a skid buffer
+behind them while ``rsp_ready`` is low. Together they hold four beats, which
+covers the credit loop at one beat per cycle.
+
+
+Configuration
+-------------
+
+``cms_config`` holds the timing parameters with their reset values. A CONFIG
+taken on port 0 holds every port's headers, waits until all ports, the
+crossbar and all schedulers report idle (empty queues, no read in flight,
+every timer run out), loads the parameters, sends ``config_done`` and lets
+headers in again. A flag records that a CONFIG has taken effect since reset,
+and READs are refused until it is set (design review finding R6).
+
+
+Clocking
+--------
+
+There is one clock, ``clk_core``, with no generated clocks. Timing closes at
+SS (0.63 V, 100 C) with 35 ps setup and 10 ps hold uncertainty and 5% OCV,
+and hold also closes at FF. SRAM timing carries a 10% derate because the
+macro has a typical view only.
+
+Every register bank with an enable is clock-gated, except the pin registers.
+Wide data registers use ``cms_clock_gate`` in the RTL, and synthesis gates the
+rest. Each gate's test enable is ``scan_en``. Pin registers are free-running
+leaves, and those that must hold use a recirculating multiplexer, so every port
+register stays close to the mean clock arrival (design review finding R10).
+
+The clock pin sits at the middle of the south edge (design review finding
+R13). An own trunk serves only above the first tap points, and the tree
+builder balances everything below, because an own trunk leaves gated branches
+unbalanced. The aim is under 300 ps of insertion delay.
+
+The SRAM inputs need 50 ps of hold at every corner. Instead of thousands of
+delay cells, each SRAM is clocked ahead of the registers that drive it, and
+its read side gains the same time. The advance is defined at FF, where it is
+smallest (design review finding R15).
+
+
+Reset
+-----
+
+``rst_n`` is registered at the pin and spread by a two-level register tree
+(``cms_reset_pipe``), so the logic sees reset two cycles after the pin. All
+flip-flops use synchronous reset, because ASAP7's scan flip-flops have no
+asynchronous reset. ``rst_n`` also clears the ``req_ready`` registers
+directly, so that no port takes a beat in the cycle after ``rst_n`` is
+sampled low.
+
+
+Test
+----
+
+Full scan with 16 balanced chains, stitched by placement. The scan flip-flop
+(SDFH) has only an inverted output, so chains invert. Scan ports are in the
+RTL from the start, with ``scan_out`` tied low, and are listed as inserted
+for sign-off. In ``shift`` mode the clock is ``clk_shift`` at 100 MHz on the
+``clk_core`` pin.
+
+
+Floorplan
+---------
+
+The die is landscape at 3:2. Requester ports sit on the south edge in order
+p0 to p3 from west to east, and channel ports on the north edge in order c0 to
+c3. ``clk_core`` and ``rst_n`` sit at the middle of the south edge, between
+ports 1 and 2. Scan inputs sit on the west edge and scan outputs on the east
+edge.
+
+The die is cut into four vertical slices, one per index i, and slice i holds
+channel i at the top and port i at the bottom. Each slice has a column of four
+SRAMs stacked without gaps (write buffer i above read buffer i, 187.2 um) and
+a logic column that the SRAM pins face. The slices are mirrored in pairs, so
+from west to east: logic 0, SRAMs 0, SRAMs 1, logic 1, logic 2, SRAMs 2,
+SRAMs 3, logic 3. SRAM columns 0 and 2 are placed R0 (pins west), 1 and 3 MY
+(pins east). The two inner logic columns meet in an open centre region that
+holds the slot checker and both crossbars.
+
+The SRAMs block M1 to M4, so data crosses the SRAM columns east to west only
+on M6 and in the bands above and below them. M6 power straps over the SRAM
+columns are kept as sparse as the IR check allows (design review finding
+R12). Placement blockages keep cells out of the bands above and below the
+SRAM columns where rows would be shorter than the tap distance allows.
+
+Sizes
+~~~~~
+
+The planned logic is about 50,000 cells and 10,000 um2 after scan and the
+clock tree. The sixteen SRAMs take 16 x 33.25 x 46.8 = 24,900 um2. At 56%
+starting utilization the core is (10,000 + 24,900) / 0.56, about 62,000 um2,
+so about 306 x 204 um at 3:2. The outline is recomputed from the placed
+netlist and fixed at RTL freeze.
+
+Each SRAM column is 33.25 um wide, so the four take 133 um and leave about
+173 um, or 43 um per logic column. The 187.2 um stack fits the 204 um core
+height with about 17 um to spare, which the bands above and below share.
+About 2,150 signal pins sit on the south edge (four requester ports of 538
+pins each and the clock and reset) and 1,680 on the north edge, which on a
+306 um edge leaves about three M5 tracks per pin.
+
+
+Power
+-----
+
+Followpin rails on M1 and M2, straps on M5 and M7 sized to the current, a
+macro grid over each SRAM's M4 supply stripes, and a mesh on M8 and M9,
+widened over the SRAM columns. Each SRAM at 3 mW is about 1.9 W/mm2 over its
+own area, against about 1.2 W/mm2 for the block. The mesh is fed at the
+memory host's landing sites, each modelled over its footprint on the M9
+straps at no more than a 50 um pitch, as the integration notes describe. The
+static drop must stay within 2% on VDD and on VSS (design review finding
+R11).

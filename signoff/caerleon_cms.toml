@@ -1,0 +1,29 @@
+# caerleon_cms, one flat level
+include = "signoff/caerleon_cms.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/caerleon_cms.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# Functional mode, scan_en held low
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# Scan shift at 100 MHz on the same pin
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after the floorplan, so the RTL ties scan_out low"
