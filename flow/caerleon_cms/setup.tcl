@@ -1,0 +1,88 @@
+# caerleon_cms layout settings, by stage
+
+# Design
+set design(top) caerleon_cms
+set design(netlist) [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "build/synth/caerleon_cms.v"}]
+set design(sdc) [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/func.sdc"}]
+set design(kit) [expr {[info exists ::env(KIT_TCL)] ? $::env(KIT_TCL) : "build/kit/kit.tcl"}]
+set design(out) [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
+set design(threads) [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
+set design(corner) SS
+set design(vts) {LVT SLVT}
+set design(sram) fakeram7_64x256
+set design(power) VDD
+set design(ground) VSS
+
+# Floorplan
+set floorplan(utilization) 0.56
+set floorplan(aspect) 1.5
+set floorplan(site) asap7sc7p5t
+set floorplan(row_height) 0.270
+# Core edges on a 2.16 um grid in y and 0.432 um in x: whole rows, whole M4
+# and M5 tracks and whole sites
+set floorplan(margin) 2.160
+set floorplan(grid_x) 0.432
+set floorplan(grid_y) 2.160
+set floorplan(track) 0.048
+set floorplan(pin_keepout) 3.0
+set floorplan(band_min) 2.16
+set floorplan(centre_gap) 1.0
+# SRAM stacks, north to south, and the orientation of each slice's column
+set floorplan(stack) {*wrbuf%d*sram0* *wrbuf%d*sram1* *rdbuf%d*sram0* *rdbuf%d*sram1*}
+set floorplan(orient) {R0 MY R0 MY}
+set floorplan(pin_hor) M4
+set floorplan(pin_ver) M5
+set floorplan(pin_tracks) 3
+
+# Taps
+set taps(cell) TAPCELL_ASAP7_75t_L
+set taps(distance) 25
+
+# Scan swap
+set scan(map) {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan(enable) scan_en
+set scan(tie_low) {TIELOx1_ASAP7_75t_L L}
+
+# Scan chains
+set scan(chains) 16
+set scan(flop_pattern) SDFH*
+set scan(in_pin) SI
+set scan(out_pin) QN
+set scan(out_buffer) BUF*
+set scan(column) 5.0
+set scan(order_file) scan_chains.txt
+
+# Placement
+set place(density) 0.62
+set place(min_layer) M2
+set place(max_layer) M7
+set place(clock_min_layer) M4
+
+# Review of the placed design
+set review(corner) TT
+set review(supply) 0.70
+set review(bump_pitch) 50
+set review(bump_size) 16
+set review(sram_mw) 3.0
+
+# Clock tree
+# Times in ps. Setup closes at SS, hold at SS and FF. The SRAM advance is
+# what the SRAM's clock leads its driving registers by at FF.
+set design(corners) {SS FF}
+set clock(wire_layer) M5
+set clock(trunk_cell) BUFx16f_ASAP7_75t_L
+set clock(tap_cell) BUFx12f_ASAP7_75t_L
+set clock(tap_rows) {0.25 0.75}
+set clock(centre_taps) {0.25 0.75}
+set clock(max_skew) 20
+set clock(sram_advance) 60
+set clock(sram_pin) clk
+set clock(gate_pattern) ICG*
+
+# Timing repair
+set repair(hold_margin) 10
+set repair(slvt_tag) _SL

@@ -1,0 +1,71 @@
+# Layout of caerleon_cms up to placement, with its review, picture and checks
+
+include flow/kit.mk
+
+LAYOUT_DIR ?= $(BUILD_DIR)/layout
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/caerleon_cms.v
+LAYOUT_SDC ?= constraints/func.sdc
+OPENROAD ?= openroad
+
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
+             KIT_TCL=$(KIT_DIR)/kit.tcl LAYOUT_THREADS=$(THREADS)
+LAYOUT_INPUTS = flow/caerleon_cms/setup.tcl flow/lib/kit.tcl flow/lib/macros.tcl $(KIT_DIR)/kit.tcl \
+                $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
+
+# A stage script, with its log under the stage's name
+run_stage = mkdir -p $(LAYOUT_DIR) && $(LAYOUT_ENV) $(PNR) -exit flow/stages/$(1).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 \
+            || (tail -20 $(LAYOUT_DIR)/$(2).log; exit 1)
+
+# Stages
+$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: flow/stages/floorplan.tcl \
+    flow/caerleon_cms/floorplan.tcl flow/caerleon_cms/pdn.tcl $(LAYOUT_NETLIST) $(LAYOUT_INPUTS)
+	$(call run_stage,floorplan,1_floorplan)
+	grep "^floorplan:" $(LAYOUT_DIR)/1_floorplan.log
+
+$(LAYOUT_DIR)/2_scan.odb $(LAYOUT_DIR)/2_scan.def &: flow/stages/scan.tcl \
+    $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_INPUTS)
+	$(call run_stage,scan,2_scan)
+	grep "^scan:" $(LAYOUT_DIR)/2_scan.log
+
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/reports/3_place.rpt $(LAYOUT_DIR)/scan_chains.txt &: \
+    flow/stages/place.tcl flow/caerleon_cms/scan_chains.tcl flow/lib/report.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_INPUTS)
+	$(call run_stage,place,3_place)
+	grep "^scan:" $(LAYOUT_DIR)/3_place.log
+	cat $(LAYOUT_DIR)/reports/3_place.rpt
+
+$(LAYOUT_DIR)/reports/review.rpt: flow/stages/review.tcl $(LAYOUT_DIR)/3_place.odb $(LAYOUT_INPUTS)
+	$(call run_stage,review,review)
+	cat $@
+
+# The viewer reads the DEF: it can't read the router's database.
+$(LAYOUT_DIR)/3_place.png: flow/stages/picture.tcl $(LAYOUT_DIR)/3_place.def
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/stages/picture.tcl \
+	    > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
+	test -s $@
+
+.PHONY: floorplan scan-swap place review picture
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+scan-swap: $(LAYOUT_DIR)/2_scan.odb
+place: $(LAYOUT_DIR)/3_place.odb
+review: $(LAYOUT_DIR)/reports/review.rpt
+picture: $(LAYOUT_DIR)/3_place.png
+
+# Floorplan check, and the same check on a placement with one pin moved,
+# which it must fail
+FLOORPLAN_FAULT = tests/cases/check_floorplan_moved_pin.tcl
+
+.PHONY: check-floorplan check-floorplan-fault
+check-floorplan: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl
+	$(LAYOUT_ENV) $(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E "^(ok|FAIL|check_floorplan)" $(LAYOUT_DIR)/check_floorplan.log || tail -20 $(LAYOUT_DIR)/check_floorplan.log; \
+	    exit $$status
+
+check-floorplan-fault: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl $(FLOORPLAN_FAULT)
+	$(LAYOUT_ENV) CHECK_CASE=$(FLOORPLAN_FAULT) $(PNR) -exit scripts/check_floorplan.tcl \
+	    > $(LAYOUT_DIR)/check_floorplan_fault.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|check_floorplan)" $(LAYOUT_DIR)/check_floorplan_fault.log; \
+	    if [ $$status -eq 1 ] && grep -q "^FAIL  pin_sides: .*rst_n" $(LAYOUT_DIR)/check_floorplan_fault.log; then \
+	        echo "check_floorplan failed on the moved pin, as it should"; \
+	    else \
+	        echo "check_floorplan did not catch the moved pin (exit $$status)"; exit 1; \
+	    fi

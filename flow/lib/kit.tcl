@@ -1,0 +1,61 @@
+# Kit views, kit settings and stage databases
+
+set kit(platform) $::env(FLOW_HOME)/platforms/asap7
+
+proc read_kit_lefs {} {
+  global kit design
+  set tags {RVT R LVT L SLVT SL}
+
+  read_lef $kit(platform)/lef/asap7_tech_1x_201209.lef
+  foreach vt $design(vts) {
+    read_lef $kit(platform)/lef/asap7sc7p5t_28_[dict get $tags $vt]_1x_220121a.lef
+  }
+  read_lef $kit(platform)/lef/$design(sram).lef
+}
+
+proc read_kit_libs {} {
+  global kit design
+  foreach vt $design(vts) {
+    foreach lib [lsort [glob $kit(platform)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_$design(corner)_nldm_*]] {
+      read_liberty $lib
+    }
+  }
+  read_liberty $kit(platform)/lib/NLDM/$design(sram).lib
+}
+
+# The kit settings set layer values and leave their lists in globals. The
+# dont-use list names every flavour, of which we load only some.
+proc apply_kit_settings {} {
+  global design
+  if {![file exists $design(kit)]} {
+    error "kit settings $design(kit) not found"
+  }
+  uplevel #0 [list source $design(kit)]
+  set_dont_use [get_lib_cells -quiet $::kit_dont_use]
+  set_thread_count $design(threads)
+}
+
+proc load_netlist {} {
+  global design
+  read_kit_lefs
+  read_kit_libs
+  read_verilog $design(netlist)
+  link_design $design(top)
+  read_sdc $design(sdc)
+  apply_kit_settings
+}
+
+proc load_stage {name} {
+  global design
+  read_kit_libs
+  read_db $design(out)/$name.odb
+  read_sdc $design(sdc)
+  apply_kit_settings
+}
+
+proc save_stage {name} {
+  global design
+  file mkdir $design(out)
+  write_db $design(out)/$name.odb
+  write_def $design(out)/$name.def
+}
