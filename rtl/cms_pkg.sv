@@ -119,4 +119,18 @@ package cms_pkg;
     logic [5:0] slot;
   } cal_rec_t;
 
+  // Response beats held between the read buffer and the response pins
+  localparam int RSP_BEATS = 5;
+
+  // Request port queue toward the crossbar
+  localparam int PORT_QUEUE_DEPTH = 4;
+
+  // Request kinds from the port queues
+  typedef enum logic [1:0] {
+    KIND_READ = 2'd0,
+    KIND_WRITE = 2'd1,
+    KIND_DATA = 2'd2,
+    KIND_ABORT = 2'd3
+  } req_kind_e;
+
 endpackage
