@@ -43,7 +43,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random2 +seed=2",
+      "+test=hazard",
+      "+test=collide",
+      "+test=cascade",
+      "+test=outstanding",
+      "+test=backpressure",
+      "+test=refresh",
+      "+test=config",
+      "+test=errors",
+      "+test=reset"
     ]
   },
   "spec": "doc/interface.rst",

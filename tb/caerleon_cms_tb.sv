@@ -1,0 +1,1875 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level bench of caerleon_cms, selected by +test=NAME.
+module caerleon_cms_tb;
+  import cms_ref_pkg::*;
+
+  localparam int HIST = 4096;
+  localparam longint FOREVER = 64'sd1 <<< 60;
+  localparam logic [5:0] CODE_CONFIG_DONE = 6'b100000;
+
+  typedef enum int {
+    GEN_OFF,
+    GEN_STREAM,
+    GEN_RANDOM
+  } generator_e;
+
+  typedef enum int {
+    RSP_ALWAYS,
+    RSP_RANDOM,
+    RSP_STRETCH
+  } rsp_mode_e;
+
+  typedef struct {
+    bit head;
+    logic [255:0] data;
+    int gap;
+  } request_beat_t;
+
+  typedef struct {
+    int channel;
+    int position;
+    int row;
+  } stream_target_t;
+
+  typedef enum int {
+    LINK_PARAMS,
+    LINK_REFRESH,
+    LINK_RESET_START,
+    LINK_RESET_END,
+    LINK_ARM,
+    LINK_NOISE
+  } link_command_e;
+
+  typedef enum int {
+    WAIT_RESET_RELEASED,
+    WAIT_READY,
+    WAIT_SCRIPTS_EMPTY,
+    WAIT_CONFIG_DONE,
+    WAIT_CONFIGURED,
+    WAIT_DRAINED
+  } wait_condition_e;
+
+  class link_command;
+    link_command_e kind;
+    longint at;
+    cms_params params;
+    bit flag;
+  endclass
+
+  // Clock, reset and scan
+  real period_ns = 1.111;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  event cycle_done;
+  logic clk_core = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // Requester ports
+  logic req_valid [PORTS];
+  logic req_head [PORTS];
+  logic [255:0] req_data [PORTS];
+  logic req_ready [PORTS];
+  logic rsp_valid [PORTS];
+  logic [255:0] rsp_data [PORTS];
+  logic [5:0] rsp_slot [PORTS];
+  logic rsp_last [PORTS];
+  logic rsp_ready [PORTS];
+  logic done_valid [PORTS];
+  logic [5:0] done_slot [PORTS];
+  logic stat_valid [PORTS];
+  logic [5:0] stat_code [PORTS];
+
+  // Channel ports
+  logic dn_frame [CHANNELS];
+  logic [23:0] dn_row [CHANNELS];
+  logic [13:0] dn_col0 [CHANNELS];
+  logic [13:0] dn_col1 [CHANNELS];
+  logic [127:0] dn_wdata [CHANNELS];
+  logic up_valid [CHANNELS];
+  logic [255:0] up_data [CHANNELS];
+
+  caerleon_cms dut (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rp0_req_valid(req_valid[0]),
+    .rp0_req_head(req_head[0]),
+    .rp0_req_data(req_data[0]),
+    .rp0_req_ready(req_ready[0]),
+    .rp0_rsp_valid(rsp_valid[0]),
+    .rp0_rsp_data(rsp_data[0]),
+    .rp0_rsp_slot(rsp_slot[0]),
+    .rp0_rsp_last(rsp_last[0]),
+    .rp0_rsp_ready(rsp_ready[0]),
+    .rp0_done_valid(done_valid[0]),
+    .rp0_done_slot(done_slot[0]),
+    .rp0_stat_valid(stat_valid[0]),
+    .rp0_stat_code(stat_code[0]),
+    .rp1_req_valid(req_valid[1]),
+    .rp1_req_head(req_head[1]),
+    .rp1_req_data(req_data[1]),
+    .rp1_req_ready(req_ready[1]),
+    .rp1_rsp_valid(rsp_valid[1]),
+    .rp1_rsp_data(rsp_data[1]),
+    .rp1_rsp_slot(rsp_slot[1]),
+    .rp1_rsp_last(rsp_last[1]),
+    .rp1_rsp_ready(rsp_ready[1]),
+    .rp1_done_valid(done_valid[1]),
+    .rp1_done_slot(done_slot[1]),
+    .rp1_stat_valid(stat_valid[1]),
+    .rp1_stat_code(stat_code[1]),
+    .rp2_req_valid(req_valid[2]),
+    .rp2_req_head(req_head[2]),
+    .rp2_req_data(req_data[2]),
+    .rp2_req_ready(req_ready[2]),
+    .rp2_rsp_valid(rsp_valid[2]),
+    .rp2_rsp_data(rsp_data[2]),
+    .rp2_rsp_slot(rsp_slot[2]),
+    .rp2_rsp_last(rsp_last[2]),
+    .rp2_rsp_ready(rsp_ready[2]),
+    .rp2_done_valid(done_valid[2]),
+    .rp2_done_slot(done_slot[2]),
+    .rp2_stat_valid(stat_valid[2]),
+    .rp2_stat_code(stat_code[2]),
+    .rp3_req_valid(req_valid[3]),
+    .rp3_req_head(req_head[3]),
+    .rp3_req_data(req_data[3]),
+    .rp3_req_ready(req_ready[3]),
+    .rp3_rsp_valid(rsp_valid[3]),
+    .rp3_rsp_data(rsp_data[3]),
+    .rp3_rsp_slot(rsp_slot[3]),
+    .rp3_rsp_last(rsp_last[3]),
+    .rp3_rsp_ready(rsp_ready[3]),
+    .rp3_done_valid(done_valid[3]),
+    .rp3_done_slot(done_slot[3]),
+    .rp3_stat_valid(stat_valid[3]),
+    .rp3_stat_code(stat_code[3]),
+    .ch0_dn_frame(dn_frame[0]),
+    .ch0_dn_row(dn_row[0]),
+    .ch0_dn_col0(dn_col0[0]),
+    .ch0_dn_col1(dn_col1[0]),
+    .ch0_dn_wdata(dn_wdata[0]),
+    .ch0_up_valid(up_valid[0]),
+    .ch0_up_data(up_data[0]),
+    .ch1_dn_frame(dn_frame[1]),
+    .ch1_dn_row(dn_row[1]),
+    .ch1_dn_col0(dn_col0[1]),
+    .ch1_dn_col1(dn_col1[1]),
+    .ch1_dn_wdata(dn_wdata[1]),
+    .ch1_up_valid(up_valid[1]),
+    .ch1_up_data(up_data[1]),
+    .ch2_dn_frame(dn_frame[2]),
+    .ch2_dn_row(dn_row[2]),
+    .ch2_dn_col0(dn_col0[2]),
+    .ch2_dn_col1(dn_col1[2]),
+    .ch2_dn_wdata(dn_wdata[2]),
+    .ch2_up_valid(up_valid[2]),
+    .ch2_up_data(up_data[2]),
+    .ch3_dn_frame(dn_frame[3]),
+    .ch3_dn_row(dn_row[3]),
+    .ch3_dn_col0(dn_col0[3]),
+    .ch3_dn_col1(dn_col1[3]),
+    .ch3_dn_wdata(dn_wdata[3]),
+    .ch3_up_valid(up_valid[3]),
+    .ch3_up_data(up_data[3])
+  );
+
+  cms_dimm_model u_dimm0 (
+    .clk(clk_core), .channel(2'd0), .dn_frame(dn_frame[0]), .dn_row(dn_row[0]),
+    .dn_col0(dn_col0[0]), .dn_col1(dn_col1[0]), .dn_wdata(dn_wdata[0]),
+    .up_valid(up_valid[0]), .up_data(up_data[0])
+  );
+  cms_dimm_model u_dimm1 (
+    .clk(clk_core), .channel(2'd1), .dn_frame(dn_frame[1]), .dn_row(dn_row[1]),
+    .dn_col0(dn_col0[1]), .dn_col1(dn_col1[1]), .dn_wdata(dn_wdata[1]),
+    .up_valid(up_valid[1]), .up_data(up_data[1])
+  );
+  cms_dimm_model u_dimm2 (
+    .clk(clk_core), .channel(2'd2), .dn_frame(dn_frame[2]), .dn_row(dn_row[2]),
+    .dn_col0(dn_col0[2]), .dn_col1(dn_col1[2]), .dn_wdata(dn_wdata[2]),
+    .up_valid(up_valid[2]), .up_data(up_data[2])
+  );
+  cms_dimm_model u_dimm3 (
+    .clk(clk_core), .channel(2'd3), .dn_frame(dn_frame[3]), .dn_row(dn_row[3]),
+    .dn_col0(dn_col0[3]), .dn_col1(dn_col1[3]), .dn_wdata(dn_wdata[3]),
+    .up_valid(up_valid[3]), .up_data(up_data[3])
+  );
+
+  class bench_state;
+    // Bench state
+    real period_ns = 1.111;
+    longint cycle = 0;
+    int errors = 0;
+    string first_error = "";
+    bit finish_requested = 0;
+    int config_mark = 0;
+    int frame_errors = 0;
+    int errors_shown = 0;
+    int done_run [PORTS];
+    int longest_done_run [PORTS];
+    int done_with_report [PORTS];
+    cms_ref_model model;
+    cms_random rng;
+
+    // Port values of the current cycle, and what we drive
+    logic rst_n = 1'b0;
+    logic req_valid [PORTS];
+    logic req_head [PORTS];
+    logic [255:0] req_data [PORTS];
+    logic req_ready [PORTS];
+    logic rsp_valid [PORTS];
+    logic [255:0] rsp_data [PORTS];
+    logic [5:0] rsp_slot [PORTS];
+    logic rsp_last [PORTS];
+    logic rsp_ready [PORTS];
+    logic done_valid [PORTS];
+    logic [5:0] done_slot [PORTS];
+    logic stat_valid [PORTS];
+    logic [5:0] stat_code [PORTS];
+    logic dn_frame [CHANNELS];
+
+    // Traffic with the link models
+    link_event_t link_events [CHANNELS][$];
+    link_command link_commands [$];
+
+    // Reset bookkeeping: edge E is the first sampled low, edge R the first sampled high again
+    bit armed = 0;
+    bit in_reset = 0;
+    int reset_request = 0;
+    longint reset_at = FOREVER;
+    int reset_low_left = 0;
+    longint last_e = FOREVER;
+    longint last_r = 0;
+    int reset_count = 0;
+
+    // Configuration bookkeeping
+    longint config_cycle = FOREVER;
+    longint ready_required_at = FOREVER;
+    int config_count = 0;
+
+    // Drivers
+    request_beat_t script [PORTS][$];
+    bit beat_pending [PORTS];
+    request_beat_t beat_now [PORTS];
+    generator_e generator [PORTS];
+
+    // Stream generators
+    stream_target_t stream_targets [PORTS][$];
+    int stream_index [PORTS];
+    int stream_next_slot [PORTS];
+    int stream_lag [PORTS];
+    int stream_gap [PORTS];
+    int stream_issued [PORTS][$];
+
+    // Random generators
+    int random_read [PORTS];
+    int random_write [PORTS];
+    int random_release [PORTS];
+    int random_config [PORTS];
+    int random_error [PORTS];
+    int random_idle [PORTS];
+    int random_channels [PORTS];
+    int random_occupancy [PORTS];
+    int random_row_base [PORTS];
+    int pool_positions = 3;
+    int pool_ranks = 3;
+    int pool_banks = 2;
+    int pool_rows = 2;
+    int pool_columns = 4;
+
+    // Response side
+    rsp_mode_e rsp_mode [PORTS];
+    int rsp_percent [PORTS];
+    int rsp_run_left [PORTS];
+    bit rsp_run_level [PORTS];
+    bit rsp_mid [PORTS];
+    int rsp_mid_slot [PORTS];
+    bit rsp_hold [PORTS];
+    logic [255:0] rsp_prev_data [PORTS];
+    logic [5:0] rsp_prev_slot [PORTS];
+    logic rsp_prev_last [PORTS];
+    longint first_present [PORTS][SLOTS];
+
+    // Reports expected at cycle % 8
+    logic [5:0] expect_stat [PORTS][8];
+
+    // Landings seen on the links
+    link_event_t landings [CHANNELS][$];
+    int rd_version [longint];
+
+    // Histories for the release latency rule
+    bit done_hist [PORTS][HIST];
+    bit ready_hist [PORTS][HIST];
+    byte waiting_hist [PORTS][HIST];
+
+    // Link commands for reset triggers
+    longint last_command_at [8];
+    link_event_t last_command [8];
+    int last_command_channel [8];
+
+    // Checks that tests switch on
+    int max_read_latency = 0;
+    int latency_checks = 0;
+    longint max_cycles = 60000;
+    longint last_progress = 0;
+
+    // Statistics
+    int beats_accepted = 0;
+    int reads_accepted = 0;
+    int writes_accepted = 0;
+    int reports_seen = 0;
+    int lines_landed = 0;
+    int lines_returned = 0;
+    int refused_headers = 0;
+    longint measure_from = FOREVER;
+    longint measure_to = 0;
+    int window_dones [PORTS];
+    int window_lines [CHANNELS];
+
+    // Failure reporting
+    function void bench_fail(string text);
+      errors++;
+      if (first_error == "")
+        first_error = text;
+      if (errors_shown < 30) begin
+        errors_shown++;
+        $display("BENCH FAIL cycle %0d: %s", cycle, text);
+        $error("cycle %0d: %s", cycle, text);
+      end
+    endfunction
+
+    // Requests to the four link models
+    function void link_request(link_command_e kind, longint at, cms_params params, bit flag);
+      link_command command;
+      command = new();
+      command.kind = kind;
+      command.at = at;
+      command.params = new();
+      if (params != null)
+        command.params.copy_from(params);
+      command.flag = flag;
+      link_commands.push_back(command);
+    endfunction
+
+    // Link events, oldest first
+    function void process_link_events();
+      link_event_t ev;
+      for (int c = 0; c < CHANNELS; c++) begin
+        while (link_events[c].size() > 0 && link_events[c][0].at < cycle) begin
+          string problem;
+          int version;
+          ev = link_events[c].pop_front();
+          last_command_at[ev.kind] = ev.at;
+          last_command[ev.kind] = ev;
+          last_command_channel[ev.kind] = c;
+          case (ev.kind)
+            EV_RD: begin
+              problem = model.link_read(ev.addr, ev.line, version);
+              if (problem != "")
+                bench_fail($sformatf("channel %0d: %s", c, problem));
+              rd_version[ev.at * 4 + c] = version;
+            end
+            EV_WRITE_DATA: begin
+              bit cut;
+              cut = ev.at >= last_e - 1 && ev.command_cycle < last_r + 4;
+              problem = model.link_write(ev.addr, ev.line, ev.command_cycle, cut);
+              if (problem != "")
+                bench_fail($sformatf("channel %0d: %s", c, problem));
+            end
+            EV_BEAT1: begin
+              landings[c].push_back(ev);
+              if (ev.at >= measure_from && ev.at < measure_to)
+                window_lines[c]++;
+            end
+            default: ;
+          endcase
+        end
+      end
+    endfunction
+
+    // A landing before reset needs its report; reads cut by reset are lost
+    function bit landing_required(link_event_t ev);
+      longint report;
+      report = ev.at + 4;
+      if (report >= last_e && ev.command_cycle < last_r + 600)
+        return 0;
+      return 1;
+    endfunction
+
+    function bit relaxed_window();
+      return cycle >= last_e && cycle < last_e + 3;
+    endfunction
+
+    function bit quiet_window();
+      return cycle >= last_e + 3 && cycle < last_r + 600;
+    endfunction
+
+    // Completion reports against the links
+    function void check_done();
+      bit used [CHANNELS][$];
+      longint landing_cycle;
+      landing_cycle = cycle - 4;
+
+      for (int p = 0; p < PORTS; p++) begin
+        if (relaxed_window())
+          continue;
+        if (done_valid[p] !== 1'b0 && done_valid[p] !== 1'b1) begin
+          bench_fail($sformatf("port %0d done_valid unknown", p));
+          continue;
+        end
+        if (!done_valid[p])
+          continue;
+        if (quiet_window()) begin
+          bench_fail($sformatf("port %0d completion report during reset or recovery", p));
+          continue;
+        end
+        if ($isunknown(done_slot[p])) begin
+          bench_fail($sformatf("port %0d done_slot unknown", p));
+          continue;
+        end
+        begin
+          int s;
+          int unsigned addr;
+          int c;
+          int found;
+          string problem;
+          s = int'(done_slot[p]);
+          addr = model.slot[p][s].addr;
+          c = addr_channel(addr);
+          if (!(model.slot[p][s].state == SLOT_OUTSTANDING
+                || (model.slot[p][s].state == SLOT_RELEASED && !model.slot[p][s].landed))) begin
+            bench_fail($sformatf("port %0d completion for slot %0d, which has no read outstanding", p, s));
+            continue;
+          end
+          found = -1;
+          for (int i = 0; i < landings[c].size(); i++)
+            if (found < 0 && landings[c][i].at == landing_cycle && landings[c][i].addr == addr
+                && landings[c][i].rank != -1)
+              found = i;
+          if (found < 0) begin
+            bench_fail($sformatf("port %0d completion for slot %0d (line %h) with no second beat of that line on channel %0d in cycle %0d",
+                                 p, s, addr, c, landing_cycle));
+            continue;
+          end
+          landings[c][found].rank = -1;
+          begin
+            link_event_t ev;
+            int version;
+            longint key;
+            ev = landings[c][found];
+            key = ev.command_cycle * 4 + c;
+            version = rd_version.exists(key) ? rd_version[key] : 0;
+            rd_version.delete(key);
+            if (max_read_latency > 0 && cycle - model.slot[p][s].header_cycle > max_read_latency)
+              bench_fail($sformatf("port %0d slot %0d: READ accepted in cycle %0d reported only in cycle %0d",
+                                   p, s, model.slot[p][s].header_cycle, cycle));
+            problem = model.land(p, s, cycle, ev.line, version, ev.command_cycle);
+            if (problem != "")
+              bench_fail(problem);
+          end
+          lines_landed++;
+          last_progress = cycle;
+          if (cycle >= measure_from && cycle < measure_to)
+            window_dones[p]++;
+        end
+      end
+
+      // Every landing in the checked cycle has its report
+      for (int c = 0; c < CHANNELS; c++) begin
+        while (landings[c].size() > 0 && landings[c][0].at <= landing_cycle) begin
+          link_event_t ev;
+          ev = landings[c].pop_front();
+          if (ev.rank != -1 && landing_required(ev))
+            bench_fail($sformatf("channel %0d: line %h landed in cycle %0d with no completion report in cycle %0d",
+                                 c, ev.addr, ev.at, ev.at + 4));
+        end
+      end
+    endfunction
+
+    // Status reports
+    function void check_status();
+      for (int p = 0; p < PORTS; p++) begin
+        logic [5:0] expected;
+        logic [5:0] got;
+        expected = expect_stat[p][cycle % 8];
+        expect_stat[p][cycle % 8] = '0;
+        if (relaxed_window())
+          continue;
+        if (stat_valid[p] !== 1'b0 && stat_valid[p] !== 1'b1) begin
+          bench_fail($sformatf("port %0d stat_valid unknown", p));
+          continue;
+        end
+        got = stat_valid[p] ? stat_code[p] : 6'd0;
+        if (stat_valid[p] && $isunknown(stat_code[p])) begin
+          bench_fail($sformatf("port %0d stat_code unknown", p));
+          continue;
+        end
+        if (stat_valid[p])
+          reports_seen++;
+        if (quiet_window()) begin
+          if (stat_valid[p])
+            bench_fail($sformatf("port %0d status report %b during reset or recovery", p, got));
+          continue;
+        end
+        if (got === expected)
+          continue;
+        if (p == 0 && got == CODE_CONFIG_DONE && expected == 0 && model.config_pending
+            && cycle >= config_cycle + 2) begin
+          model.take_config();
+          link_request(LINK_PARAMS, cycle, model.params, 0);
+          link_request(LINK_REFRESH, cycle, null, 0);
+          ready_required_at = cycle + 1;
+            config_count++;
+          last_progress = cycle;
+          continue;
+        end
+        bench_fail($sformatf("port %0d status report %b, expected %b", p, got, expected));
+      end
+    endfunction
+
+    // req_ready around reset and CONFIG
+    function void check_ready();
+      for (int p = 0; p < PORTS; p++) begin
+        if (req_ready[p] !== 1'b0 && req_ready[p] !== 1'b1) begin
+          bench_fail($sformatf("port %0d req_ready unknown", p));
+          continue;
+        end
+        if (cycle >= last_e && cycle < last_r + 600) begin
+          if (req_ready[p])
+            bench_fail($sformatf("port %0d req_ready high during reset or recovery (E %0d, R %0d)",
+                                 p, last_e, last_r));
+        end else if (cycle == last_r + 600) begin
+          if (!req_ready[p])
+            bench_fail($sformatf("port %0d req_ready not high in cycle R+600", p));
+        end else if (model.config_pending && cycle >= config_cycle + 2 && model.framing[p] == EXPECT_HEADER) begin
+          if (req_ready[p])
+            bench_fail($sformatf("port %0d req_ready high while the CONFIG of cycle %0d is pending", p, config_cycle));
+        end else if (cycle == ready_required_at) begin
+          if (!req_ready[p])
+            bench_fail($sformatf("port %0d intake did not resume in the cycle after config_done", p));
+        end
+      end
+    endfunction
+
+    // Frame marker, shared by all channels
+    function void check_frames();
+      for (int c = 0; c < CHANNELS; c++) begin
+        bit expected;
+        if (relaxed_window())
+          continue;
+        if (cycle < last_r + 6)
+          expected = 0;
+        else
+          expected = ((cycle - last_r - 6) % 4) == 0;
+        if (dn_frame[c] !== expected)
+        begin
+          frame_errors++;
+          if (frame_errors <= 4)
+            bench_fail($sformatf("channel %0d dn_frame %b, expected %b (R %0d)", c, dn_frame[c], expected, last_r));
+          else
+            errors++;
+        end
+      end
+    endfunction
+
+    // Response interface
+    function void check_responses();
+      for (int p = 0; p < PORTS; p++) begin
+        if (relaxed_window()) begin
+          rsp_hold[p] = 0;
+          rsp_mid[p] = 0;
+          continue;
+        end
+        if (rsp_valid[p] !== 1'b0 && rsp_valid[p] !== 1'b1) begin
+          bench_fail($sformatf("port %0d rsp_valid unknown", p));
+          continue;
+        end
+        if (quiet_window()) begin
+          if (rsp_valid[p])
+            bench_fail($sformatf("port %0d response during reset or recovery", p));
+          rsp_hold[p] = 0;
+          rsp_mid[p] = 0;
+          continue;
+        end
+
+        if (rsp_hold[p]) begin
+          if (!rsp_valid[p] || rsp_data[p] !== rsp_prev_data[p] || rsp_slot[p] !== rsp_prev_slot[p]
+              || rsp_last[p] !== rsp_prev_last[p])
+            bench_fail($sformatf("port %0d response beat changed before it was taken", p));
+        end
+
+        if (rsp_valid[p]) begin
+          int s;
+          bit last;
+          if ($isunknown({rsp_slot[p], rsp_last[p]})) begin
+            bench_fail($sformatf("port %0d response slot or last unknown", p));
+            continue;
+          end
+          s = int'(rsp_slot[p]);
+          last = rsp_last[p];
+          if (rsp_mid[p]) begin
+            if (s != rsp_mid_slot[p] || !last)
+              bench_fail($sformatf("port %0d beat of slot %0d last %0d inside the line of slot %0d",
+                                   p, s, last, rsp_mid_slot[p]));
+          end else begin
+            if (last)
+              bench_fail($sformatf("port %0d rsp_last on the first beat of slot %0d", p, s));
+            if (!(model.slot[p][s].state == SLOT_RELEASED && model.slot[p][s].landed))
+              bench_fail($sformatf("port %0d returns slot %0d, which holds no released line", p, s));
+            else if (first_present[p][s] == NEVER)
+              first_present[p][s] = cycle;
+          end
+          if (rsp_data[p] !== (last ? model.slot[p][s].line[511:256] : model.slot[p][s].line[255:0]))
+            bench_fail($sformatf("port %0d slot %0d beat %0d data %h, expected %h", p, s, last,
+                                 rsp_data[p], last ? model.slot[p][s].line[511:256] : model.slot[p][s].line[255:0]));
+
+          if (rsp_ready[p]) begin
+            last_progress = cycle;
+            if (!last) begin
+              rsp_mid[p] = 1;
+              rsp_mid_slot[p] = s;
+            end else begin
+              rsp_mid[p] = 0;
+              check_release_latency(p, s);
+              model.returned(p, s, cycle);
+              lines_returned++;
+            end
+          end
+        end
+
+        rsp_hold[p] = rsp_valid[p] && !rsp_ready[p];
+        rsp_prev_data[p] = rsp_data[p];
+        rsp_prev_slot[p] = rsp_slot[p];
+        rsp_prev_last[p] = rsp_last[p];
+      end
+    endfunction
+
+    // A line released alone and read out with rsp_ready high starts at S+4, one cycle later per report in the way
+    function void check_release_latency(int p, int s);
+      longint start;
+      longint predicted;
+      longint presented;
+      bit alone;
+      start = model.slot[p][s].release_cycle > model.slot[p][s].done_cycle
+            ? model.slot[p][s].release_cycle : model.slot[p][s].done_cycle;
+      presented = first_present[p][s];
+      if (start < last_r + 600 || cycle - start >= HIST - 8 || presented == NEVER)
+        return;
+      alone = 1;
+      for (longint t = start; t <= cycle; t++) begin
+        if (!ready_hist[p][t % HIST] && t != cycle)
+          alone = 0;
+        if (t < cycle && waiting_hist[p][t % HIST] != 1)
+          alone = 0;
+      end
+      if (!rsp_ready[p])
+        alone = 0;
+      if (!alone)
+        return;
+      predicted = start + 4;
+      while (predicted < cycle && done_hist[p][predicted % HIST])
+        predicted++;
+      latency_checks++;
+      if (presented != predicted || cycle != presented + 1)
+        bench_fail($sformatf("port %0d slot %0d: released (start %0d) beat 0 in cycle %0d and beat 1 in cycle %0d, expected %0d and %0d",
+                             p, s, start, presented, cycle, predicted, predicted + 1));
+    endfunction
+
+    // rsp_ready patterns
+    function void drive_rsp_ready();
+      for (int p = 0; p < PORTS; p++) begin
+        case (rsp_mode[p])
+          RSP_ALWAYS: rsp_ready[p] = 1'b1;
+          RSP_RANDOM: rsp_ready[p] = rng.chance(rsp_percent[p]);
+          default: begin
+            if (rsp_run_left[p] <= 0) begin
+              rsp_run_level[p] = !rsp_run_level[p];
+              rsp_run_left[p] = rsp_run_level[p] ? rng.range(20, 200) : rng.range(30, 300);
+            end
+            rsp_run_left[p]--;
+            rsp_ready[p] = rsp_run_level[p] ? rng.chance(rsp_percent[p]) : 1'b0;
+          end
+        endcase
+      end
+    endfunction
+
+    // Generators
+    function void push_beat(int p, bit head, logic [255:0] data, int gap);
+      request_beat_t beat;
+      beat.head = head;
+      beat.data = data;
+      beat.gap = gap;
+      script[p].push_back(beat);
+    endfunction
+
+    function void push_header(int p, logic [1:0] cmd, int slot, bit release_enable,
+                                        int release_slot, int unsigned addr, int gap);
+      push_beat(p, 1'b1, make_header(rng, cmd, slot, release_enable, release_slot, addr), gap);
+    endfunction
+
+    function void push_write(int p, int unsigned addr, int gap);
+      push_header(p, CMD_WRITE, rng.range(0, 63), 1'b0, rng.range(0, 63), addr, gap);
+      push_beat(p, 1'b0, rng.bits256(), rng.chance(30) ? rng.range(0, 3) : 0);
+      push_beat(p, 1'b0, rng.bits256(), rng.chance(30) ? rng.range(0, 3) : 0);
+    endfunction
+
+    function void push_config(int p, cms_params params, int gap);
+      push_beat(p, 1'b1, params.make_header(rng), gap);
+    endfunction
+
+    function int unsigned stream_address(int p);
+      stream_target_t target;
+      int n;
+      int j;
+      n = stream_targets[p].size();
+      target = stream_targets[p][stream_index[p] % n];
+      j = stream_index[p] / n;
+      return line_address(target.channel, target.position, (j / 1024) % 2, (j / 128) % 8,
+                          target.row + j / 2048, j % 128);
+    endfunction
+
+    function void generate_stream(int p);
+      int s;
+      bit release_enable;
+      int release_slot;
+      s = stream_next_slot[p];
+      if (!model.slot_free(p, s, cycle))
+        return;
+      release_enable = 0;
+      release_slot = rng.range(0, 63);
+      if (stream_issued[p].size() >= stream_lag[p]) begin
+        release_slot = stream_issued[p].pop_front();
+        release_enable = 1;
+      end
+      push_header(p, CMD_READ, s, release_enable, release_slot, stream_address(p), stream_gap[p]);
+      stream_issued[p].push_back(s);
+      stream_next_slot[p] = (s + 1) % SLOTS;
+      stream_index[p]++;
+    endfunction
+
+    function int unsigned random_address(int p);
+      int channel;
+      int position;
+      int rank;
+      int tries;
+      tries = 0;
+      do begin
+        channel = rng.range(0, 3);
+        tries++;
+      end while (((random_channels[p] >> channel) & 1) == 0 && tries < 32);
+      do
+        position = rng.range(0, 1);
+      while (((pool_positions >> position) & 1) == 0);
+      do
+        rank = rng.range(0, 1);
+      while (((pool_ranks >> rank) & 1) == 0);
+      return line_address(channel, position, rank, rng.range(0, pool_banks - 1),
+                          random_row_base[p] + rng.range(0, pool_rows - 1), rng.range(0, pool_columns - 1));
+    endfunction
+
+    function int pick_slot(int p, bit want_free);
+      int start;
+      start = rng.range(0, 63);
+      for (int k = 0; k < SLOTS; k++) begin
+        int s;
+        s = (start + k) % SLOTS;
+        if (want_free ? model.slot_free(p, s, cycle) : model.slot_releasable(p, s))
+          return s;
+      end
+      return -1;
+    endfunction
+
+    function void generate_random(int p);
+      int total;
+      int dice;
+      int gap;
+      total = random_read[p] + random_write[p] + random_release[p] + random_config[p] + random_error[p];
+      dice = rng.range(0, total - 1);
+      gap = rng.chance(random_idle[p]) ? rng.range(1, 6) : 0;
+
+      if (dice < random_read[p]) begin
+        int s;
+        int r;
+        bit release_enable;
+        s = pick_slot(p, 1);
+        r = pick_slot(p, 0);
+        if (s < 0 || model.outstanding_count(p) >= random_occupancy[p]) begin
+          if (r >= 0)
+            push_header(p, CMD_NONE, rng.range(0, 63), 1'b1, r, rng.next32(), gap);
+          return;
+        end
+        release_enable = r >= 0 && rng.chance(40);
+        push_header(p, CMD_READ, s, release_enable, release_enable ? r : rng.range(0, 63),
+                    random_address(p), gap);
+        return;
+      end
+      dice -= random_read[p];
+
+      if (dice < random_write[p]) begin
+        int r;
+        r = pick_slot(p, 0);
+        if (r >= 0 && rng.chance(20)) begin
+          logic [255:0] header;
+          header = make_header(rng, CMD_WRITE, rng.range(0, 63), 1'b1, r, random_address(p));
+          push_beat(p, 1'b1, header, gap);
+          push_beat(p, 1'b0, rng.bits256(), 0);
+          push_beat(p, 1'b0, rng.bits256(), rng.chance(20) ? 1 : 0);
+        end else begin
+          push_write(p, random_address(p), gap);
+        end
+        return;
+      end
+      dice -= random_write[p];
+
+      if (dice < random_release[p]) begin
+        int r;
+        r = pick_slot(p, 0);
+        if (r >= 0)
+          push_header(p, CMD_NONE, rng.range(0, 63), 1'b1, r, rng.next32(), gap);
+        return;
+      end
+      dice -= random_release[p];
+
+      if (dice < random_config[p]) begin
+        cms_params params;
+        params = new();
+        random_moderate_params(params);
+        push_config(p, params, gap);
+        return;
+      end
+
+      // Refused or dropped on purpose
+      case (rng.range(0, 4))
+        0: push_beat(p, 1'b0, rng.bits256(), gap);
+        1: begin
+          int s;
+          s = -1;
+          for (int k = 0; k < SLOTS && s < 0; k++)
+            if (model.slot[p][k].state == SLOT_EMPTY || model.slot[p][k].state == SLOT_RELEASED)
+              s = k;
+          if (s >= 0)
+            push_header(p, CMD_NONE, rng.range(0, 63), 1'b1, s, rng.next32(), gap);
+        end
+        2: begin
+          int s;
+          s = pick_slot(p, 0);
+          if (s >= 0)
+            push_header(p, CMD_READ, s, 1'b0, rng.range(0, 63), random_address(p), gap);
+        end
+        // A WRITE cut short by a header, which is dropped too
+        3: begin
+          push_header(p, CMD_WRITE, rng.range(0, 63), 1'b0, 0, random_address(p), gap);
+          if (rng.chance(50))
+            push_beat(p, 1'b0, rng.bits256(), 0);
+          push_header(p, CMD_NONE, rng.range(0, 63), 1'b0, rng.range(0, 63), rng.next32(), rng.range(0, 2));
+        end
+        default: push_header(p, CMD_NONE, rng.range(0, 63), 1'b0, rng.range(0, 63), rng.next32(), gap);
+      endcase
+    endfunction
+
+    // Legal timing sets that keep runs short
+    function void random_moderate_params(cms_params params);
+      params.value[P_RL0] = rng.range(8, 40);
+      params.value[P_RL1] = rng.range(8, 40);
+      params.value[P_TRCD] = rng.range(2, 12);
+      params.value[P_TRP] = rng.range(2, 12);
+      params.value[P_TRAS] = rng.range(4, 24);
+      params.value[P_TRC] = rng.range(6, 36);
+      params.value[P_TRTP] = rng.range(1, 15);
+      params.value[P_TWR] = rng.range(8, 24);
+      params.value[P_TRRD] = rng.range(1, 8);
+      params.value[P_TFAW] = rng.range(4, 32);
+      params.value[P_TWTR] = rng.range(8, 20);
+      params.value[P_TRFC] = rng.range(16, 120);
+      params.value[P_TREFI] = rng.range(600, 2500);
+    endfunction
+
+    // Request drivers
+    function void drive_requests();
+      for (int p = 0; p < PORTS; p++) begin
+        if (in_reset || !armed) begin
+          req_valid[p] = 1'b0;
+          req_head[p] = rng.chance(50);
+          req_data[p] = rng.bits256();
+          continue;
+        end
+
+        if (!beat_pending[p]) begin
+          if (script[p].size() == 0) begin
+            case (generator[p])
+              GEN_STREAM: generate_stream(p);
+              GEN_RANDOM: generate_random(p);
+              default: ;
+            endcase
+          end
+          if (script[p].size() > 0) begin
+            if (script[p][0].gap > 0) begin
+              script[p][0].gap--;
+            end else begin
+              beat_now[p] = script[p].pop_front();
+              beat_pending[p] = 1;
+            end
+          end
+        end
+
+        if (!beat_pending[p]) begin
+          req_valid[p] = 1'b0;
+          req_head[p] = rng.chance(50);
+          req_data[p] = rng.bits256();
+          continue;
+        end
+
+        req_valid[p] = 1'b1;
+        req_head[p] = beat_now[p].head;
+        req_data[p] = beat_now[p].data;
+        if (req_ready[p] === 1'b1)
+          accept(p);
+      end
+    endfunction
+
+    function void accept(int p);
+      beat_result_t result;
+      result = model.accept_beat(p, beat_now[p].head, beat_now[p].data, cycle);
+      beat_pending[p] = 0;
+      beats_accepted++;
+      last_progress = cycle;
+      expect_stat[p][(cycle + 2) % 8] = result.code;
+      if (result.code != 0 && result.header)
+        refused_headers++;
+      if (result.read_issued)
+        reads_accepted++;
+      if (result.write_queued)
+        writes_accepted++;
+      if (result.release_done)
+        first_present[p][result.release_slot] = NEVER;
+      if (result.config_taken)
+        config_cycle = cycle;
+    endfunction
+
+    // Reset sequencing
+    function void drive_reset();
+      if (in_reset) begin
+        reset_low_left--;
+        if (reset_low_left == 0) begin
+          rst_n = 1'b1;
+          in_reset = 0;
+          last_r = cycle + 1;
+          link_request(LINK_RESET_END, last_r, null, 0);
+        end
+        return;
+      end
+      if (reset_request > 0 && (reset_at == FOREVER || cycle >= reset_at)) begin
+        rst_n = 1'b0;
+        in_reset = 1;
+        reset_low_left = reset_request;
+        reset_request = 0;
+        reset_at = FOREVER;
+        reset_count++;
+        last_e = cycle + 1;
+        last_r = FOREVER;
+        model.reset(last_e);
+        for (int p = 0; p < PORTS; p++) begin
+          beat_pending[p] = 0;
+          script[p].delete();
+          rsp_mid[p] = 0;
+          rsp_hold[p] = 0;
+          for (int s = 0; s < SLOTS; s++)
+            first_present[p][s] = NEVER;
+          stream_issued[p].delete();
+        end
+        config_cycle = FOREVER;
+        ready_required_at = FOREVER;
+        begin
+          cms_params defaults;
+          defaults = new();
+          link_request(LINK_PARAMS, last_e + 3, defaults, 0);
+        end
+        link_request(LINK_RESET_START, last_e, null, 0);
+        if (!armed) begin
+          armed = 1;
+          link_request(LINK_ARM, last_e + 3, null, 0);
+        end
+      end
+    endfunction
+
+    // Histories for the latency rule
+    function void record_history();
+      for (int p = 0; p < PORTS; p++) begin
+        int waiting;
+        if (done_valid[p] === 1'b1) begin
+          done_run[p]++;
+          if (done_run[p] > longest_done_run[p])
+            longest_done_run[p] = done_run[p];
+          if (stat_valid[p] === 1'b1)
+            done_with_report[p]++;
+        end else begin
+          done_run[p] = 0;
+        end
+        waiting = 0;
+        for (int s = 0; s < SLOTS; s++)
+          if (model.slot[p][s].state == SLOT_RELEASED && model.slot[p][s].landed)
+            waiting++;
+        done_hist[p][cycle % HIST] = done_valid[p] === 1'b1 && !relaxed_window();
+        ready_hist[p][cycle % HIST] = rsp_ready[p];
+        waiting_hist[p][cycle % HIST] = byte'(waiting);
+      end
+    endfunction
+
+    function void tick();
+      cycle++;
+      drive_rsp_ready();
+      if (armed) begin
+        process_link_events();
+        check_ready();
+        check_frames();
+        check_status();
+        check_done();
+        check_responses();
+      end
+      drive_reset();
+      drive_requests();
+      if (armed)
+        record_history();
+      if (cycle > max_cycles) begin
+        bench_fail($sformatf("watchdog: test still running after %0d cycles", max_cycles));
+        finish_requested = 1;
+      end
+      if (armed && cycle - last_progress > 20000 && !in_reset) begin
+        bench_fail("watchdog: no progress for 20000 cycles");
+        finish_requested = 1;
+      end
+    endfunction
+
+    function void start_stream(int p, int lag, int gap);
+      generator[p] = GEN_STREAM;
+      stream_index[p] = 0;
+      stream_lag[p] = lag;
+      stream_gap[p] = gap;
+      stream_issued[p].delete();
+    endfunction
+
+    function void add_target(int p, int channel, int position, int row);
+      stream_target_t target;
+      target.channel = channel;
+      target.position = position;
+      target.row = row;
+      stream_targets[p].push_back(target);
+    endfunction
+
+    function void set_random(int p, int read, int write, int release_weight, int config_weight,
+                                       int error_weight, int idle, int channels, int occupancy);
+      generator[p] = GEN_RANDOM;
+      random_read[p] = read;
+      random_write[p] = write;
+      random_release[p] = release_weight;
+      random_config[p] = config_weight;
+      random_error[p] = error_weight;
+      random_idle[p] = idle;
+      random_channels[p] = channels;
+      random_occupancy[p] = occupancy;
+      random_row_base[p] = 100;
+    endfunction
+
+    function real rate_gbps(int lines, int window);
+      return real'(lines) * 64.0 / (real'(window) * period_ns);
+    endfunction
+
+    // Conditions that the test program waits for
+    function bit condition_met(int condition);
+      case (condition)
+        WAIT_RESET_RELEASED: return !in_reset && reset_request == 0;
+        WAIT_READY: return cycle >= last_r + 600 && !in_reset && reset_request == 0;
+        WAIT_SCRIPTS_EMPTY: return !scripts_busy();
+        WAIT_CONFIG_DONE: return config_count != config_mark;
+        WAIT_CONFIGURED: return model.configured && !model.config_pending;
+        default: return !scripts_busy() && model.pending_writes() == 0 && all_slots_empty();
+      endcase
+    endfunction
+
+    function bit scripts_busy();
+      for (int p = 0; p < PORTS; p++)
+        if (script[p].size() > 0 || beat_pending[p])
+          return 1;
+      return 0;
+    endfunction
+
+    function bit all_slots_empty();
+      for (int p = 0; p < PORTS; p++)
+        for (int s = 0; s < SLOTS; s++)
+          if (model.slot[p][s].state != SLOT_EMPTY)
+            return 0;
+      return 1;
+    endfunction
+
+    function void dump_slots();
+      $display("  %0d writes not on the link", model.pending_writes());
+      for (int p = 0; p < PORTS; p++)
+        for (int s = 0; s < SLOTS; s++)
+          if (model.slot[p][s].state != SLOT_EMPTY)
+            $display("  port %0d slot %0d state %s landed %0d line %h", p, s,
+                     model.slot[p][s].state.name(), model.slot[p][s].landed, model.slot[p][s].addr);
+    endfunction
+
+    function void stop_generators();
+      for (int p = 0; p < PORTS; p++)
+        generator[p] = GEN_OFF;
+    endfunction
+
+    function void release_all();
+      for (int p = 0; p < PORTS; p++) begin
+        stream_issued[p].delete();
+        for (int s = 0; s < SLOTS; s++)
+          if (model.slot_releasable(p, s))
+            push_header(p, CMD_NONE, rng.range(0, 63), 1'b1, s, rng.next32(), 0);
+      end
+    endfunction
+
+    function void start_measure(int window);
+      for (int p = 0; p < PORTS; p++)
+        window_dones[p] = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        window_lines[c] = 0;
+      measure_from = cycle + 1;
+      measure_to = cycle + 1 + window;
+    endfunction
+
+    function new(int unsigned seed, string test_name);
+      rng = new(64'(seed) * 64'h100000001 + 64'(test_name.len()));
+      model = new();
+      for (int p = 0; p < PORTS; p++) begin
+        req_valid[p] = 1'b0;
+        req_head[p] = 1'b0;
+        req_data[p] = '0;
+        rsp_ready[p] = 1'b1;
+        beat_pending[p] = 0;
+          generator[p] = GEN_OFF;
+        stream_index[p] = 0;
+        stream_next_slot[p] = 0;
+        stream_lag[p] = 32;
+        stream_gap[p] = 0;
+          rsp_mode[p] = RSP_ALWAYS;
+        rsp_percent[p] = 100;
+        rsp_run_left[p] = 0;
+        rsp_run_level[p] = 0;
+        rsp_mid[p] = 0;
+        rsp_mid_slot[p] = 0;
+        rsp_hold[p] = 0;
+        rsp_prev_data[p] = '0;
+        rsp_prev_slot[p] = '0;
+        rsp_prev_last[p] = 1'b0;
+        random_read[p] = 1;
+        random_write[p] = 0;
+        random_release[p] = 0;
+        random_config[p] = 0;
+        random_error[p] = 0;
+        random_idle[p] = 0;
+        random_channels[p] = 15;
+        random_occupancy[p] = 32;
+        random_row_base[p] = 100;
+        for (int s = 0; s < SLOTS; s++)
+          first_present[p][s] = NEVER;
+        done_run[p] = 0;
+        longest_done_run[p] = 0;
+        done_with_report[p] = 0;
+        for (int k = 0; k < 8; k++)
+          expect_stat[p][k] = '0;
+        for (int h = 0; h < HIST; h++) begin
+          done_hist[p][h] = 0;
+          ready_hist[p][h] = 0;
+          waiting_hist[p][h] = 0;
+        end
+      end
+      for (int k = 0; k < 8; k++)
+        last_command_at[k] = NEVER;
+      for (int c = 0; c < CHANNELS; c++)
+        window_lines[c] = 0;
+    endfunction
+
+  endclass
+
+  bench_state bench;
+
+  // Link model control, applied to all four channels
+  function automatic void apply_link_command(link_command command);
+    case (command.kind)
+      LINK_PARAMS: begin
+        u_dimm0.link.set_params(command.params, command.at);
+        u_dimm1.link.set_params(command.params, command.at);
+        u_dimm2.link.set_params(command.params, command.at);
+        u_dimm3.link.set_params(command.params, command.at);
+      end
+      LINK_REFRESH: begin
+        u_dimm0.link.restart_refresh(command.at);
+        u_dimm1.link.restart_refresh(command.at);
+        u_dimm2.link.restart_refresh(command.at);
+        u_dimm3.link.restart_refresh(command.at);
+      end
+      LINK_RESET_START: begin
+        u_dimm0.link.reset_started(command.at);
+        u_dimm1.link.reset_started(command.at);
+        u_dimm2.link.reset_started(command.at);
+        u_dimm3.link.reset_started(command.at);
+      end
+      LINK_RESET_END: begin
+        u_dimm0.link.reset_ended(command.at);
+        u_dimm1.link.reset_ended(command.at);
+        u_dimm2.link.reset_ended(command.at);
+        u_dimm3.link.reset_ended(command.at);
+      end
+      LINK_ARM: begin
+        u_dimm0.link.arm(command.at);
+        u_dimm1.link.arm(command.at);
+        u_dimm2.link.arm(command.at);
+        u_dimm3.link.arm(command.at);
+      end
+      default: begin
+        u_dimm0.link.link_noise = command.flag;
+        u_dimm1.link.link_noise = command.flag;
+        u_dimm2.link.link_noise = command.flag;
+        u_dimm3.link.link_noise = command.flag;
+      end
+    endcase
+  endfunction
+
+  function automatic int link_errors();
+    return u_dimm0.link.errors + u_dimm1.link.errors + u_dimm2.link.errors + u_dimm3.link.errors;
+  endfunction
+
+  // One bench cycle, in the middle of the clock period
+  always @(negedge clk_core) begin
+    bench.req_ready = req_ready;
+    bench.rsp_valid = rsp_valid;
+    bench.rsp_data = rsp_data;
+    bench.rsp_slot = rsp_slot;
+    bench.rsp_last = rsp_last;
+    bench.done_valid = done_valid;
+    bench.done_slot = done_slot;
+    bench.stat_valid = stat_valid;
+    bench.stat_code = stat_code;
+    bench.dn_frame = dn_frame;
+    while (u_dimm0.link.events.size() > 0)
+      bench.link_events[0].push_back(u_dimm0.link.events.pop_front());
+    while (u_dimm1.link.events.size() > 0)
+      bench.link_events[1].push_back(u_dimm1.link.events.pop_front());
+    while (u_dimm2.link.events.size() > 0)
+      bench.link_events[2].push_back(u_dimm2.link.events.pop_front());
+    while (u_dimm3.link.events.size() > 0)
+      bench.link_events[3].push_back(u_dimm3.link.events.pop_front());
+
+    bench.tick();
+
+    while (bench.link_commands.size() > 0)
+      apply_link_command(bench.link_commands.pop_front());
+    rst_n = bench.rst_n;
+    req_valid = bench.req_valid;
+    req_head = bench.req_head;
+    req_data = bench.req_data;
+    rsp_ready = bench.rsp_ready;
+    if (bench.finish_requested)
+      finish_run();
+    ->cycle_done;
+  end
+
+  function automatic void finish_run();
+    int dimm_total;
+    dimm_total = link_errors();
+    $display("summary: test %s, %0d cycles, %0d beats, %0d reads, %0d writes, %0d landed, %0d returned, %0d refused headers, %0d reports, %0d CONFIGs, %0d resets, %0d latency checks",
+             test_name, bench.cycle, bench.beats_accepted, bench.reads_accepted, bench.writes_accepted, bench.lines_landed,
+             bench.lines_returned, bench.refused_headers, bench.reports_seen, bench.config_count, bench.reset_count, bench.latency_checks);
+    $display("link: ACT %0d %0d %0d %0d, REF %0d %0d %0d %0d, RD %0d %0d %0d %0d, WR %0d %0d %0d %0d",
+             u_dimm0.link.act_count, u_dimm1.link.act_count, u_dimm2.link.act_count, u_dimm3.link.act_count,
+             u_dimm0.link.ref_count, u_dimm1.link.ref_count, u_dimm2.link.ref_count, u_dimm3.link.ref_count,
+             u_dimm0.link.rd_count, u_dimm1.link.rd_count, u_dimm2.link.rd_count, u_dimm3.link.rd_count,
+             u_dimm0.link.wr_count, u_dimm1.link.wr_count, u_dimm2.link.wr_count, u_dimm3.link.wr_count);
+    $display("FIGURE cycles %0d", bench.cycle);
+    if (bench.errors == 0 && dimm_total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d bench and %0d link errors, first: %s", bench.errors, dimm_total, bench.first_error);
+    $finish;
+  endfunction
+
+  // Test helpers
+  task automatic wait_cycles(int n);
+    repeat (n) @(cycle_done);
+  endtask
+
+  // Waits for a condition of the bench, with a time limit
+  task automatic wait_for(int condition, longint limit, string what);
+    longint start;
+    start = bench.cycle;
+    while (!bench.condition_met(condition)) begin
+      @(cycle_done);
+      if (bench.cycle - start > limit) begin
+        bench.bench_fail($sformatf("timeout: %s", what));
+        bench.dump_slots();
+        finish_run();
+      end
+    end
+  endtask
+
+  // Reset of the given length in cycles; returns in the cycle before R+600
+  task automatic reset_dut(int length);
+    bench.reset_request = length;
+    wait_for(WAIT_RESET_RELEASED, 1000, "reset release");
+    while (bench.cycle < bench.last_r + 599)
+      @(cycle_done);
+  endtask
+
+  task automatic wait_until_ready(longint limit);
+    wait_for(WAIT_READY, limit, "recovery after reset");
+  endtask
+
+  task automatic wait_scripts_empty(longint limit);
+    wait_for(WAIT_SCRIPTS_EMPTY, limit, "requests not taken");
+  endtask
+
+  task automatic configure(cms_params params);
+    bench.config_mark = bench.config_count;
+    bench.push_config(0, params, 0);
+    wait_for(WAIT_CONFIG_DONE, 20000, "config_done after a CONFIG");
+  endtask
+
+  task automatic stop_generators();
+    bench.stop_generators();
+    wait_scripts_empty(20000);
+  endtask
+
+  // Release every line still held and wait until all lines and writes are through
+  task automatic drain(longint limit);
+    stop_generators();
+    bench.release_all();
+    wait_for(WAIT_DRAINED, limit, "drain");
+    wait_cycles(8);
+  endtask
+
+  task automatic measure(int window);
+    bench.start_measure(window);
+    wait_cycles(window + 8);
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    cms_params params;
+    real total;
+    real lowest;
+    params = new();
+    reset_dut(8);
+    params.set_fast(16, 16, 16383);
+    configure(params);
+    for (int p = 0; p < PORTS; p++) begin
+      bench.stream_targets[p].delete();
+      bench.add_target(p, p, 0, 40 + p);
+      bench.start_stream(p, 32, 0);
+    end
+    wait_cycles(400);
+    measure(1000);
+    total = 0.0;
+    lowest = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      real rate;
+      rate = bench.rate_gbps(bench.window_dones[p], 1000);
+      $display("port %0d: %0d lines in 1000 cycles, %0.2f GB/s", p, bench.window_dones[p], rate);
+      total += rate;
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE read_gbps %0.2f", total);
+    $display("FIGURE channel_read_gbps %0.2f", lowest);
+    if (lowest < 28.8 * 1.111 / period_ns - 0.005)
+      bench.bench_fail($sformatf("a channel returned %0.2f GB/s, below one line every two cycles", lowest));
+    drain(5000);
+  endtask
+
+  task automatic test_random(int variant);
+    cms_params params;
+    params = new();
+    reset_dut(variant == 0 ? 6 : 13);
+    bench.random_moderate_params(params);
+    configure(params);
+    bench.link_request(LINK_NOISE, 0, null, 1);
+    bench.pool_positions = 3;
+    bench.pool_ranks = 3;
+    bench.pool_banks = variant == 0 ? 3 : 2;
+    bench.pool_rows = 3;
+    bench.pool_columns = variant == 0 ? 6 : 3;
+    if (variant == 0) begin
+      bench.set_random(0, 40, 25, 15, 2, 4, 20, 15, 40);
+      bench.set_random(1, 50, 20, 15, 1, 4, 10, 15, 48);
+      bench.set_random(2, 30, 40, 15, 1, 4, 30, 15, 32);
+      bench.set_random(3, 60, 10, 20, 1, 4, 5, 15, 60);
+      bench.rsp_mode[0] = RSP_RANDOM;
+      bench.rsp_percent[0] = 70;
+      bench.rsp_mode[1] = RSP_ALWAYS;
+      bench.rsp_mode[2] = RSP_STRETCH;
+      bench.rsp_percent[2] = 90;
+      bench.rsp_mode[3] = RSP_RANDOM;
+      bench.rsp_percent[3] = 95;
+    end else begin
+      bench.set_random(0, 30, 40, 15, 2, 6, 10, 15, 24);
+      bench.set_random(1, 30, 40, 15, 1, 6, 10, 5, 40);
+      bench.set_random(2, 40, 30, 15, 1, 6, 10, 10, 40);
+      bench.set_random(3, 40, 30, 15, 1, 6, 10, 15, 56);
+      for (int p = 0; p < PORTS; p++) begin
+        bench.rsp_mode[p] = RSP_RANDOM;
+        bench.rsp_percent[p] = 50 + 15 * p;
+      end
+    end
+    wait_cycles(5000);
+    drain(20000);
+  endtask
+
+  // Same-line hazards: a tiny pool of lines shared by all ports, writes heavy
+  task automatic test_hazard();
+    cms_params params;
+    int unsigned line_a;
+    int unsigned line_b;
+    params = new();
+    reset_dut(4);
+    params.set_fast(18, 22, 2000);
+    params.value[P_TWTR] = 12;
+    params.value[P_TWR] = 14;
+    configure(params);
+
+    // One port strictly ordered: WRITE, READ, WRITE, READ, READ on one line
+    line_a = line_address(1, 0, 0, 3, 77, 5);
+    line_b = line_address(1, 1, 1, 3, 78, 5);
+    for (int round = 0; round < 6; round++) begin
+      bench.push_write(0, line_a, 0);
+      bench.push_header(0, CMD_READ, 2 * round, 1'b0, 0, line_a, 0);
+      bench.push_write(0, line_a, 0);
+      bench.push_header(0, CMD_READ, 2 * round + 1, 1'b0, 0, line_a, 0);
+      bench.push_header(0, CMD_READ, 20 + round, 1'b0, 0, line_a, 0);
+      bench.push_write(0, line_a, 0);
+      bench.push_write(0, line_b, 0);
+      bench.push_header(0, CMD_READ, 30 + round, 1'b0, 0, line_b, 0);
+      bench.push_write(1, line_a, 0);
+      bench.push_header(1, CMD_READ, round, 1'b0, 0, line_a, 0);
+      bench.push_header(1, CMD_READ, 10 + round, 1'b0, 0, line_b, 0);
+      bench.push_write(1, line_b, 0);
+      bench.push_header(2, CMD_READ, round, 1'b0, 0, line_a, 0);
+      bench.push_write(2, line_a, 0);
+      bench.push_header(2, CMD_READ, 10 + round, 1'b0, 0, line_a, 0);
+      bench.push_write(3, line_b, 0);
+      bench.push_header(3, CMD_READ, round, 1'b0, 0, line_b, 0);
+    end
+    wait_scripts_empty(10000);
+    drain(10000);
+
+    // Random traffic on a handful of lines
+    bench.pool_positions = 3;
+    bench.pool_ranks = 1;
+    bench.pool_banks = 1;
+    bench.pool_rows = 2;
+    bench.pool_columns = 2;
+    for (int p = 0; p < PORTS; p++) begin
+      bench.set_random(p, 45, 45, 10, 0, 0, 15, 15, 40);
+      bench.rsp_mode[p] = RSP_RANDOM;
+      bench.rsp_percent[p] = 85;
+    end
+    wait_cycles(3000);
+    drain(20000);
+  endtask
+
+  // Landings of all channels at one port, then design review case R3
+  task automatic test_collide();
+    cms_params params;
+    params = new();
+    reset_dut(5);
+    params.set_fast(12, 15, 16000);
+    configure(params);
+    bench.max_read_latency = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      bench.add_target(0, c, c % 2, 60 + c);
+    bench.start_stream(0, 40, 0);
+    for (int p = 1; p < PORTS; p++) begin
+      bench.add_target(p, p, p % 2, 70 + p);
+      bench.add_target(p, (p + 1) % 4, 0, 80 + p);
+      bench.start_stream(p, 40, p - 1);
+    end
+    wait_cycles(1200);
+    drain(5000);
+
+    params.set_fast(20, 24, 16000);
+    configure(params);
+    bench.max_read_latency = 200;
+    for (int p = 0; p < PORTS; p++)
+      bench.stream_targets[p].delete();
+    bench.add_target(0, 1, 1, 90);
+    bench.add_target(0, 1, 1, 90);
+    bench.add_target(0, 1, 1, 90);
+    bench.add_target(0, 0, 0, 91);
+    bench.start_stream(0, 40, 0);
+    bench.add_target(1, 0, 0, 92);
+    bench.start_stream(1, 40, 0);
+    wait_cycles(1500);
+    drain(5000);
+    bench.max_read_latency = 0;
+  endtask
+
+  // Two ports on one channel, one per cascade position (R2, R9)
+  task automatic test_cascade();
+    cms_params params;
+    int rl1 [3];
+    string names [3];
+    params = new();
+    rl1 = '{25, 24, 26};
+    names = '{"r9_odd_gbps", "r2_even_gbps", "r9_even_gbps"};
+    reset_dut(7);
+    for (int phase = 0; phase < 3; phase++) begin
+      real rate;
+      real floor_rate;
+      params.set_fast(20, rl1[phase], 16000);
+      configure(params);
+      for (int p = 0; p < 2; p++) begin
+        bench.stream_targets[p].delete();
+        bench.add_target(p, 2, p, 120 + 4 * phase + p);
+        bench.start_stream(p, 28, 0);
+      end
+      wait_cycles(300);
+      measure(900);
+      rate = bench.rate_gbps(bench.window_lines[2] + 1, 900);
+      floor_rate = ((rl1[phase] - 20) % 4) != 0 ? 19.2 : 28.8;
+      floor_rate = floor_rate * 1.111 / period_ns;
+      $display("RL0 20 RL1 %0d: %0d lines on channel 2 in 900 cycles", rl1[phase], bench.window_lines[2]);
+      $display("FIGURE %s %0.2f", names[phase], bench.rate_gbps(bench.window_lines[2], 900));
+      if (rate < floor_rate - 0.005)
+        bench.bench_fail($sformatf("channel rate %0.2f GB/s with RL1-RL0=%0d, floor %0.2f",
+                             bench.rate_gbps(bench.window_lines[2], 900), rl1[phase] - 20, floor_rate));
+      drain(5000);
+    end
+  endtask
+
+  // R7: 64 reads outstanding on one port while doubly refused headers arrive back to back.
+  // Channel 1 reads position 1 with RL1 one below RL0, so the two channels land in alternate cycles.
+  task automatic test_outstanding();
+    cms_params params;
+    params = new();
+    reset_dut(3);
+    params.set_fast(40, 39, 16000);
+    configure(params);
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < SLOTS; s++)
+        bench.push_header(0, CMD_READ, s, 1'b0, 0,
+                    line_address(s % 2, s % 2, 0, round, 200 + round, s / 2), 0);
+      bench.push_header(0, CMD_READ, 63, 1'b1, 63, line_address(0, 0, 0, 5, 9, 9), 0);
+      for (int k = 0; k < 60; k++)
+        bench.push_header(0, CMD_READ, k, 1'b1, 63, line_address(1, 0, 0, 5, 9, k), 0);
+      bench.push_header(1, CMD_NONE, 0, 1'b1, 5, 0, 20);
+      wait_scripts_empty(5000);
+      drain(5000);
+    end
+    $display("port 0: longest run of completion reports %0d cycles, %0d reports next to a completion",
+             bench.longest_done_run[0], bench.done_with_report[0]);
+    if (bench.longest_done_run[0] < 32 || bench.done_with_report[0] < 20)
+      bench.bench_fail("landings and refusals did not overlap as intended");
+  endtask
+
+  // Long bench.rsp_ready back-pressure
+  task automatic test_backpressure();
+    cms_params params;
+    params = new();
+    reset_dut(9);
+    params.set_fast(14, 17, 4000);
+    configure(params);
+    bench.pool_positions = 3;
+    bench.pool_ranks = 3;
+    bench.pool_banks = 4;
+    bench.pool_rows = 2;
+    bench.pool_columns = 16;
+    for (int p = 0; p < PORTS; p++) begin
+      bench.set_random(p, 60, 15, 25, 0, 2, 5, 15, 64);
+      bench.rsp_mode[p] = RSP_STRETCH;
+      bench.rsp_percent[p] = 40 + 20 * p;
+    end
+    bench.rsp_run_level[1] = 1;
+    wait_cycles(4000);
+    for (int p = 0; p < PORTS; p++)
+      bench.rsp_mode[p] = RSP_RANDOM;
+    drain(20000);
+  endtask
+
+  // Refresh under steady traffic at the smallest tREFI
+  task automatic test_refresh();
+    cms_params params;
+    params = new();
+    reset_dut(4);
+    params.set_fast(16, 19, 256);
+    params.value[P_TRFC] = 40;
+    params.value[P_TRP] = 5;
+    params.value[P_TRCD] = 4;
+    params.value[P_TRAS] = 12;
+    params.value[P_TRC] = 18;
+    configure(params);
+    for (int p = 0; p < 2; p++) begin
+      bench.add_target(p, p, 0, 10);
+      bench.add_target(p, p + 2, 1, 11);
+      bench.start_stream(p, 32, 0);
+    end
+    bench.pool_positions = 3;
+    bench.pool_ranks = 3;
+    bench.pool_banks = 8;
+    bench.pool_rows = 4;
+    bench.pool_columns = 8;
+    bench.set_random(2, 40, 40, 20, 0, 0, 10, 15, 40);
+    bench.set_random(3, 40, 40, 20, 0, 0, 10, 15, 40);
+    wait_cycles(3200);
+    drain(10000);
+  endtask
+
+  // CONFIG in mid traffic, refused CONFIGs, and R6
+  task automatic test_config();
+    cms_params params;
+    params = new();
+
+    // R6: CONFIG on port 0 and READ on port 1 in the first ready bench.cycle
+    bench.reset_request = 6;
+    @(cycle_done);
+    while (bench.in_reset)
+      @(cycle_done);
+    params.set_fast(18, 21, 3000);
+    bench.push_config(0, params, 0);
+    bench.push_header(1, CMD_READ, 7, 1'b0, 0, line_address(2, 0, 0, 1, 5, 5), 0);
+    bench.push_header(2, CMD_CONFIG, 0, 1'b0, 0, 0, 0);
+    bench.push_write(3, line_address(3, 1, 0, 2, 6, 6), 0);
+    wait_until_ready(2000);
+    wait_scripts_empty(5000);
+    wait_for(WAIT_CONFIGURED, 20000, "first CONFIG");
+
+    bench.pool_positions = 3;
+    bench.pool_ranks = 3;
+    bench.pool_banks = 3;
+    bench.pool_rows = 3;
+    bench.pool_columns = 8;
+    bench.set_random(0, 40, 30, 15, 0, 2, 10, 15, 40);
+    bench.set_random(1, 40, 30, 15, 3, 2, 10, 15, 40);
+    bench.set_random(2, 40, 30, 15, 3, 2, 10, 15, 40);
+    bench.set_random(3, 40, 30, 15, 3, 2, 10, 15, 40);
+    bench.rsp_mode[2] = RSP_RANDOM;
+    bench.rsp_percent[2] = 80;
+    for (int k = 0; k < 5; k++) begin
+      wait_cycles(600);
+      bench.random_moderate_params(params);
+      bench.push_config(0, params, 0);
+      begin
+        int count_before;
+        count_before = bench.config_count;
+        while (bench.config_count == count_before)
+          @(cycle_done);
+      end
+    end
+    wait_cycles(400);
+    drain(20000);
+  endtask
+
+  // Framing and refusal cases, with R5 and R14
+  task automatic test_errors();
+    cms_params params;
+    logic [255:0] fake;
+    int unsigned line_a;
+    int unsigned line_b;
+    params = new();
+    reset_dut(5);
+
+    // Before the first CONFIG
+    bench.push_header(1, CMD_READ, 3, 1'b0, 0, line_address(0, 0, 0, 0, 1, 1), 0);
+    bench.push_header(2, CMD_CONFIG, 0, 1'b0, 0, 0, 0);
+    bench.push_beat(3, 1'b0, bench.rng.bits256(), 0);
+    bench.push_beat(3, 1'b0, bench.rng.bits256(), 0);
+    bench.push_write(0, line_address(1, 0, 1, 2, 3, 4), 0);
+    bench.push_header(1, CMD_NONE, 0, 1'b1, 4, 0, 2);
+    wait_scripts_empty(1000);
+    wait_cycles(200);
+
+    // R5: reset after WRITE header and beat 0
+    line_a = line_address(2, 0, 0, 4, 11, 12);
+    line_b = line_address(3, 1, 1, 5, 13, 14);
+    bench.push_header(0, CMD_WRITE, 0, 1'b0, 0, line_a, 0);
+    bench.push_beat(0, 1'b0, bench.rng.bits256(), 0);
+    bench.push_header(1, CMD_WRITE, 0, 1'b0, 0, line_b, 0);
+    bench.push_beat(1, 1'b0, bench.rng.bits256(), 0);
+    wait_scripts_empty(1000);
+    wait_cycles(3);
+    bench.reset_request = 3;
+    @(cycle_done);
+    while (bench.in_reset)
+      @(cycle_done);
+    params.set_fast(10, 13, 3000);
+    fake = params.make_header(bench.rng);
+    bench.push_beat(0, 1'b0, fake, 0);
+    fake = make_header(bench.rng, CMD_WRITE, 1, 1'b0, 0, line_a);
+    bench.push_beat(1, 1'b0, fake, 0);
+    bench.push_header(1, CMD_READ, 9, 1'b0, 0, line_b, 0);
+    bench.push_beat(1, 1'b0, bench.rng.bits256(), 0);
+    wait_until_ready(2000);
+    wait_scripts_empty(1000);
+    wait_cycles(10);
+    configure(params);
+
+    // A WRITE cut short by a header, and one cut before its first data beat
+    bench.push_header(2, CMD_WRITE, 0, 1'b0, 0, line_a, 0);
+    bench.push_beat(2, 1'b0, bench.rng.bits256(), 0);
+    bench.push_header(2, CMD_READ, 5, 1'b0, 0, line_a, 0);
+    bench.push_header(2, CMD_READ, 5, 1'b0, 0, line_a, 0);
+    bench.push_header(2, CMD_WRITE, 0, 1'b0, 0, line_b, 3);
+    bench.push_header(2, CMD_READ, 6, 1'b1, 5, line_b, 0);
+    bench.push_header(2, CMD_READ, 6, 1'b1, 5, line_b, 0);
+
+    // Refused releases and reads
+    bench.push_header(1, CMD_NONE, 0, 1'b1, 9, 0, 0);
+    bench.push_header(1, CMD_READ, 3, 1'b0, 0, line_address(0, 1, 0, 6, 2, 2), 0);
+    bench.push_header(1, CMD_NONE, 0, 1'b1, 3, 0, 0);
+    bench.push_header(1, CMD_NONE, 0, 1'b1, 3, 0, 0);
+    bench.push_header(1, CMD_READ, 4, 1'b0, 0, line_address(1, 1, 0, 6, 2, 3), 0);
+    bench.push_header(1, CMD_READ, 4, 1'b0, 0, line_address(1, 1, 0, 6, 2, 4), 0);
+    bench.push_header(1, CMD_READ, 4, 1'b1, 10, line_address(1, 1, 0, 6, 2, 4), 200);
+    bench.push_header(1, CMD_READ, 4, 1'b1, 4, line_address(1, 1, 0, 6, 2, 4), 0);
+    bench.push_header(1, CMD_READ, 4, 1'b1, 4, line_address(1, 1, 0, 6, 2, 4), 0);
+
+    // CONFIG refused on ports 1 to 3, stray data beats
+    bench.push_header(3, CMD_CONFIG, 0, 1'b0, 0, 0, 0);
+    bench.push_beat(3, 1'b0, bench.rng.bits256(), 0);
+    bench.push_header(3, CMD_CONFIG, 0, 1'b1, 2, 0, 0);
+    bench.push_header(2, CMD_CONFIG, 0, 1'b0, 0, 0, 40);
+    bench.push_header(1, CMD_CONFIG, 0, 1'b0, 0, 0, 40);
+
+    // R14: a burst of READs closed by a bare RELEASE
+    for (int k = 0; k < 8; k++)
+      bench.push_header(3, CMD_READ, 20 + k, k > 0, 19 + k, line_address(k % 4, k % 2, 1, 7, 30, k), 0);
+    bench.push_header(3, CMD_NONE, 0, 1'b1, 27, 0, 0);
+    bench.push_header(3, CMD_NONE, 0, 1'b1, 27, 0, 60);
+
+    // A WRITE carrying a RELEASE
+    bench.push_header(0, CMD_READ, 12, 1'b0, 0, line_address(2, 1, 1, 1, 1, 1), 0);
+    begin
+      logic [255:0] header;
+      header = make_header(bench.rng, CMD_WRITE, 0, 1'b1, 12, line_address(2, 1, 1, 1, 1, 1));
+      bench.push_beat(0, 1'b1, header, 0);
+      bench.push_beat(0, 1'b0, bench.rng.bits256(), 0);
+      bench.push_beat(0, 1'b0, bench.rng.bits256(), 0);
+    end
+    bench.push_header(0, CMD_READ, 13, 1'b0, 0, line_address(2, 1, 1, 1, 1, 1), 0);
+    wait_scripts_empty(5000);
+    wait_cycles(300);
+    drain(5000);
+  endtask
+
+  // Reset in mid traffic (R4), with R1 traffic
+  task automatic test_reset();
+    cms_params params;
+    link_event_kind_e kinds [3];
+    int lengths [3];
+    params = new();
+    kinds = '{EV_ACT, EV_REF, EV_WR};
+    lengths = '{1, 2, 20};
+    reset_dut(5);
+    for (int k = 0; k < 3; k++) begin
+      for (int l = 0; l < 3; l++) begin
+        longint seen;
+        link_event_t trigger;
+        int c;
+        int unsigned line;
+        params.set_fast(12 + l, 17 + k, 300);
+        params.value[P_TRFC] = 30;
+        params.value[P_TRAS] = 10;
+        params.value[P_TRC] = 16;
+        params.value[P_TWR] = 12;
+        configure(params);
+
+        // R1: two ports on two rows of one bank, others elsewhere
+        bench.pool_positions = 1;
+        bench.pool_ranks = 1;
+        bench.pool_banks = 1;
+        bench.pool_columns = 8;
+        bench.pool_rows = 1;
+        bench.set_random(0, 50, 50, 20, 0, 0, 5, 8, 40);
+        bench.set_random(1, 50, 50, 20, 0, 0, 5, 8, 40);
+        bench.set_random(2, 50, 40, 20, 0, 0, 5, 7, 40);
+        bench.set_random(3, 50, 40, 20, 0, 0, 5, 7, 40);
+        bench.random_row_base[0] = 500;
+        bench.random_row_base[1] = 501;
+        bench.random_row_base[2] = 600;
+        bench.random_row_base[3] = 601;
+        wait_cycles(120);
+
+        // Reset one frame after the next command of the kind
+        seen = bench.last_command_at[kinds[k]];
+        while (bench.last_command_at[kinds[k]] == seen || bench.last_command_at[kinds[k]] < bench.cycle - 2)
+          @(cycle_done);
+        trigger = bench.last_command[kinds[k]];
+        c = bench.last_command_channel[kinds[k]];
+        bench.reset_at = trigger.at + 3;
+        bench.reset_request = lengths[l];
+        for (int p = 0; p < PORTS; p++)
+          bench.generator[p] = GEN_OFF;
+        @(cycle_done);
+        while (bench.in_reset || bench.reset_request != 0)
+          @(cycle_done);
+
+        // WRITE to the same bank, other row, taken in bench.cycle R+600
+        line = line_address(c, trigger.rank >> 1, trigger.rank & 1, trigger.bank,
+                            (kinds[k] == EV_ACT ? int'(trigger.addr) : int'(trigger.addr >> 14)) + 7, 3);
+        bench.push_write(0, line, 0);
+        bench.script[0][1].gap = 0;
+        bench.script[0][2].gap = 0;
+        for (int s = 0; s < 4; s++)
+          bench.push_header(2, CMD_NONE, 0, 1'b1, s, 0, 0);
+        wait_until_ready(2000);
+        wait_scripts_empty(1000);
+        params.set_fast(10, 11, 300);
+        configure(params);
+        bench.push_header(1, CMD_READ, 0, 1'b0, 0, line, 0);
+        bench.push_header(3, CMD_READ, 0, 1'b0, 0, line, 0);
+        wait_scripts_empty(1000);
+        drain(5000);
+      end
+    end
+  endtask
+
+  initial begin
+    int value;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", value))
+      seed = value;
+    bench = new(seed, test_name);
+    bench.period_ns = period_ns;
+    rst_n = 1'b0;
+    req_valid = bench.req_valid;
+    req_head = bench.req_head;
+    req_data = bench.req_data;
+    rsp_ready = bench.rsp_ready;
+    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random(0);
+      "random2": test_random(1);
+      "hazard": test_hazard();
+      "collide": test_collide();
+      "cascade": test_cascade();
+      "outstanding": test_outstanding();
+      "backpressure": test_backpressure();
+      "refresh": test_refresh();
+      "config": test_config();
+      "errors": test_errors();
+      "reset": test_reset();
+      default: bench.bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
