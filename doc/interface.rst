@@ -531,8 +531,9 @@ expected cycle whatever ``up_valid`` is, and ignores beats at other cycles.
 With one port per channel and reads to one cascade position, a channel
 returns one line every two cycles, 28.8 GB/s at 900 MHz, and four channels
 115.2 GB/s. With two ports on one channel, one per cascade position, the rate
-is the same when RL0 and RL1 differ by an even number. With an odd difference
-every change of position on the link costs one cycle, and the channel
+is the same when RL0 and RL1 differ by a multiple of four. With any other
+difference the two positions cannot share the link without gaps, because a
+read can only start in a frame's first or third cycle, and the channel
 returns at least one line every three cycles (19.2 GB/s).
 
 

@@ -230,6 +230,31 @@ and at each claim (design review finding R9). With two cascade positions
 whose RL differ by an odd number, each change of position costs one link
 cycle.
 
+Pick order
+~~~~~~~~~~
+
+Within the oldest-first rule a few choices keep the link and the banks busy.
+
+* Reads to the cascade position with the shorter RL go first, so that no link
+  cycle is lost between positions, and ACTs for that position go first too.
+  Once the oldest read has stayed the oldest for three decisions, candidates
+  are ranked by age alone, and only its position is offered while its link
+  cycles are taken. This bounds how long a read of the longer position waits.
+* The oldest request in the queue is never passed at its bank. A PRE waits for
+  younger row hits to drain unless it belongs to the oldest request, so a
+  stream of hits cannot starve a miss.
+* Idle banks are closed. Once per frame one bank is checked, and it is
+  precharged if it is open, has no queued request and has had no command since
+  its last check. This keeps rows left open by earlier traffic from delaying
+  the next miss by a whole tRAS.
+* Each rank counts the refreshes it owes. A refresh waits while the rank has
+  queued hits and is forced when eight are owed.
+
+Two simplifications save logic at a small cost in latency. A request that
+finds its row already open still waits a full tRCD after the ACT, and tRC is
+kept by holding the PRE until tRC minus tRP after the ACT, which can be later
+than needed when tRC is more than tRAS plus tRP.
+
 Return calendar
 ~~~~~~~~~~~~~~~
 
@@ -285,11 +310,14 @@ priority when the claim comes round, and an unused claim expires. The
 scheduler marks the claimed cycles in its link window too, so that its own
 reads to other ports cannot take them.
 
-With RL between 8 and 40 the largest N is 9 frames. A read that stays its
-channel's oldest ready read for its port is granted at its claim unless
-another channel's claim already holds that cycle, in which case it claims
-again. The interface specification states the resulting bound of 13 frames
-from the first refusal.
+With RL between 8 and 40 the largest N is 9 frames. Each channel holds at
+most one pending claim. The claim is decided in the cycle after the refusal
+and reaches the scheduler one cycle later, which is still four frames before
+any tap can see it. A read that stays its channel's oldest ready read for its
+port is granted at its claim unless another channel's claim already holds
+that cycle, in which case it claims again. The interface specification states
+the bound of 13 frames from the first refusal. It rests on the pipeline model
+and the bench, not on a proof at full size.
 
 
 Return path
