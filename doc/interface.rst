@@ -453,7 +453,10 @@ A CONFIG accepted on port 0 in cycle C works as follows. Beats accepted on any
 port in cycles C and C+1 are processed normally, before the CONFIG takes
 effect. From cycle C+2 no port accepts a header. A port that is in the middle
 of a WRITE still takes that WRITE's data beats, so that the packet can
-complete and drain. The switch waits until every
+complete and drain. If the requester sends a header there instead, framing
+drops it and abandons the WRITE, as it always does. A second CONFIG taken on
+port 0 in cycle C+1 replaces the parameters of the first, and the two take
+effect together with one ``config_done`` report. The switch waits until every
 channel queue is empty, every granted read has landed, and every bank and
 rank timer has run out, then loads the parameters and reports ``config_done``
 on port 0 in some cycle X. Headers are taken again from cycle X+1. The refresh interval
@@ -530,11 +533,13 @@ expected cycle whatever ``up_valid`` is, and ignores beats at other cycles.
 
 With one port per channel and reads to one cascade position, a channel
 returns one line every two cycles, 28.8 GB/s at 900 MHz, and four channels
-115.2 GB/s. With two ports on one channel, one per cascade position, the rate
-is the same when RL0 and RL1 differ by a multiple of four. With any other
-difference the two positions cannot share the link without gaps, because a
-read can only start in a frame's first or third cycle, and the channel
-returns at least one line every three cycles (19.2 GB/s).
+115.2 GB/s. With two ports on one channel, one per cascade position, and RL0
+and RL1 differing by a multiple of four, the channel returns at least
+27.6 GB/s. The two streams then share a queue of six entries, and the oldest
+read now and then blocks the link for a cycle. With any other difference the
+two positions cannot share the link without gaps, because a read can only
+start in a frame's first or third cycle, and the channel returns at least one
+line every three cycles (19.2 GB/s).
 
 
 Ordering

@@ -104,9 +104,14 @@ read buffer at the end of the decode cycle, so the next header already sees
 the change.
 
 Decoded requests (READ header, WRITE header, data beat, or the abort of a
-WRITE cut short) enter a small queue toward the crossbar. ``req_ready`` is a
-register, so the port drops it early enough that the beats already on their
-way always fit. A CONFIG on port 0 goes from the decode cycle straight to
+WRITE cut short) enter a queue of three entries toward the crossbar.
+``req_ready`` is a register, so the port drops it early enough that the beats
+already on their way always fit, counting a pop in the same cycle.
+
+During a CONFIG hold a port that is in the middle of a WRITE opens
+``req_ready`` every other cycle, so that the WRITE can finish. A registered
+ready cannot tell a data beat from a header in advance, so a requester that
+sends a header there has it taken and dropped, and the WRITE is abandoned. A CONFIG on port 0 goes from the decode cycle straight to
 ``cms_config``, and the ports stop taking headers two cycles after it was
 taken.
 
@@ -194,7 +199,10 @@ yet include the frame just built. The scheduler keeps the commands picked but
 not yet in the flags (bank, rank, kind, slot cycle) and masks every pick
 against them: no PRE or ACT to a bank with a column command in flight, no
 column command to a bank with a PRE or ACT in flight, no RD to a rank with a WR
-in flight, and no ACT to a rank with an ACT in flight. This closes design
+in flight, and no ACT to a rank with an ACT in flight. A PREA counts as a PRE
+to every bank of its rank, and a refresh PREA waits while any column command
+or slot 1 candidate of the rank is in flight, because the message model found
+a PREA landing in the same frame as a read of its rank. This closes design
 review finding R1.
 
 Timers
@@ -365,8 +373,10 @@ Response port
 ~~~~~~~~~~~~~
 
 The SRAM data goes into the response pin registers, or into a skid buffer
-behind them while ``rsp_ready`` is low. Together they hold four beats, which
-covers the credit loop at one beat per cycle.
+behind them while ``rsp_ready`` is low. Together they hold five beats. The
+credits come back from a registered copy of ``rsp_ready``, which makes the
+loop one cycle longer, and with four beats a port drained only four beats in
+five cycles.
 
 
 Configuration
@@ -374,9 +384,11 @@ Configuration
 
 ``cms_config`` holds the timing parameters with their reset values. A CONFIG
 taken on port 0 holds every port's headers, waits until all ports, the
-crossbar and all schedulers report idle (empty queues, no read in flight,
-every timer run out), loads the parameters, sends ``config_done`` and lets
-headers in again. A flag records that a CONFIG has taken effect since reset,
+crossbar and all schedulers have reported idle (empty queues, no read in
+flight, every timer run out) for three cycles in a row, loads the
+parameters, sends ``config_done`` and lets headers in again. The three
+cycles cover the hand-overs between units, where a request shows for one
+cycle in no unit's idle report. A flag records that a CONFIG has taken effect since reset,
 and READs are refused until it is set (design review finding R6).
 
 

@@ -135,8 +135,6 @@ against six cycles for column commands and three for row commands.
      - 24 cycles
    * - RL0, RL1
      - set per run, see below
-   * - HIT_PASSES
-     - 2
 
 The DIMM side checks every command at its own slot cycle: ACT only to a
 closed bank after tRP, tRC and tRFC, PRE and PREA only to an open bank after
@@ -173,17 +171,23 @@ A refresh becomes due at any time from REFRESH_GAP cycles after the rank's
 last REF, and it is always forced. The model leaves out the refresh interval
 counters, postponing, the rule of one REF in every 9 x tREFI, tRRD and tFAW
 (each rank has one bank), the write data frame, the request crossbar and the
-read buffers.
+read buffers. Of the plan's pick order it has the rule for the oldest request
+at its bank, but not the preference for the shorter RL, the closing of idle
+banks or the limit of one pending claim per channel. Every refused candidate
+may leave a claim, and a read waiting only for the link holds back younger
+reads of the other position at once, not after three decisions.
 
 
 Results
 -------
 
 These are the runs of ``make model`` on the 15-core build machine with four
-checker threads, shared with other jobs. The whole target took 6 minutes 43
-seconds with compilation, so the message model takes about 3.5 minutes and
-the pipeline model about 1.2 minutes. ``make model-faults`` took 3 minutes
-14 seconds.
+checker threads, shared with other jobs. The whole target took 7 minutes
+with compilation, about 3.7 minutes for the message model and 1.3 minutes for
+the pipeline model, and ``make model-faults`` took 3 minutes 35 seconds. The
+pick rule for the oldest request changed after that run, and the pipeline
+rows below come from a second run of every pipeline configuration and fault
+with the final model.
 
 .. list-table::
    :header-rows: 1
@@ -196,27 +200,27 @@ the pipeline model about 1.2 minutes. ``make model-faults`` took 3 minutes
    * - messages
      - two ports, one slot, one line
      - 1,635,030
-     - 39 s
+     - 42 s
      - no error
    * - messages_slots
      - port 0 alone, two slots, two lines
      - 1,789,435
-     - 170 s
+     - 175 s
      - no error
    * - pipeline_banks
-     - scenario 1, RL0 2, RL1 5, WAIT_BOUND 20
-     - 788,002
-     - 16 s
+     - scenario 1, RL0 2, RL1 5, WAIT_BOUND 18
+     - 403,840
+     - 8 s
      - no error
    * - pipeline_positions_rl1
      - scenario 2, RL0 2, RL1 3, WAIT_BOUND 3
      - 11,997
-     - 1 s
+     - under 1 s
      - no error
    * - pipeline_positions_rl2
      - scenario 2, RL0 2, RL1 4, WAIT_BOUND 3
      - 12,479
-     - 1 s
+     - under 1 s
      - no error
    * - pipeline_positions_rl5
      - scenario 2, RL0 2, RL1 7, WAIT_BOUND 4
@@ -226,11 +230,11 @@ the pipeline model about 1.2 minutes. ``make model-faults`` took 3 minutes
    * - pipeline_contention
      - scenario 3, RL0 2, RL1 6, WAIT_BOUND 7, REFUSAL_BOUND 4
      - 2,124,349
-     - 51 s
+     - 47 s
      - no error
 
 The bounds in the table are the smallest that pass. In scenario 1 a watched
-read waits at most 20 frames (19 fails), most of it behind refresh and row
+read waits at most 18 frames (17 fails), most of it behind refresh and row
 changes. In scenario 2 it waits at most 3 frames for RL differences of 1 and
 2, and 4 frames for a difference of 5 (one less fails each time). In scenario
 3 with claims it is refused at most 4 times (3 fails) and waits at most
@@ -273,7 +277,7 @@ Each fault switch makes its model fail.
      - Reads of the other cascade position may pass a read that waits for the link
      - watched read waits too long
    * - pipeline 5
-     - Row hits may pass an older miss without limit
+     - Row hits may pass the oldest request at its bank
      - watched read waits too long
    * - pipeline 6
      - A refresh PREA is not masked against column commands in flight
@@ -295,13 +299,14 @@ rule): a read to bank 0 row 1 waits while row 0 is open, and one read to row
 0 arrives in every frame, is granted in slot 1 and masks the PRE of that
 frame. The row 1 read is never served while the stream goes on.
 
-We propose a pass limit. A row hit that is younger than a miss to the same
-bank is not offered once ``HIT_PASSES`` column commands to that bank have
-passed the miss, and the count restarts with the bank's next ACT. With a
-limit of 2 a watched read in scenario 1 waits at most 20 frames, refresh
-included. The bench test is one port streaming reads to one open row while a
-read to another row of the same bank waits, and that read must complete
-within the stated bound.
+The plan's pick order now closes this. The oldest request in the queue is
+never passed at its bank, and a PRE for any other request waits until the
+younger hits to its bank have drained. The model uses this rule, and a
+watched read in scenario 1 then waits at most 18 frames, refresh included. A
+limit of two hits passing a miss, which an earlier version of the model
+used, gave 20 frames. The bench test is one port streaming reads to one open
+row while a read to another row of the same bank waits, and that read must
+complete within the stated bound.
 
 Odd RL difference starves a cascade position
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,7 +323,9 @@ line every three cycles holds for the channel, but not for the waiting read.
 We propose that a read is not offered while an older read of the other cascade
 position in the same channel is ready except for the link. The older read
 then goes at the first gap that fits it. With this rule scenario 2 passes for
-RL differences of 1, 2 and 5. The bench test is design review
+RL differences of 1, 2 and 5. The plan's pick order now states a similar rule
+that starts after the oldest read has stayed the oldest for three decisions,
+and the model has not been run with that delay. The bench test is design review
 finding R9's traffic with RL differences of 3 and 5, each read completing
 within the stated bound.
 
@@ -440,7 +447,8 @@ model's small ones, and a bench test keeps their differences at legal values
    * - Hit stream
      - A read to bank 0 row 1 waits while one read a frame arrives for the
        open row 0
-     - The row 1 read is granted after at most ``HIT_PASSES`` hits
+     - The row 1 read is granted once it is the oldest request, and no
+       later hit passes it
    * - Refresh under a read
      - A read to an open row is granted, and the rank's refresh falls due
        before the frame is built

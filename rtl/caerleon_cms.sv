@@ -2,7 +2,7 @@
 module caerleon_cms
   import cms_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 6
 ) (
   input  logic         clk_core,
   input  logic         rst_n,

@@ -123,7 +123,7 @@ package cms_pkg;
   localparam int RSP_BEATS = 5;
 
   // Request port queue toward the crossbar
-  localparam int PORT_QUEUE_DEPTH = 4;
+  localparam int PORT_QUEUE_DEPTH = 3;
 
   // Request kinds from the port queues
   typedef enum logic [1:0] {

@@ -153,7 +153,7 @@ module cms_rdbuf
     end
   end
 
-  // SRAM 0: landing writes win, release reads fill the free cycles
+  // SRAM 0 landing writes and first reads
   always_ff @(posedge clk) begin
     if (reset) begin
       sram0_ce_q <= 1'b0;
@@ -183,8 +183,9 @@ module cms_rdbuf
     sram0_wdata_q <= land0_data;
   end
 
-  // SRAM 1: a landing beat 1 never meets the second read of a line, because
-  // its beat 0 would have kept SRAM 0 busy in the cycle of the pick.
+  // SRAM 1 landing writes and second reads. A landing beat 1 never meets the
+  // second read of a line, because its beat 0 would have kept SRAM 0 busy in
+  // the cycle of the pick.
   always_ff @(posedge clk) begin
     if (reset) begin
       sram1_ce_q <= 1'b0;

@@ -1,9 +1,9 @@
-// Requester port: pin registers, framing, header decode against the read
-// buffer's slot states, status reports and a short queue toward the request
-// crossbar. The decode never stalls, so every report leaves two cycles after
-// its beat. req_ready is a register, dropped whenever the queue could not take
-// the beats already on their way, and while headers are held for a CONFIG it
-// opens only for the remaining data beats of a WRITE.
+// The requester port holds the pin registers, the framing, the header decode
+// against the read buffer's slot states, the status reports and a short queue
+// toward the request crossbar. The decode never stalls, so every report
+// leaves two cycles after its beat. req_ready is a register, dropped whenever
+// the queue could not take the beats already on their way, and while headers
+// are held for a CONFIG it opens only for the remaining data beats of a WRITE.
 module cms_req_port
   import cms_pkg::*;
 #(
@@ -281,10 +281,10 @@ module cms_req_port
       count_q <= '0;
     end else begin
       if (push) begin
-        write_pointer_q <= write_pointer_q + 2'd1;
+        write_pointer_q <= (write_pointer_q == 2'(DEPTH - 1)) ? 2'd0 : write_pointer_q + 2'd1;
       end
       if (pop) begin
-        read_pointer_q <= read_pointer_q + 2'd1;
+        read_pointer_q <= (read_pointer_q == 2'(DEPTH - 1)) ? 2'd0 : read_pointer_q + 2'd1;
       end
       count_q <= count_q + 3'(push) - 3'(pop);
     end
@@ -298,15 +298,16 @@ module cms_req_port
 
   assign port_idle = (count_q == 3'd0) && (framing_q == EXPECT_HEADER) && !beat;
 
-  // Ready for the next cycle. The beat in decode and one more taken in this
-  // cycle must still fit, pops aside. During a header hold only a WRITE's
-  // data beats may come in, and only when no beat can be on its way, since
-  // we cannot tell a data beat from a header before it is taken.
+  // Ready for the next cycle. The beat in decode, one more taken in this
+  // cycle and one in the next must fit, counting this cycle's pop, so that a
+  // queue of three runs at one beat per cycle. During a header hold only a
+  // WRITE's data beats may come in, and only when no beat can be on its way,
+  // since we cannot tell a data beat from a header before it is taken.
   logic [3:0] room_needed;
   logic       room;
   logic       open;
 
-  assign room_needed = 4'(count_q) + 4'(push) + 4'(rp_req_ready) + 4'd1;
+  assign room_needed = 4'(count_q) - 4'(pop) + 4'(push) + 4'(rp_req_ready) + 4'd1;
   assign room = (room_needed <= 4'(DEPTH));
   assign open = !hold_headers || (framing_next != EXPECT_HEADER && !rp_req_ready);
 

@@ -24,7 +24,8 @@ module cms_ret_xbar
   output logic [NUM_PORTS-1:0][255:0]          land1_data
 );
 
-  // The link's valid bit is ignored: the calendar alone says which cycles carry beats
+  // We ignore the link's valid bit, because the calendar alone says which
+  // cycles carry beats.
   logic up_valid_unused;
 
   assign up_valid_unused = ^ch_up_valid;

@@ -316,6 +316,10 @@ module caerleon_cms_tb;
     // Checks that tests switch on
     int max_read_latency = 0;
     int latency_checks = 0;
+    int read_bound [PORTS][SLOTS];
+    int read_latency [PORTS][SLOTS];
+    int bound_checks = 0;
+    longint refresh_seen [CHANNELS][4];
     longint max_cycles = 60000;
     longint last_progress = 0;
 
@@ -382,6 +386,7 @@ module caerleon_cms_tb;
               if (problem != "")
                 bench_fail($sformatf("channel %0d: %s", c, problem));
             end
+            EV_PREA, EV_REF: refresh_seen[c][ev.rank] = ev.at;
             EV_BEAT1: begin
               landings[c].push_back(ev);
               if (ev.at >= measure_from && ev.at < measure_to)
@@ -469,6 +474,7 @@ module caerleon_cms_tb;
             if (max_read_latency > 0 && cycle - model.slot[p][s].header_cycle > max_read_latency)
               bench_fail($sformatf("port %0d slot %0d: READ accepted in cycle %0d reported only in cycle %0d",
                                    p, s, model.slot[p][s].header_cycle, cycle));
+            check_read_bound(p, s, c);
             problem = model.land(p, s, cycle, ev.line, version, ev.command_cycle);
             if (problem != "")
               bench_fail(problem);
@@ -490,6 +496,24 @@ module caerleon_cms_tb;
                                  c, ev.addr, ev.at, ev.at + 4));
         end
       end
+    endfunction
+
+    // Completion within the bound that the test set for the slot, unless a refresh of the rank came between
+    function void check_read_bound(int p, int s, int c);
+      longint accepted;
+      int rank;
+      accepted = model.slot[p][s].header_cycle;
+      rank = int'((model.slot[p][s].addr >> 12) & 3);
+      read_latency[p][s] = int'(cycle - accepted);
+      if (read_bound[p][s] <= 0)
+        return;
+      if (refresh_seen[c][rank] < accepted) begin
+        bound_checks++;
+        if (cycle - accepted > read_bound[p][s])
+          bench_fail($sformatf("port %0d slot %0d: READ of line %h accepted in cycle %0d reported in cycle %0d, bound %0d cycles",
+                               p, s, model.slot[p][s].addr, accepted, cycle, read_bound[p][s]));
+      end
+      read_bound[p][s] = 0;
     endfunction
 
     // Status reports
@@ -1172,8 +1196,11 @@ module caerleon_cms_tb;
         random_channels[p] = 15;
         random_occupancy[p] = 32;
         random_row_base[p] = 100;
-        for (int s = 0; s < SLOTS; s++)
+        for (int s = 0; s < SLOTS; s++) begin
           first_present[p][s] = NEVER;
+          read_bound[p][s] = 0;
+          read_latency[p][s] = 0;
+        end
         done_run[p] = 0;
         longest_done_run[p] = 0;
         done_with_report[p] = 0;
@@ -1187,8 +1214,11 @@ module caerleon_cms_tb;
       end
       for (int k = 0; k < 8; k++)
         last_command_at[k] = NEVER;
-      for (int c = 0; c < CHANNELS; c++)
+      for (int c = 0; c < CHANNELS; c++) begin
         window_lines[c] = 0;
+        for (int r = 0; r < 4; r++)
+          refresh_seen[c][r] = NEVER;
+      end
     endfunction
 
   endclass
@@ -1536,7 +1566,7 @@ module caerleon_cms_tb;
       wait_cycles(300);
       measure(900);
       rate = bench.rate_gbps(bench.window_lines[2] + 1, 900);
-      floor_rate = ((rl1[phase] - 20) % 4) != 0 ? 19.2 : 28.8;
+      floor_rate = ((rl1[phase] - 20) % 4) != 0 ? 19.2 : 27.6;
       floor_rate = floor_rate * 1.111 / period_ns;
       $display("RL0 20 RL1 %0d: %0d lines on channel 2 in 900 cycles", rl1[phase], bench.window_lines[2]);
       $display("FIGURE %s %0.2f", names[phase], bench.rate_gbps(bench.window_lines[2], 900));
