@@ -16,6 +16,7 @@ help:
 	@echo "make ci        CI: sign-off function checks, flow to global placement, equivalence, early sign-off, floorplan check"
 	@echo "make function  sign-off lock, design and bench checks on the RTL"
 	@echo "make model     protocol models (outside CI)"
+	@echo "make layout    clock tree, routing, ECO, final DEF and GDS, picture and clock report (outside CI)"
 
 # Sign-off on the RTL
 FUNCTION_CHECKS ?= lock,design,bench

@@ -27,7 +27,7 @@ $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_DIR)/2_scan.def &: flow/stages/scan.tcl \
 	$(call run_stage,scan,2_scan)
 	grep "^scan:" $(LAYOUT_DIR)/2_scan.log
 
-$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/reports/3_place.rpt $(LAYOUT_DIR)/scan_chains.txt &: \
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/reports/3_place.rpt $(LAYOUT_DIR)/scan_chains_place.txt &: \
     flow/stages/place.tcl flow/caerleon_cms/scan_chains.tcl flow/lib/report.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_INPUTS)
 	$(call run_stage,place,3_place)
 	grep "^scan:" $(LAYOUT_DIR)/3_place.log
@@ -69,3 +69,5 @@ check-floorplan-fault: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl $(F
 	    else \
 	        echo "check_floorplan did not catch the moved pin (exit $$status)"; exit 1; \
 	    fi
+
+include flow/backend.mk

@@ -72,9 +72,9 @@ for {set i 0} {$i < 4} {incr i} {
       set ok 0
       set detail "[$inst getName] is [$inst getOrient], not [lindex $floorplan(orient) $i]"
     }
-    if {$last_y ne "" && [$box yMax] != $last_y} {
+    if {$last_y ne "" && [$box yMax] != $last_y - round($floorplan(stack_gap) * $dbu)} {
       set ok 0
-      set detail "[$inst getName] does not sit right under the SRAM above it"
+      set detail "[$inst getName] does not sit the stack gap under the SRAM above it"
     }
     if {[$box yMin] % round($floorplan(track) * $dbu) != 0} {
       set ok 0

@@ -50,7 +50,7 @@ set tap_count [expr {$rows * ($row_length / (2.0 * $taps(distance)) + 6)}]
 set core_area [expr {($cell_area + $sram_area + $tap_count * $tap_area) / $floorplan(utilization)}]
 set height [expr {sqrt($core_area / $floorplan(aspect))}]
 
-set stack_height [expr {4 * $sram_height}]
+set stack_height [expr {4 * $sram_height + 3 * $floorplan(stack_gap)}]
 set height [expr {max($height, $stack_height + 2 * $floorplan(band_min))}]
 set height [expr {ceil($height / $floorplan(grid_y)) * $floorplan(grid_y)}]
 set width [expr {round($floorplan(aspect) * $height / $floorplan(grid_x)) * $floorplan(grid_x)}]
@@ -65,7 +65,10 @@ source $kit(platform)/openRoad/make_tracks.tcl
 
 # SRAM columns
 # Each pair of columns sits back to back, one logic column in from the middle.
-# The mirrored column moves 4 nm east, so that its pins also span an M5 track.
+# The SRAMs' obstructions fill M1 to M4 up to their edges, and M4 wants 72 nm
+# beside wide metal, so the SRAMs of a stack stand two M4 tracks apart. The
+# mirrored column moves two M5 tracks and 4 nm east, so that its pins also span
+# an M5 track.
 set centre [expr {$margin + $width / 2}]
 set logic_width [expr {($width - 4 * $sram_width) / 4}]
 set stack_y [snap [expr {$margin + ($height - $stack_height) / 2}] $floorplan(track)]
@@ -73,7 +76,7 @@ set stack_top [expr {$stack_y + $stack_height}]
 set pair_x [list \
   [snap [expr {$centre - $logic_width - 2 * $sram_width}] $floorplan(track)] \
   [snap [expr {$centre + $logic_width}] $floorplan(track)]]
-set shift 0.004
+set shift $floorplan(pair_gap)
 set pair_width [expr {2 * $sram_width + $shift}]
 set column_x {}
 foreach x $pair_x {
@@ -92,6 +95,7 @@ for {set i 0} {$i < 4} {incr i} {
     place_macro -macro_name [lindex $matches 0] -exact \
       -location [list [lindex $column_x $i] $y] \
       -orientation [lindex $floorplan(orient) $i]
+    set y [expr {$y - $floorplan(stack_gap)}]
   }
 }
 foreach inst $srams {

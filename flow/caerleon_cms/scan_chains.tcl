@@ -1,6 +1,5 @@
 # Scan chains stitched by placement
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -35,7 +34,22 @@ set outputs [lsort -integer -index 1 $outputs]
 
 # Order within a band
 # The chain snakes through columns a few microns wide, up one column and down
-# the next, from west to east.
+# the next, from west to east. Once the tree is built, it takes the flops of
+# one clock leaf in a row and the leaves from west to east, so that few links
+# join flops of different leaves and need hold buffers.
+proc snake {flops column} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set slot [expr {$x / $column}]
+    set height [expr {$slot % 2 ? -$y : $y}]
+    lappend keyed [list $inst $slot $height]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  return [lmap flop $keyed {lindex $flop 0}]
+}
+
 set column [expr {round($scan(column) * $dbu)}]
 set first 0
 set order {}
@@ -44,20 +58,25 @@ for {set rank 0} {$rank < $chains} {incr rank} {
   set band [lrange $flops $first [expr {$first + $size - 1}]]
   incr first $size
 
-  set keyed {}
-  foreach flop $band {
-    lassign $flop inst x y
-    set slot [expr {$x / $column}]
-    set height [expr {$slot % 2 ? -$y : $y}]
-    lappend keyed [list $inst $slot $height]
+  if {$scan(by_leaf)} {
+    set leaves {}
+    foreach flop $band {
+      dict lappend leaves [[[lindex $flop 0] findITerm $scan(clock_pin)] getNet] $flop
+    }
+    set ranked {}
+    dict for {net members} $leaves {
+      set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}]
+      lappend ranked [list $x [snake $members $column]]
+    }
+    set insts [concat {*}[lmap leaf [lsort -integer -index 0 $ranked] {lindex $leaf 1}]]
+  } else {
+    set insts [snake $band $column]
   }
-  set keyed [lsort -integer -index 2 $keyed]
-  set keyed [lsort -integer -index 1 $keyed]
   set chain [lindex $inputs $rank 0]
   if {[lindex $outputs $rank 0] != $chain} {
     puts "scan: chain $chain ends at the output of another rank"
   }
-  dict set order $chain [lmap flop $keyed {lindex $flop 0}]
+  dict set order $chain $insts
 }
 
 # Stitching

@@ -26,6 +26,8 @@ set floorplan(grid_y) 2.160
 set floorplan(track) 0.048
 set floorplan(pin_keepout) 3.0
 set floorplan(band_min) 2.16
+set floorplan(stack_gap) 0.096
+set floorplan(pair_gap) 0.100
 set floorplan(centre_gap) 1.0
 # SRAM stacks, north to south, and the orientation of each slice's column
 set floorplan(stack) {*wrbuf%d*sram0* *wrbuf%d*sram1* *rdbuf%d*sram0* *rdbuf%d*sram1*}
@@ -54,7 +56,9 @@ set scan(in_pin) SI
 set scan(out_pin) QN
 set scan(out_buffer) BUF*
 set scan(column) 5.0
-set scan(order_file) scan_chains.txt
+set scan(clock_pin) CLK
+set scan(by_leaf) 0
+set scan(order_file) scan_chains_place.txt
 
 # Placement
 set place(density) 0.62
@@ -77,12 +81,31 @@ set clock(wire_layer) M5
 set clock(trunk_cell) BUFx16f_ASAP7_75t_L
 set clock(tap_cell) BUFx12f_ASAP7_75t_L
 set clock(tap_rows) {0.25 0.75}
-set clock(centre_taps) {0.25 0.75}
+set clock(tap_columns) {0.25 0.75}
+set clock(trunk_width) 2
 set clock(max_skew) 20
+set clock(max_slew) 60
 set clock(sram_advance) 60
+set clock(sram_margin) 10
+set clock(port_window) 30
+set clock(insertion_aim) 300
 set clock(sram_pin) clk
+set clock(sram_cell) BUFx12f_ASAP7_75t_L
 set clock(gate_pattern) ICG*
 
 # Timing repair
-set repair(hold_margin) 10
-set repair(slvt_tag) _SL
+# Short register-to-register paths of the data buses take many hold buffers,
+# so we let hold repair add up to 40% of the cells.
+set repair(hold_margin) 5
+set repair(hold_buffer_pct) 40
+
+# Final database
+# Decap cells first, then plain fill for the gaps that are left, in the
+# flavour of the cells beside each gap.
+set final(fillers) {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend final(fillers) ${cell}_ASAP7_75t_$vt
+  }
+}
+set final(physical_cells) {TAPCELL_ASAP7_75t_L DECAP* FILLER*}

@@ -45,12 +45,39 @@ proc load_netlist {} {
   apply_kit_settings
 }
 
-proc load_stage {name} {
+# Each corner's Liberty under a corner of its own name. The SRAM has a
+# typical view only, which serves every corner.
+proc read_corner_libs {corners} {
+  global kit design
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach vt $design(vts) {
+      foreach lib [lsort [glob $kit(platform)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${corner}_nldm_*]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    read_liberty -corner $corner $kit(platform)/lib/NLDM/$design(sram).lib
+  }
+}
+
+proc load_stage {name {corners {}}} {
   global design
-  read_kit_libs
+  if {[llength $corners] > 0} {
+    read_corner_libs $corners
+  } else {
+    read_kit_libs
+  }
   read_db $design(out)/$name.odb
   read_sdc $design(sdc)
   apply_kit_settings
+}
+
+# Constraints behind the tree, where port budgets count from the mean clock
+# arrival
+proc read_constraints {} {
+  global design
+  set ::clock_tree_built 1
+  read_sdc $design(sdc)
 }
 
 proc save_stage {name} {
@@ -58,4 +85,12 @@ proc save_stage {name} {
   file mkdir $design(out)
   write_db $design(out)/$name.odb
   write_def $design(out)/$name.def
+}
+
+# Extracted wires for the timer, through a SPEF that later sessions can read
+proc read_extracted {name} {
+  global design kit
+  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+  write_spef $design(out)/$name.spef
+  read_spef $design(out)/$name.spef
 }

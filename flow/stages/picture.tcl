@@ -1,4 +1,4 @@
-# Picture of the placed design
+# Picture of a placed or routed design
 
 source flow/caerleon_cms/setup.tcl
 source flow/lib/kit.tcl
@@ -17,6 +17,7 @@ proc take_picture {path} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/Pins" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true

@@ -1,0 +1,66 @@
+# Clock tree and timing repair behind it
+
+source flow/caerleon_cms/setup.tcl
+source flow/lib/kit.tcl
+source flow/lib/macros.tcl
+source flow/lib/report.tcl
+load_stage 3_place $design(corners)
+
+set_routing_layers -signal $place(min_layer)-$place(max_layer) \
+  -clock $place(clock_min_layer)-$place(max_layer)
+set_wire_rc -clock -layer $clock(wire_layer)
+
+# Trunk
+source flow/caerleon_cms/clock.tcl
+detailed_placement
+foreach inst $trunk {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [concat [lmap inst $trunk {$inst getName}] [lmap net $trunk_nets {$net getName}]]
+
+# Trunk wires at double width and spacing, for less resistance
+set factor *$clock(trunk_width)
+create_ndr -name clock_trunk -width [list M4:M7 $factor] -spacing [list M4:M7 $factor]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Tree below the taps
+# Nets behind clock gates get a tree only when they are listed. We build them
+# first, so that the trees under the taps see their delay and clock the gates
+# that much earlier.
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match $clock(gate_pattern) [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated [$net getName]
+    }
+  }
+}
+clock_tree_synthesis -clk_nets $gated -max_skew $clock(max_skew) -max_slew $clock(max_slew) \
+  -buf_list $::kit_clock_buffers
+clock_tree_synthesis -clk_nets $tap_nets -max_skew $clock(max_skew) -max_slew $clock(max_slew) \
+  -buf_list $::kit_clock_buffers
+detailed_placement
+
+# Scan chains again, leaf by leaf
+set scan(by_leaf) 1
+set scan(order_file) scan_chains.txt
+source flow/caerleon_cms/scan_chains.tcl
+
+# SRAM clocks
+read_constraints
+source flow/caerleon_cms/sram_clock.tcl
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin [dict get $::kit_setup_margin cts]
+repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffer_pct)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+save_stage 4_cts
+report_stage 4_cts
