@@ -19,7 +19,7 @@ help:
 	@echo "make layout    clock tree, routing, ECO, final DEF and GDS, picture and clock report (outside CI)"
 
 # Sign-off on the RTL
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants,goals
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 

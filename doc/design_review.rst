@@ -34,7 +34,8 @@ Findings of the plan review
      - Pipeline model (in-flight masking, bank table). Bench: the DIMM model
        checks every command against bank state and timers, with two ports
        interleaving two rows of one bank.
-     - Open until both have run.
+     - Pipeline model passes and finds the fault with the masking off.
+       Bench run ``reset`` passes with no DIMM-rule error in any run.
    * - R2
      - critical
      - Return records queued in grant order. With RL(1) = RL(0) + 5, a
@@ -43,7 +44,8 @@ Findings of the plan review
      - A return calendar per channel, indexed by the landing cycle.
      - Bench: two ports on one channel, one per cascade position, RL
        differences of 4 and 5, every released line checked. Pipeline model.
-     - Open until run.
+     - Bench run ``cascade`` passes. Pipeline model passes and finds the
+       fault with a queue in place of the calendar.
    * - R3
      - critical
      - A channel whose read has the longer RL decides each landing cycle a
@@ -54,7 +56,9 @@ Findings of the plan review
        specification states the bound (13 frames).
      - Bench: the finding's traffic (RL0 = 20, RL1 = 24), every READ done
        within 200 cycles. Pipeline model with a refusal counter.
-     - Open until run.
+     - Bench run ``collide`` passes. Pipeline model passes with at most four
+       refusals per read, and finds the fault with claims off. The 13-frame
+       bound is not proved at full size.
    * - R4
      - critical
      - A reset in mid-traffic clears the bank table but not the DIMMs. The
@@ -66,7 +70,7 @@ Findings of the plan review
      - Bench with a DIMM model that is not reset: reset pulses of 1, 2 and 20
        cycles a frame after an ACT, a REF and a WR, and an access to the
        same bank, other row, in the first ready cycle.
-     - Open until run. The first access is a WRITE, see R16.
+     - Bench run ``reset`` passes. The first access is a WRITE, see R16.
    * - R5
      - critical
      - Reset during a write packet. After reset the port takes the held data
@@ -77,7 +81,7 @@ Findings of the plan review
        short.
      - Bench: reset after the first data beat, with the second decoding as a
        CONFIG and as a WRITE; a write cut short without reset.
-     - Open until run.
+     - Bench run ``errors`` passes.
    * - R6
      - major
      - No RL reset value is safe. A READ issued under the default RL returns
@@ -86,7 +90,7 @@ Findings of the plan review
        effect. Port 0's status interface reports when it has.
      - Bench: CONFIG on port 0 and READ on port 1 in the first ready cycle,
        with the DIMM model's RL different from the default.
-     - Open until run.
+     - Bench run ``config`` passes.
    * - R7
      - major
      - Completions and refusals share one report per cycle with no
@@ -96,7 +100,7 @@ Findings of the plan review
        after it was taken.
      - Bench: 64 reads outstanding on one port across two channels landing
        every cycle, while headers refused in both parts arrive back to back.
-     - Open until run.
+     - Bench run ``outstanding`` passes.
    * - R8
      - major
      - One candidate per channel. Heads of the four queues often go to the
@@ -106,7 +110,10 @@ Findings of the plan review
        matches channels to ports greedily in rotating order.
      - Bench: four sequential streams with 25% random gaps, aggregate rate
        recorded. Checker timing at trial synthesis.
-     - Open until run.
+     - Open. Bench run ``collide`` streams every channel to one port, but no
+       run has the four streams with 25% gaps and their aggregate rate yet.
+       The checker is not on the worst paths of the trial synthesis or
+       placement.
    * - R9
      - major
      - The read pick ignores the upstream link. Two ports on one channel, one
@@ -116,7 +123,8 @@ Findings of the plan review
        interface specification states the rate for an odd difference.
      - Bench: one channel, two ports, one per position, RL differences of 5
        and 6, channel rate recorded.
-     - Open until run.
+     - Bench run ``cascade`` passes: 23.04 GB/s with a difference of 5 and
+       27.71 GB/s with 6, against a floor of 19.2 GB/s.
    * - R10
      - major
      - Clock-gated port registers with an own trunk sit about 61 ps from the
@@ -135,14 +143,16 @@ Findings of the plan review
        database.
      - Static-drop estimate on the first placed database with the grid,
        footprint sources and 3 mW per SRAM. Sign-off IR in the full run.
-     - Open until run.
+     - Open. The estimate on the trial placement reads 2.54% on VDD and
+       2.83% on VSS, over the limit.
    * - R12
      - minor
      - Only M6 crosses the SRAM columns east to west. About 1,100 to 1,300
        nets use some 60% of M6 over each column pair.
      - M6 straps kept sparse over the columns.
      - Global-route overflow per layer, M6 over the SRAM columns apart.
-     - Open until run.
+     - No overflow on any layer. M6 over the columns is 62% used, the
+       fullest layer (trial placement).
    * - R13
      - minor
      - Clock root at the west edge gives about 390 to 450 ps of insertion.
@@ -155,7 +165,7 @@ Findings of the plan review
        alone.
      - NONE command code.
      - Bench: a burst ending with a bare RELEASE.
-     - Open until run.
+     - Bench run ``errors`` passes.
    * - R15
      - minor
      - An SRAM clock advance set at SS shrinks to about 36 ps at FF and
@@ -186,7 +196,7 @@ Findings since
        row, which needs an ACT and so shows whether the recovery closed the
        bank. The READ to that bank follows right after ``config_done``.
      - Bench: the reset run.
-     - Open until run.
+     - Bench run ``reset`` passes.
    * - R17
      - major
      - A CONFIG stops intake while another port is between a WRITE header
@@ -196,4 +206,48 @@ Findings since
        WRITE still takes its data beats.
      - Bench: CONFIG in mid-traffic with WRITE packets in flight on other
        ports. Message model.
-     - Open until run.
+     - The message model found the deadlock (its fault 3) and passes with
+       the fix. Bench run ``config`` passes.
+   * - R18
+     - major
+     - A refresh falls due as the slot 0 candidates are formed, and its PREA
+       lands in the same frame as a read of the rank, which then reads a
+       closed bank.
+     - A PREA counts as a PRE to every bank of its rank, and a refresh PREA
+       waits while a column command or slot 1 candidate of the rank is in
+       flight.
+     - Pipeline model (its fault 6). Bench run ``refresh``.
+     - Model passes with the fix and finds the fault without it. Bench run
+       ``refresh`` passes.
+   * - R19
+     - minor
+     - A second CONFIG taken on port 0 in the cycle after the first is
+       decoded while the first is pending, and neither document said what
+       happens.
+     - The later parameters replace the earlier ones, and the two take
+       effect together with one ``config_done``.
+     - Message model (its fault 5).
+     - The message model, which reports ``config_done`` once for each
+       CONFIG of the pair, passes. The RTL reports once, as the interface
+       specification states. No bench run sends two CONFIGs back to back
+       yet.
+   * - R20
+     - major
+     - With R1's masking, one row hit per frame to an open row is granted in
+       slot 1 and masks the PRE that an older miss to the same bank needs,
+       for as long as the hits keep coming.
+     - The oldest request is never passed at its bank, and a PRE for another
+       request waits for the hits to drain.
+     - Pipeline model, with a wait bound of 18 frames.
+     - Model passes with the fix and finds the starvation without it.
+   * - R21
+     - major
+     - With an odd RL difference, one read per frame from position 1 in
+       slot 0 leaves no link gap that fits a position 0 read, so the older
+       read is never a candidate.
+     - Reads of the shorter RL go first, and once the oldest read has waited
+       three decisions only its position is offered.
+     - Pipeline model (its fault 4), bench run ``cascade``.
+     - The model checks an earlier form of the fix (younger reads held at
+       once, not after three decisions), and passes. Bench run ``cascade``
+       passes with a difference of 5.

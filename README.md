@@ -1,0 +1,79 @@
+# Caerleon-CMS
+
+Caerleon-CMS is a four-port, four-channel deterministic memory switch for
+buffered DIMMs. Four requester ports from the on-chip fabric reach four DRAM
+channels, each facing two cascaded DIMM buffers. Every channel runs on a
+fixed four-cycle frame, so read data returns at a cycle the switch has chosen,
+and each beat is steered into the requester's read buffer with no tag on the
+link. The block is built on ASAP7 at 900 MHz with sixteen 64x256 SRAMs.
+
+![Placed design](runs/pictures/trial_placement.png)
+
+The design is placed on its floorplan and not yet routed or signed off.
+
+## Targets
+
+| Target | Specification | Measured | Run and commit |
+|---|---|---|---|
+| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | sign-off bench, 95b1717 |
+| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | sign-off bench, 95b1717 |
+| Bench on the RTL, twelve runs | all pass | 12 of 12 pass | sign-off bench, 95b1717 |
+| Cells | about 50,000 | 101,192 at synthesis | synth-q6, 95b1717 |
+| `QUEUE_DEPTH` | 6 to 12 | 6 | synth-q6, 95b1717 |
+| Placed setup WNS at SS, ideal clocks | no worse than -56 ps | -45 ps | place-q6, 3afc423 |
+| Outline | 3:2 from 56% utilization | 343.44 x 228.96 um core, 55.6% | place-q6, 3afc423 |
+| SLVT share | at most 25% | 4.8% after placement | place-q6, 3afc423 |
+| Global-route overflow | 0 | 0 on every layer | place-q6, 3afc423 |
+| Static IR drop | within 2% per rail | 2.54% VDD, 2.83% VSS (estimate) | place-q6, 3afc423 |
+| 900 MHz at SS, hold at SS and FF, both modes | signed off | not run | |
+
+The runs are listed in [runs/runs.rst](runs/runs.rst), each with a short
+record.
+
+## What is open
+
+- The cell count is twice the planned 50,000. Most of it is wide data
+  registers and the inverter that each ASAP7 flip-flop needs
+  (runs/trial_synthesis.rst).
+- The static-drop estimate is over 2% on both rails, and the grid is not
+  final.
+- Clock tree, routing, GDS and the full sign-off run have not been run on a
+  committed database. The back-end stage scripts exist but are not finished.
+- The open items of sign-off stand in `signoff/pending`.
+
+## Building and testing
+
+The test command is `bash .ci/run`. It runs, on a clean checkout:
+
+- `make function`: sign-off's lock, design and bench checks on the RTL,
+- `make place`: kit setup, synthesis, floorplan, grid, scan swap and
+  stitching, and placement,
+- `make eqcheck`: equivalence of the synthesized netlist with the RTL,
+- `make early`: sign-off's early checks (constraints, exceptions, taps) on
+  the placed design,
+- `make check-floorplan` and `make check-floorplan-fault`: the project's own
+  check of the placed design against the floorplan and scan targets, and the
+  same check on a placement with a moved pin, which it must fail.
+
+`make model` checks the two protocol models (outside CI).
+
+The project needs the sign-off command `signoff`, and the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+together with OpenROAD, Yosys, Verilator and KLayout. The ASAP7 platform is
+read from `$FLOW_HOME/platforms/asap7`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `sim/` | Simulation models of the SRAM macro and the clock-gate cell |
+| `tb/`, `model/` | Testbench, DIMM model and reference model |
+| `protocol/` | Murphi models of the protocol and the scheduler pipeline |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | Kit setup and the layout flow, by stage |
+| `scripts/` | The project's own checks and reports |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `doc/` | Plan, interface specification, review table, protocol models, integration notes |
+| `runs/` | Table of runs and their records |
+| `tools/` | Everything that names the team's tools |
