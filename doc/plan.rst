@@ -471,6 +471,14 @@ starting utilization the core is (10,000 + 24,900) / 0.56, about 62,000 um2,
 so about 306 x 204 um at 3:2. The outline is recomputed from the placed
 netlist and fixed at RTL freeze.
 
+The trial synthesis came to about 101,000 cells and 18,800 um2 of cells
+after the scan swap, so the floorplan script sized the core at
+343.44 x 228.96 um (run place-q6). It sums the cell area with each flop at
+its scan twin's size, adds the taps that the rows will need, divides by the
+56% utilization and takes a 3:2 rectangle on the placement grid (2.16 um in
+y for whole rows and M4 and M5 tracks, 0.432 um in x). The logic columns are
+then about 52 um wide instead of 43.
+
 Each SRAM column is 33.25 um wide, so the four take 133 um and leave about
 173 um, or 43 um per logic column. The 187.2 um stack fits the 204 um core
 height with about 17 um to spare, which the bands above and below share.
