@@ -564,6 +564,43 @@ review finding R3 every READ's completion report comes within 200 cycles of
 its acceptance.
 
 
+
+Latency and throughput
+----------------------
+
+The bounds below count from the cycle H in which a READ header is accepted to
+the cycle D of its completion report. They hold while no refresh of the READ's
+rank falls between H and D, and while the READ's landing meets no landing of
+another channel at its port. The frame rounding, the frame pipeline and the
+return path are in the constants. A request waits a full tRCD in the channel
+queue even when its row is open, and the flags see that wait at most six
+cycles ahead, so the bounds use max(tRCD, 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, with no other request queued on the channel
+     - D - H at most
+   * - Row open in its bank
+     - RL(k) + max(tRCD, 6) + 14
+   * - Bank closed
+     - RL(k) + max(tRCD, 6) + 20
+   * - Bank open on another row, its timers run out
+     - RL(k) + tRP + max(tRCD, 6) + 24
+
+A WRITE of the same row accepted just after the READ does not change these
+bounds. Among the column requests that are ready, the oldest goes first, so a
+WRITE does not pass an older READ that is ready, and the READ does not wait for
+tWTR. On a channel that serves one port, a WRITE is sent before an older READ
+of its own row only while an earlier WR to the rank holds that READ back, that
+is within tWTR + 12 cycles of that WR.
+
+Row hits do not starve a READ to another row of the same bank. While other
+requests keep hitting the open row, such a READ is reported within its
+other-row bound plus tRTP + 32 cycles, because the oldest request of the queue
+is never passed at its bank. A request queued ahead of a READ for a bank of
+another rank delays it by at most 8 cycles, two frames for its row commands.
+
 Reset
 -----
 

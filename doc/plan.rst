@@ -259,7 +259,8 @@ Within the oldest-first rule a few choices keep the link and the banks busy.
   queued hits and is forced when eight are owed.
 
 Two simplifications save logic at a small cost in latency. A request that
-finds its row already open still waits a full tRCD after the ACT, and tRC is
+finds its row already open still waits a full tRCD from the cycle it enters
+the queue, and tRC is
 kept by holding the PRE until tRC minus tRP after the ACT, which can be later
 than needed when tRC is more than tRAS plus tRP.
 

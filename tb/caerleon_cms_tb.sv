@@ -319,7 +319,15 @@ module caerleon_cms_tb;
     int read_bound [PORTS][SLOTS];
     int read_latency [PORTS][SLOTS];
     int bound_checks = 0;
+    int order_checks = 0;
     longint refresh_seen [CHANNELS][4];
+
+    // Column command order on the link, kept while a test checks it
+    bit track_order = 0;
+    longint read_header_at [int unsigned];
+    longint write_header_at [int unsigned];
+    longint rd_at [int unsigned];
+    longint wr_at [int unsigned];
     longint max_cycles = 60000;
     longint last_progress = 0;
 
@@ -378,6 +386,8 @@ module caerleon_cms_tb;
               if (problem != "")
                 bench_fail($sformatf("channel %0d: %s", c, problem));
               rd_version[ev.at * 4 + c] = version;
+              if (track_order && !rd_at.exists(ev.addr))
+                rd_at[ev.addr] = ev.at;
             end
             EV_WRITE_DATA: begin
               bit cut;
@@ -387,6 +397,10 @@ module caerleon_cms_tb;
                 bench_fail($sformatf("channel %0d: %s", c, problem));
             end
             EV_PREA, EV_REF: refresh_seen[c][ev.rank] = ev.at;
+            EV_WR: begin
+              if (track_order)
+                wr_at[ev.addr] = ev.at;
+            end
             EV_BEAT1: begin
               landings[c].push_back(ev);
               if (ev.at >= measure_from && ev.at < measure_to)
@@ -514,6 +528,34 @@ module caerleon_cms_tb;
                                p, s, model.slot[p][s].addr, accepted, cycle, read_bound[p][s]));
       end
       read_bound[p][s] = 0;
+    endfunction
+
+    // A WRITE passes an older READ of its row only while an earlier WR of the rank holds the READ back
+    function void check_order(int turnaround);
+      foreach (write_header_at[w]) begin
+        if (!wr_at.exists(w))
+          continue;
+        foreach (read_header_at[r]) begin
+          bit held;
+          if ((r >> 9) != (w >> 9) || (r & 3) != (w & 3) || read_header_at[r] > write_header_at[w])
+            continue;
+          order_checks++;
+          if (rd_at.exists(r) && rd_at[r] < wr_at[w])
+            continue;
+          held = 0;
+          foreach (wr_at[other])
+            if ((other & 3) == (w & 3) && ((other >> 12) & 3) == ((w >> 12) & 3)
+                && wr_at[other] < wr_at[w] && wr_at[w] - wr_at[other] <= turnaround)
+              held = 1;
+          if (!held)
+            bench_fail($sformatf("WR of line %h in cycle %0d went before the RD of line %h, whose READ was accepted first",
+                                 w, wr_at[w], r));
+        end
+      end
+      read_header_at.delete();
+      write_header_at.delete();
+      rd_at.delete();
+      wr_at.delete();
     endfunction
 
     // Status reports
@@ -970,6 +1012,10 @@ module caerleon_cms_tb;
         reads_accepted++;
       if (result.write_queued)
         writes_accepted++;
+      if (track_order && result.read_issued)
+        read_header_at[result.read_addr] = cycle;
+      if (track_order && result.write_queued)
+        write_header_at[result.write_addr] = model.write_header_cycle[p];
       if (result.release_done)
         first_present[p][result.release_slot] = NEVER;
       if (result.config_taken)
@@ -1003,8 +1049,10 @@ module caerleon_cms_tb;
           script[p].delete();
           rsp_mid[p] = 0;
           rsp_hold[p] = 0;
-          for (int s = 0; s < SLOTS; s++)
+          for (int s = 0; s < SLOTS; s++) begin
             first_present[p][s] = NEVER;
+            read_bound[p][s] = 0;
+          end
           stream_issued[p].delete();
         end
         config_cycle = FOREVER;
@@ -1386,6 +1434,174 @@ module caerleon_cms_tb;
 
   // Tests
 
+  task automatic wait_landed(int p, int s, longint limit);
+    longint start;
+    start = bench.cycle;
+    while (!bench.model.slot[p][s].landed && bench.cycle - start <= limit)
+      @(cycle_done);
+  endtask
+
+  // Read latency bounds
+  function automatic int open_row_bound(cms_params params, int position);
+    return params.rl(position) + (params.value[P_TRCD] > 6 ? params.value[P_TRCD] : 6) + 14;
+  endfunction
+
+  function automatic int closed_bank_bound(cms_params params, int position);
+    return open_row_bound(params, position) + 6;
+  endfunction
+
+  function automatic int other_row_bound(cms_params params, int position);
+    return closed_bank_bound(params, position) + params.value[P_TRP] + 4;
+  endfunction
+
+  // One READ per port to the port's own channel in slot p, optionally followed by a WRITE of the same row
+  task automatic bounded_reads(int unsigned addr [PORTS], int bound, bit with_write);
+    for (int p = 0; p < PORTS; p++) begin
+      bench.read_bound[p][p] = bound;
+      bench.push_header(p, CMD_READ, p, 1'b0, 0, addr[p], p);
+      if (with_write) begin
+        bench.push_header(p, CMD_WRITE, 0, 1'b0, 0, addr[p] ^ 32'h4, 0);
+        bench.push_beat(p, 1'b0, bench.rng.bits256(), 0);
+        bench.push_beat(p, 1'b0, bench.rng.bits256(), 0);
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_landed(p, p, 2000);
+    drain(2000);
+  endtask
+
+  // Isolated reads to a closed bank, the open row and another row, then a READ followed by a WRITE
+  task automatic isolated_reads(cms_params params, int row);
+    int unsigned addr [PORTS];
+    configure(params);
+    for (int k = 0; k < 2; k++) begin
+      for (int step = 0; step < 4; step++) begin
+        int bound;
+        for (int p = 0; p < PORTS; p++)
+          addr[p] = line_address(p, k, 1, step == 3 ? 7 : 6, step == 2 ? row + 1 : row, 8 * step);
+        case (step)
+          1: bound = open_row_bound(params, k);
+          2: bound = other_row_bound(params, k);
+          default: bound = closed_bank_bound(params, k);
+        endcase
+        bounded_reads(addr, bound, step == 3);
+      end
+    end
+  endtask
+
+  task automatic test_latency();
+    cms_params params;
+    int checks;
+    params = new();
+    params.set_fast(12, 17, 16383);
+    params.value[P_TRCD] = 5;
+    params.value[P_TRP] = 6;
+    params.value[P_TRAS] = 10;
+    params.value[P_TRC] = 18;
+    params.value[P_TRTP] = 2;
+    params.value[P_TWR] = 10;
+    params.value[P_TWTR] = 40;
+    isolated_reads(params, 300);
+    params.set_fast(22, 9, 16383);
+    params.value[P_TRCD] = 12;
+    params.value[P_TRP] = 9;
+    params.value[P_TRAS] = 20;
+    params.value[P_TRC] = 30;
+    params.value[P_TWTR] = 40;
+    isolated_reads(params, 310);
+    if (bench.bound_checks < 64)
+      bench.bench_fail($sformatf("only %0d of 64 isolated reads were checked against their bound", bench.bound_checks));
+
+    // READ and WRITE of one row, queued together
+    bench.track_order = 1;
+    for (int g = 0; g < 30; g++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int unsigned line;
+        line = line_address(p, 0, 0, 2 + g % 2, 700 + (g / 2) % 2, 2 * g);
+        bench.push_header(p, CMD_READ, g, 1'b0, 0, line, bench.rng.range(0, 12));
+        bench.push_header(p, CMD_WRITE, 0, 1'b0, 0, line + 4, 0);
+        bench.push_beat(p, 1'b0, bench.rng.bits256(), 0);
+        bench.push_beat(p, 1'b0, bench.rng.bits256(), 0);
+      end
+    end
+    wait_scripts_empty(20000);
+    drain(5000);
+    bench.check_order(params.value[P_TWTR] + 12);
+
+    // The same behind four misses to one bank of the other rank, so that the pair sits high in the queue
+    params.value[P_TRCD] = 20;
+    params.value[P_TRP] = 20;
+    params.value[P_TRAS] = 24;
+    params.value[P_TRC] = 44;
+    configure(params);
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 4; i++)
+          bench.push_header(p, CMD_READ, i, 1'b0, 0, line_address(p, 0, 0, 0, 1100 + 4 * round + i, i), 0);
+        bench.push_header(p, CMD_READ, 4, 1'b0, 0, line_address(p, 0, 1, 1, 1200 + round, 0), 0);
+        bench.push_header(p, CMD_WRITE, 0, 1'b0, 0, line_address(p, 0, 1, 1, 1200 + round, 1), 0);
+        bench.push_beat(p, 1'b0, bench.rng.bits256(), 0);
+        bench.push_beat(p, 1'b0, bench.rng.bits256(), 0);
+      end
+      wait_scripts_empty(5000);
+      drain(5000);
+    end
+    bench.check_order(params.value[P_TWTR] + 12);
+    bench.track_order = 0;
+    if (bench.order_checks < 400)
+      bench.bench_fail($sformatf("only %0d READ and WRITE pairs were checked for order", bench.order_checks));
+
+    // A row miss queued behind a slower request to the other rank
+    checks = bench.bound_checks;
+    for (int p = 0; p < PORTS; p++) begin
+      bench.push_header(p, CMD_READ, 0, 1'b0, 0, line_address(p, 0, 0, 3, 1500, 0), 0);
+      bench.push_header(p, CMD_READ, 1, 1'b0, 0, line_address(p, 0, 1, 3, 1600, 0), 0);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_landed(p, 1, 2000);
+    drain(2000);
+    for (int p = 0; p < PORTS; p++) begin
+      bench.push_header(p, CMD_READ, 0, 1'b0, 0, line_address(p, 0, 1, 3, 1600, 1), 0);
+      bench.push_header(p, CMD_READ, 1, 1'b0, 0, line_address(p, 0, 1, 3, 1601, 2), 0);
+      for (int i = 2; i < 5; i++)
+        bench.push_header(p, CMD_READ, i, 1'b0, 0, line_address(p, 0, 0, 3, 1500, i), 0);
+      bench.read_bound[p][5] = other_row_bound(params, 0) + 8;
+      bench.push_header(p, CMD_READ, 5, 1'b0, 0, line_address(p, 0, 0, 3, 1501, 5), 30);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_landed(p, 5, 2000);
+    drain(2000);
+    if (bench.bound_checks - checks < 4)
+      bench.bench_fail("a row miss behind another rank's request was not checked against its bound");
+
+    // Row misses of a full queue with tRCD above 16
+    for (int i = 0; i < 16; i++)
+      for (int p = 0; p < PORTS; p++)
+        bench.push_header(p, CMD_READ, i, 1'b0, 0, line_address(p, i % 2, (i / 2) % 2, (i / 4) % 4, 800 + i % 3, i), 0);
+    wait_scripts_empty(5000);
+    drain(5000);
+
+    // A READ to another row behind a burst of row hits from another port
+    params.value[P_TRCD] = 2;
+    params.value[P_TRP] = 6;
+    params.value[P_TRAS] = 10;
+    params.value[P_TRC] = 18;
+    params.value[P_TRTP] = 15;
+    configure(params);
+    checks = bench.bound_checks;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < 45; i++)
+        bench.push_header(0, CMD_READ, i, 1'b0, 0, line_address(c, 0, 0, 5, 900, i), 0);
+      bench.read_bound[1][0] = other_row_bound(params, 0) + params.value[P_TRTP] + 8 * 4;
+      bench.push_header(1, CMD_READ, 0, 1'b0, 0, line_address(c, 0, 0, 5, 901, 0), 5);
+      wait_landed(1, 0, 2000);
+      wait_scripts_empty(5000);
+      drain(5000);
+    end
+    if (bench.bound_checks - checks < 4)
+      bench.bench_fail("a READ behind row hits was not checked against its bound");
+  endtask
+
   task automatic test_workload();
     cms_params params;
     real total;
@@ -1416,6 +1632,7 @@ module caerleon_cms_tb;
     if (lowest < 28.8 * 1.111 / period_ns - 0.005)
       bench.bench_fail($sformatf("a channel returned %0.2f GB/s, below one line every two cycles", lowest));
     drain(5000);
+    test_latency();
   endtask
 
   task automatic test_random(int variant);
