@@ -450,8 +450,10 @@ edge.
 
 The die is cut into four vertical slices, one per index i, and slice i holds
 channel i at the top and port i at the bottom. Each slice has a column of four
-SRAMs stacked without gaps (write buffer i above read buffer i, 187.2 um) and
-a logic column that the SRAM pins face. The slices are mirrored in pairs, so
+SRAMs stacked 0.096 um apart (write buffer i above read buffer i, 187.5 um)
+and a logic column that the SRAM pins face. The two columns of a pair stand
+0.1 um apart. The SRAMs' obstructions fill M1 to M4, and when they touched
+the router could not keep M4's spacing to wide metal between them. The slices are mirrored in pairs, so
 from west to east: logic 0, SRAMs 0, SRAMs 1, logic 1, logic 2, SRAMs 2,
 SRAMs 3, logic 3. SRAM columns 0 and 2 are placed R0 (pins west), 1 and 3 MY
 (pins east). The two inner logic columns meet in an open centre region that

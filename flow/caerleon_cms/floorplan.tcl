@@ -13,9 +13,10 @@ proc master_area {master} {
 }
 
 # Cell area
-# Flops count at the size of their scan twin, each with its own tie cell.
+# Flops count at the size of their scan twin. The tie cells that hold their
+# scan inputs until the chains are stitched don't count, since the stitching
+# removes them again.
 set db [ord::get_db]
-set tie_area [master_area [$db findMaster [lindex $scan(tie_low) 0]]]
 set cell_area 0.0
 set sram_area 0.0
 set srams {}
@@ -26,7 +27,7 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   } elseif {[dict exists $scan(map) [$master getName]]} {
     set twin [$db findMaster [dict get $scan(map) [$master getName]]]
-    set cell_area [expr {$cell_area + [master_area $twin] + $tie_area}]
+    set cell_area [expr {$cell_area + [master_area $twin]}]
   } else {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }

@@ -84,24 +84,24 @@ foreach inst $srams {
   # The pin's own arrival counts the buffer and the wire to it
   set input [$buffer findITerm A]
   set aim [expr {$clock(sram_advance) + $clock(sram_margin)}]
-  set lead ""
+  set ahead ""
   foreach candidate $ranked {
     lassign $candidate source arrival
     if {$earliest - $arrival < $aim} continue
     $input connect [$block findNet $source]
     estimate_parasitics -placement
-    set lead [expr {$earliest - [rise_arrival [get_pins $name/$clock(sram_pin)] FF]}]
-    if {$lead >= $aim} break
+    set ahead [expr {$earliest - [rise_arrival [get_pins $name/$clock(sram_pin)] FF]}]
+    if {$ahead >= $aim} break
     $input disconnect
-    set lead ""
+    set ahead ""
   }
-  if {$lead eq ""} {
+  if {$ahead eq ""} {
     set source [lindex $ranked end 0]
     $input connect [$block findNet $source]
     estimate_parasitics -placement
-    set lead [expr {$earliest - [rise_arrival [get_pins $name/$clock(sram_pin)] FF]}]
+    set ahead [expr {$earliest - [rise_arrival [get_pins $name/$clock(sram_pin)] FF]}]
   }
-  lappend hung [format "%s from %s, %.1f ps ahead of %d registers at FF" $name $source $lead [llength $drivers]]
+  lappend hung [format "%s from %s, %.1f ps ahead of %d registers at FF" $name $source $ahead [llength $drivers]]
 }
 detailed_placement
 foreach line $hung {
