@@ -133,7 +133,9 @@ Findings of the plan review
        multiplexers. An own trunk only above the first taps.
      - Post-CTS report of every port register's arrival against the mean at
        SS and FF, and ``port_skew_ns`` in the first full timing run.
-     - Script prepared for the clock-tree stage. Not run yet.
+     - Open. ``scripts/clock_report.tcl`` on the first clock tree (run
+       route-q6) gives a window of 33.3 ps at SS and 21.8 ps at FF against
+       30 ps. No sign-off timing run yet.
    * - R11
      - major
      - IR drop over the SRAM columns. At one feed point per 50 um landing
@@ -151,14 +153,16 @@ Findings of the plan review
        nets use some 60% of M6 over each column pair.
      - M6 straps kept sparse over the columns.
      - Global-route overflow per layer, M6 over the SRAM columns apart.
-     - No overflow on any layer. M6 over the columns is 62% used, the
-       fullest layer (trial placement).
+     - No overflow at global route on any layer, with M6 over the columns
+       62% used (trial placement). Detailed routing of run route-q6 left 813
+       violations, most on M6 over the SRAM columns, so the finding is open.
    * - R13
      - minor
      - Clock root at the west edge gives about 390 to 450 ps of insertion.
      - Clock pin at the middle of the south edge.
      - Largest insertion at SS after the tree, by the project's own script.
-     - Script prepared for the clock-tree stage. Not run yet.
+     - Open. 453 ps at SS on the first clock tree (run route-q6), against the
+       300 ps aimed at.
    * - R14
      - minor
      - No bare RELEASE, so the last line of a burst cannot be released
@@ -172,7 +176,9 @@ Findings of the plan review
        leaves little hold at the SRAM inputs.
      - The advance is defined at FF.
      - Hold at the SRAM inputs at FF in the first full timing run.
-     - Script prepared for the clock-tree stage. Not run yet.
+     - Open. The least advance at FF is 46.2 ps against the 60 ps aimed at
+       (run route-q6). Hold repair met hold at FF (+5 ps) at the clock-tree
+       stage. No sign-off timing run yet.
 
 Findings since
 --------------

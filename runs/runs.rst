@@ -51,5 +51,16 @@ run was made from and the record that explains it.
      - 18,846 um2 of cells, 111,914 cells, 55.6%
      - `Trial placement <trial_placement.rst>`_
 
+   * - route-q6
+     - 927aa5e
+     - detailed route, stopped
+     - -40 at global route
+     - -65 at global route
+     - +12 SS, +6 FF
+     - 0 (global route)
+     - 813 router violations
+     - 21,607 um2 of cells, 134,507 cells, 60.2%
+     - `First route <first_route.rst>`_
+
 Synthesis slacks come with ideal clocks and wires estimated by fan-out, before
 any repair. Placement slack is after placement repair, with ideal clocks.

@@ -9,37 +9,48 @@ link. The block is built on ASAP7 at 900 MHz with sixteen 64x256 SRAMs.
 
 ![Placed design](runs/pictures/trial_placement.png)
 
-The design is placed on its floorplan and not yet routed or signed off.
+The design is placed on its floorplan, and its first route stopped with
+router violations over the SRAM columns. It is not signed off.
 
 ## Targets
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | sign-off bench, 95b1717 |
-| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | sign-off bench, 95b1717 |
-| Bench on the RTL, twelve runs | all pass | 12 of 12 pass | sign-off bench, 95b1717 |
+| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | sign-off bench, 23c7579 |
+| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | sign-off bench, 23c7579 |
+| Bench on the RTL, twelve runs | all pass | 12 of 12 pass | sign-off bench, 23c7579 |
+| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 26 and 16 | sign-off mutants, 23c7579 |
+| Protocol models | pass within five minutes each | pass, longest 169 s | `make model`, 88ddfb8 |
 | Cells | about 50,000 | 101,192 at synthesis | synth-q6, 95b1717 |
 | `QUEUE_DEPTH` | 6 to 12 | 6 | synth-q6, 95b1717 |
-| Placed setup WNS at SS, ideal clocks | no worse than -56 ps | -45 ps | place-q6, 3afc423 |
-| Outline | 3:2 from 56% utilization | 343.44 x 228.96 um core, 55.6% | place-q6, 3afc423 |
-| SLVT share | at most 25% | 4.8% after placement | place-q6, 3afc423 |
-| Global-route overflow | 0 | 0 on every layer | place-q6, 3afc423 |
+| Placed setup WNS at SS, ideal clocks | no worse than -56 ps | -51 ps | route-q6, 927aa5e |
+| Outline | 3:2 from 56% utilization | 340.42 x 226.80 um core, 57.0% placed | route-q6, 927aa5e |
+| SLVT share | at most 25% | 6.7% after global route | route-q6, 927aa5e |
+| Global-route overflow | 0 | 0 on every layer | route-q6, 927aa5e |
+| Router violations | 0 | 813, most on M6 over the SRAMs | route-q6, 927aa5e |
+| Port-register window at SS | within 30 ps of the mean | 33.3 ps after the clock tree | route-q6, 927aa5e |
 | Static IR drop | within 2% per rail | 2.54% VDD, 2.83% VSS (estimate) | place-q6, 3afc423 |
 | 900 MHz at SS, hold at SS and FF, both modes | signed off | not run | |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a short
-record.
+record. The commit named is the one the run was made from.
 
 ## What is open
 
+- Detailed routing leaves 813 violations on M6 over the SRAM columns
+  (runs/first_route.rst), so there is no GDS of the current netlist and no
+  full sign-off run yet.
 - The cell count is twice the planned 50,000. Most of it is wide data
   registers and the inverter that each ASAP7 flip-flop needs
   (runs/trial_synthesis.rst).
 - The static-drop estimate is over 2% on both rails, and the grid is not
   final.
-- Clock tree, routing, GDS and the full sign-off run have not been run on a
-  committed database. The back-end stage scripts exist but are not finished.
-- The open items of sign-off stand in `signoff/pending`.
+- The clock tree misses its aims: 453 ps of insertion at SS, a port-register
+  window of 33.3 ps, and an SRAM advance of 46.2 ps at FF.
+- Equivalence is proved with an unknown of the RTL taken as either value,
+  since the stricter setting gave no answer (tools/README.rst).
+- The open items of sign-off stand in `signoff/pending`, and the review
+  findings still open are marked in doc/design_review.rst.
 
 ## Building and testing
 
