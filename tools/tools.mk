@@ -35,8 +35,8 @@ synth: $(SYNTH_DIR)/caerleon_cms.v
 # real folder with its inputs one level down.
 EQCHECK_REAL = $(realpath $(BUILD_DIR))/$(notdir $(EQCHECK_DIR))
 
-.PHONY: eqcheck
-eqcheck: $(SYNTH_DIR)/caerleon_cms.v tools/eqcheck/job.yaml
+.PHONY: equivalence
+equivalence: $(SYNTH_DIR)/caerleon_cms.v tools/eqcheck/job.yaml
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top caerleon_cms $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQCHECK_DIR)/in/ref.v \
