@@ -27,4 +27,4 @@ function:
 early: $(BUILD)/layout/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff/early
 
-ci: function place eqcheck early check-floorplan
+ci: function place equivalence early check-floorplan

@@ -59,7 +59,7 @@ The test command is `bash .ci/run`. It runs, on a clean checkout:
 - `make function`: sign-off's lock, design and bench checks on the RTL,
 - `make place`: kit setup, synthesis, floorplan, grid, scan swap and
   stitching, and placement,
-- `make eqcheck`: equivalence of the synthesized netlist with the RTL,
+- `make equivalence`: equivalence of the synthesized netlist with the RTL,
 - `make early`: sign-off's early checks (constraints, exceptions, taps) on
   the placed design,
 - `make check-floorplan` and `make check-floorplan-fault`: the project's own
