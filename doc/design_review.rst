@@ -110,10 +110,12 @@ Findings of the plan review
        matches channels to ports greedily in rotating order.
      - Bench: four sequential streams with 25% random gaps, aggregate rate
        recorded. Checker timing at trial synthesis.
-     - Open. Bench run ``collide`` streams every channel to one port, but no
-       run has the four streams with 25% gaps and their aggregate rate yet.
-       The checker is not on the worst paths of the trial synthesis or
-       placement.
+     - Bench run ``collide`` ends with four sequential streams that visit
+       every channel, with a 25% chance of a gap before each header. They
+       reach 95.97 GB/s together (FIGURE ``r8_streams_gbps``), against the
+       74 to 88 GB/s that the finding estimated without the fix and 115.2
+       GB/s at best. The checker is not on the worst paths of the trial
+       synthesis or placement.
    * - R9
      - major
      - The read pick ignores the upstream link. Two ports on one channel, one

@@ -813,7 +813,12 @@ module caerleon_cms_tb;
         release_slot = stream_issued[p].pop_front();
         release_enable = 1;
       end
-      push_header(p, CMD_READ, s, release_enable, release_slot, stream_address(p), stream_gap[p]);
+      // A negative gap is the percent chance of one idle cycle before the header
+      if (stream_gap[p] >= 0)
+        push_header(p, CMD_READ, s, release_enable, release_slot, stream_address(p), stream_gap[p]);
+      else
+        push_header(p, CMD_READ, s, release_enable, release_slot, stream_address(p),
+                    rng.chance(-stream_gap[p]) ? 1 : 0);
       stream_issued[p].push_back(s);
       stream_next_slot[p] = (s + 1) % SLOTS;
       stream_index[p]++;
@@ -1759,6 +1764,26 @@ module caerleon_cms_tb;
     wait_cycles(1500);
     drain(5000);
     bench.max_read_latency = 0;
+
+    // Four sequential streams that visit every channel, with 25% request gaps
+    params.set_fast(16, 16, 16000);
+    configure(params);
+    for (int p = 0; p < PORTS; p++) begin
+      bench.stream_targets[p].delete();
+      for (int c = 0; c < CHANNELS; c++)
+        bench.add_target(p, (c + p) % CHANNELS, p % 2, 100 + (c + p) % CHANNELS);
+      bench.start_stream(p, 32, -25);
+    end
+    wait_cycles(300);
+    measure(1000);
+    begin
+      real total;
+      total = 0.0;
+      for (int p = 0; p < PORTS; p++)
+        total += bench.rate_gbps(bench.window_dones[p], 1000);
+      $display("FIGURE r8_streams_gbps %0.2f", total);
+    end
+    drain(5000);
   endtask
 
   // Two ports on one channel, one per cascade position (R2, R9)
