@@ -28,7 +28,7 @@ $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_DIR)/2_scan.def &: flow/stages/scan.tcl \
 	grep "^scan:" $(LAYOUT_DIR)/2_scan.log
 
 $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/reports/3_place.rpt $(LAYOUT_DIR)/scan_chains_place.txt &: \
-    flow/stages/place.tcl flow/caerleon_cms/scan_chains.tcl flow/lib/report.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_INPUTS)
+    flow/stages/place.tcl flow/caerleon_cms/scan_chains.tcl flow/lib/report.tcl flow/lib/checks.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_INPUTS)
 	$(call run_stage,place,3_place)
 	grep "^scan:" $(LAYOUT_DIR)/3_place.log
 	cat $(LAYOUT_DIR)/reports/3_place.rpt
@@ -71,3 +71,10 @@ check-floorplan-fault: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl $(F
 	    fi
 
 include flow/backend.mk
+
+# The placement checks on broken copies of the placed database, which they
+# must stop
+.PHONY: check-place-faults
+check-place-faults: $(LAYOUT_DIR)/3_place.odb flow/lib/checks.tcl tests/cases/place_check_faults.tcl
+	$(LAYOUT_ENV) $(PNR) -exit tests/cases/place_check_faults.tcl > $(LAYOUT_DIR)/place_check_faults.log 2>&1; \
+	    status=$$?; grep -E "^(caught|missed)" $(LAYOUT_DIR)/place_check_faults.log; exit $$status

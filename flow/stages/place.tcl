@@ -3,6 +3,7 @@
 source flow/caerleon_cms/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
+source flow/lib/checks.tcl
 load_stage 2_scan
 
 set_routing_layers -signal $place(min_layer)-$place(max_layer) \
@@ -17,6 +18,8 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+check_macros
+check_supplies
 
 estimate_parasitics -placement
 save_stage 3_place

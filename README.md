@@ -64,7 +64,14 @@ The test command is `bash .ci/run`. It runs, on a clean checkout:
   the placed design,
 - `make check-floorplan` and `make check-floorplan-fault`: the project's own
   check of the placed design against the floorplan and scan targets, and the
-  same check on a placement with a moved pin, which it must fail.
+  same check on a placement with a moved pin, which it must fail,
+- `make check-place-faults`: the placement stage's own checks (every supply
+  pin connected, each supply net in one piece, every macro fixed inside the
+  core and clear of the others) on two broken copies of the placed
+  database, which they must stop.
+
+The placement stage stops on those faults, and the early sign-off run fails
+on an unconstrained endpoint or a constraint that matches nothing.
 
 `make model` checks the two protocol models (outside CI).
 
