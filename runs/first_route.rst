@@ -83,6 +83,14 @@ Sign-off's port-register window on ASAP7 is 5% of the period or 30 ps, so the
 four taps, and the trees below wait for the gated branches, which gives the
 453 ps of insertion.
 
+One attempt followed, with the SRAM grid's M6 straps at one pair per SRAM
+(pitch 46.8 um) instead of two and nothing else changed. Its placement and
+clock tree came out alike (+20 ps of setup after the tree), but global
+routing then left one track of overflow and reported a quarter of the die
+asking for more tracks than detailed routing can fill, up to 149% near
+(76, 157) um in the west logic column. Thinning M6 over the SRAMs alone does
+not free enough room, and the attempt was not kept.
+
 Next
 ----
 
