@@ -509,8 +509,9 @@ Column command (``dn_col0``, ``dn_col1``):
    * - [6:0]
      - column
 
-A WR is placed only in column slot 0, so a frame holds at most one WR, and its
-data follows in the next frame. Column slot 1 carries RD only. A RD or WR
+A NOP command is all zeros, in a frame's first cycle too. A WR is placed
+only in column slot 0, so a frame holds at most one WR, and its data follows
+in the next frame. Column slot 1 carries RD only. A RD or WR
 addresses the row that is open in its bank.
 
 Besides the timing rules in the parameter table, the switch keeps these
@@ -620,8 +621,10 @@ not depend on the reset's length, so a one-cycle reset works.
 
 After reset the timing parameters have their reset values, no CONFIG has
 taken effect (READs are refused), every slot is empty and every port expects
-a header. Reads in flight at reset are lost. A write in flight at reset
-leaves its line undefined. A response cut by reset is lost. Frames restart
+a header. Reads in flight at reset are lost. A WRITE whose packet was not
+complete when reset came is lost, and its line keeps its old content. A
+complete WRITE in flight at reset leaves its line undefined, because its WR
+or its data frame may have been cut. A response cut by reset is lost. Frames restart
 from the end of the reset, so ``dn_frame`` is first high in cycle R+6 and
 then every four cycles.
 

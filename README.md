@@ -16,10 +16,11 @@ router violations over the SRAM columns. It is not signed off.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | sign-off bench, 23c7579 |
-| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | sign-off bench, 23c7579 |
-| Bench on the RTL, twelve runs | all pass | 12 of 12 pass | sign-off bench, 23c7579 |
-| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 26 and 16 | sign-off mutants, 23c7579 |
+| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | sign-off bench, 94d39ce |
+| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | sign-off bench, 94d39ce |
+| Bench on the RTL, twelve runs | all pass | 12 of 12 pass | sign-off bench, 94d39ce |
+| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 26 and 16 | sign-off mutants, 94d39ce |
+| Four streams over every channel, 25% gaps (R8) | recorded | 95.97 GB/s | sign-off bench, 94d39ce |
 | Protocol models | pass within five minutes each | pass, longest 169 s | `make model`, 88ddfb8 |
 | Cells | about 50,000 | 101,192 at synthesis | synth-q6, 95b1717 |
 | `QUEUE_DEPTH` | 6 to 12 | 6 | synth-q6, 95b1717 |
@@ -56,7 +57,8 @@ record. The commit named is the one the run was made from.
 
 The test command is `bash .ci/run`. It runs, on a clean checkout:
 
-- `make function`: sign-off's lock, design and bench checks on the RTL,
+- `make function`: sign-off's lock, design, bench, mutants and goals checks
+  on the RTL,
 - `make place`: kit setup, synthesis, floorplan, grid, scan swap and
   stitching, and placement,
 - `make equivalence`: equivalence of the synthesized netlist with the RTL,
