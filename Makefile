@@ -10,11 +10,14 @@ include tools/tools.mk
 include flow/flow.mk
 -include protocol/model.mk
 
-.PHONY: help function early ci
+# The steps that CI runs, in order
+CI_STEPS := function place equivalence early check-floorplan check-floorplan-fault check-place-faults
+
+.PHONY: help function early ci ci-steps
 
 help:
-	@echo "make ci        CI: sign-off function checks, flow to global placement, equivalence, early sign-off, floorplan check"
-	@echo "make function  sign-off lock, design and bench checks on the RTL"
+	@echo "make ci        CI: $(CI_STEPS)"
+	@echo "make function  sign-off lock, design, bench, mutants and goals checks on the RTL"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make layout    clock tree, routing, ECO, final DEF and GDS, picture and clock report (outside CI)"
 
@@ -24,7 +27,10 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
 # Sign-off on the placed database
-early: $(BUILD)/layout/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/3_place.def --out $(BUILD)/signoff/early
+early: $(LAYOUT_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD)/signoff/early
 
-ci: function place equivalence early check-floorplan
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)

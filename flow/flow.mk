@@ -70,11 +70,11 @@ check-floorplan-fault: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl $(F
 	        echo "check_floorplan did not catch the moved pin (exit $$status)"; exit 1; \
 	    fi
 
-include flow/backend.mk
-
 # The placement checks on broken copies of the placed database, which they
 # must stop
 .PHONY: check-place-faults
 check-place-faults: $(LAYOUT_DIR)/3_place.odb flow/lib/checks.tcl tests/cases/place_check_faults.tcl
 	$(LAYOUT_ENV) $(PNR) -exit tests/cases/place_check_faults.tcl > $(LAYOUT_DIR)/place_check_faults.log 2>&1; \
 	    status=$$?; grep -E "^(caught|missed)" $(LAYOUT_DIR)/place_check_faults.log; exit $$status
+
+include flow/backend.mk
