@@ -450,8 +450,10 @@ edge.
 
 The die is cut into four vertical slices, one per index i, and slice i holds
 channel i at the top and port i at the bottom. Each slice has a column of four
-SRAMs stacked 0.096 um apart (write buffer i above read buffer i, 187.5 um)
-and a logic column that the SRAM pins face. The two columns of a pair stand
+SRAMs, the two of write buffer i above the two of read buffer i, and a logic
+column that the SRAM pins face. The SRAMs of a buffer stand 0.096 um apart,
+and a 15.12 um routing channel separates the two buffers, so a stack is
+202.5 um tall. The two columns of a pair stand
 0.1 um apart. The SRAMs' obstructions fill M1 to M4, and when they touched
 the router could not keep M4's spacing to wide metal between them. The slices are mirrored in pairs, so
 from west to east: logic 0, SRAMs 0, SRAMs 1, logic 1, logic 2, SRAMs 2,
@@ -459,11 +461,16 @@ SRAMs 3, logic 3. SRAM columns 0 and 2 are placed R0 (pins west), 1 and 3 MY
 (pins east). The two inner logic columns meet in an open centre region that
 holds the slot checker and both crossbars.
 
-The SRAMs block M1 to M4, so data crosses the SRAM columns east to west only
-on M6 and in the bands above and below them. M6 power straps over the SRAM
-columns are kept as sparse as the IR check allows (design review finding
-R12). Placement blockages keep cells out of the bands above and below the
-SRAM columns where rows would be shorter than the tap distance allows.
+The SRAMs block M1 to M4, so data crosses the SRAM columns east to west on
+M6 over them, in the bands above and below them and in the channel between
+the buffers. M6 power straps over the SRAM columns are kept as sparse as the
+IR check allows (design review finding R12). The crossbars sit at
+mid-height, between the channel pins at the top and the port pins at the
+bottom, so most crossings fall there. Without the channel, the first route
+of the current netlist left 813 router violations on M6 at the pin edges of
+the east pair, where about 730 nets crossed the pair within 20 um of height
+(run route-q6). Placement blockages cover each pair, its pin-side strips,
+the channel and the bands, so no cell sits there.
 
 Sizes
 ~~~~~
@@ -483,8 +490,9 @@ y for whole rows and M4 and M5 tracks, 0.432 um in x). The logic columns are
 then about 52 um wide instead of 43.
 
 Each SRAM column is 33.25 um wide, so the four take 133 um and leave about
-173 um, or 43 um per logic column. The 187.2 um stack fits the 204 um core
-height with about 17 um to spare, which the bands above and below share.
+173 um, or 43 um per logic column. The 202.5 um stack fits the 226.8 um core
+height of the trial netlist with 24.3 um to spare, which the bands above and
+below share.
 About 2,150 signal pins sit on the south edge (four requester ports of 538
 pins each and the clock and reset) and 1,680 on the north edge, which on a
 306 um edge leaves about three M5 tracks per pin.

@@ -57,7 +57,7 @@ set ok 1
 set detail "16 SRAMs in four stacks"
 for {set i 0} {$i < 4} {incr i} {
   set last_y ""
-  foreach pattern $floorplan(stack) {
+  foreach pattern $floorplan(stack) gap [list 0 $floorplan(stack_gap) $floorplan(channel) $floorplan(stack_gap)] {
     set pattern [format $pattern $i]
     set matches [lsearch -all -inline -glob [lmap inst $srams {$inst getName}] $pattern]
     if {[llength $matches] != 1} {
@@ -72,9 +72,9 @@ for {set i 0} {$i < 4} {incr i} {
       set ok 0
       set detail "[$inst getName] is [$inst getOrient], not [lindex $floorplan(orient) $i]"
     }
-    if {$last_y ne "" && [$box yMax] != $last_y - round($floorplan(stack_gap) * $dbu)} {
+    if {$last_y ne "" && [$box yMax] != $last_y - round($gap * $dbu)} {
       set ok 0
-      set detail "[$inst getName] does not sit the stack gap under the SRAM above it"
+      set detail "[$inst getName] does not sit $gap um under the SRAM above it"
     }
     if {[$box yMin] % round($floorplan(track) * $dbu) != 0} {
       set ok 0

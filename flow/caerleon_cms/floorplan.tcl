@@ -51,7 +51,7 @@ set tap_count [expr {$rows * ($row_length / (2.0 * $taps(distance)) + 6)}]
 set core_area [expr {($cell_area + $sram_area + $tap_count * $tap_area) / $floorplan(utilization)}]
 set height [expr {sqrt($core_area / $floorplan(aspect))}]
 
-set stack_height [expr {4 * $sram_height + 3 * $floorplan(stack_gap)}]
+set stack_height [expr {4 * $sram_height + 2 * $floorplan(stack_gap) + $floorplan(channel)}]
 set height [expr {max($height, $stack_height + 2 * $floorplan(band_min))}]
 set height [expr {ceil($height / $floorplan(grid_y)) * $floorplan(grid_y)}]
 set width [expr {round($floorplan(aspect) * $height / $floorplan(grid_x)) * $floorplan(grid_x)}]
@@ -66,6 +66,9 @@ source $kit(platform)/openRoad/make_tracks.tcl
 
 # SRAM columns
 # Each pair of columns sits back to back, one logic column in from the middle.
+# The write-buffer SRAMs form the upper half of each stack and the read-buffer
+# SRAMs the lower half, with a routing channel between the halves at the height
+# where the crossbars cross the pairs.
 # The SRAMs' obstructions fill M1 to M4 up to their edges, and M4 wants 72 nm
 # beside wide metal, so the SRAMs of a stack stand two M4 tracks apart. The
 # mirrored column moves two M5 tracks and 4 nm east, so that its pins also span
@@ -85,9 +88,10 @@ foreach x $pair_x {
 }
 
 set names [lmap inst $srams {$inst getName}]
+set gaps [list $floorplan(stack_gap) $floorplan(channel) $floorplan(stack_gap) 0]
 for {set i 0} {$i < 4} {incr i} {
   set y $stack_top
-  foreach pattern $floorplan(stack) {
+  foreach pattern $floorplan(stack) gap $gaps {
     set y [expr {$y - $sram_height}]
     set matches [lsearch -all -inline -glob $names [format $pattern $i]]
     if {[llength $matches] != 1} {
@@ -96,7 +100,7 @@ for {set i 0} {$i < 4} {incr i} {
     place_macro -macro_name [lindex $matches 0] -exact \
       -location [list [lindex $column_x $i] $y] \
       -orientation [lindex $floorplan(orient) $i]
-    set y [expr {$y - $floorplan(stack_gap)}]
+    set y [expr {$y - $gap}]
   }
 }
 foreach inst $srams {

@@ -27,6 +27,7 @@ set floorplan(track) 0.048
 set floorplan(pin_keepout) 3.0
 set floorplan(band_min) 2.16
 set floorplan(stack_gap) 0.096
+set floorplan(channel) 15.12
 set floorplan(pair_gap) 0.100
 set floorplan(centre_gap) 1.0
 # SRAM stacks, north to south, and the orientation of each slice's column
