@@ -62,3 +62,5 @@ sim: $(SIM_MODELS) $(RTL_FILES) $(TB_FILES)
 	mkdir -p $(SIM_DIR)
 	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(TB_FILES) > $(SIM_DIR)/files.f
 	$(POPPY) sim -f $(SIM_DIR)/files.f --top $(TB_TOP) --timescale 1ns/1ps --seed $(SEED) $(TB_PLUSARGS)
+
+include tools/sim_checks.mk
