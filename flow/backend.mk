@@ -73,3 +73,10 @@ gds: $(LAYOUT_DIR)/final.gds
 clock-report: $(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE).rpt
 picture-final: $(LAYOUT_DIR)/final.png
 layout: gds picture-final clock-report
+
+# The floorplan, pin, scan, SLVT and layer checks on the final database
+.PHONY: check-final
+check-final: $(LAYOUT_DIR)/6_final.odb scripts/check_floorplan.tcl
+	$(LAYOUT_ENV) CHECK_STAGE=6_final $(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_final.log 2>&1; \
+	    status=$$?; grep -E "^(ok|FAIL|check_floorplan)" $(LAYOUT_DIR)/check_final.log || tail -20 $(LAYOUT_DIR)/check_final.log; \
+	    exit $$status

@@ -43,6 +43,11 @@ $(LAYOUT_DIR)/3_place.png: flow/stages/picture.tcl $(LAYOUT_DIR)/3_place.def
 	    > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
 	test -s $@
 
+# Sign-off's supply sources, from the review of the placed grid
+.PHONY: power-sources
+power-sources: $(LAYOUT_DIR)/reports/review.rpt
+	cp $(LAYOUT_DIR)/reports/power_sources.toml signoff/caerleon_cms.power.toml
+
 .PHONY: floorplan scan-swap place review picture
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan-swap: $(LAYOUT_DIR)/2_scan.odb
@@ -50,9 +55,11 @@ place: $(LAYOUT_DIR)/3_place.odb
 review: $(LAYOUT_DIR)/reports/review.rpt
 picture: $(LAYOUT_DIR)/3_place.png
 
-# Floorplan check, and the same check on a placement with one pin moved,
-# which it must fail
+# Floorplan check, and the same check on a placement with one pin moved, and
+# on one with too many SLVT cells and a chain count that the list doesn't
+# match, which it must fail
 FLOORPLAN_FAULT = tests/cases/check_floorplan_moved_pin.tcl
+FLOORPLAN_FAULT_SLVT = tests/cases/check_floorplan_slvt_chains.tcl
 
 .PHONY: check-floorplan check-floorplan-fault
 check-floorplan: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl
@@ -60,7 +67,7 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl
 	    status=$$?; grep -E "^(ok|FAIL|check_floorplan)" $(LAYOUT_DIR)/check_floorplan.log || tail -20 $(LAYOUT_DIR)/check_floorplan.log; \
 	    exit $$status
 
-check-floorplan-fault: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl $(FLOORPLAN_FAULT)
+check-floorplan-fault: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl $(FLOORPLAN_FAULT) $(FLOORPLAN_FAULT_SLVT)
 	$(LAYOUT_ENV) CHECK_CASE=$(FLOORPLAN_FAULT) $(PNR) -exit scripts/check_floorplan.tcl \
 	    > $(LAYOUT_DIR)/check_floorplan_fault.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|check_floorplan)" $(LAYOUT_DIR)/check_floorplan_fault.log; \
@@ -68,6 +75,15 @@ check-floorplan-fault: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl $(F
 	        echo "check_floorplan failed on the moved pin, as it should"; \
 	    else \
 	        echo "check_floorplan did not catch the moved pin (exit $$status)"; exit 1; \
+	    fi
+	$(LAYOUT_ENV) CHECK_CASE=$(FLOORPLAN_FAULT_SLVT) $(PNR) -exit scripts/check_floorplan.tcl \
+	    > $(LAYOUT_DIR)/check_floorplan_slvt.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|check_floorplan)" $(LAYOUT_DIR)/check_floorplan_slvt.log; \
+	    if [ $$status -eq 1 ] && grep -q "^FAIL  slvt_share" $(LAYOUT_DIR)/check_floorplan_slvt.log \
+	        && grep -q "^FAIL  scan_chains" $(LAYOUT_DIR)/check_floorplan_slvt.log; then \
+	        echo "check_floorplan failed on the SLVT cells and the chain count, as it should"; \
+	    else \
+	        echo "check_floorplan did not catch the SLVT cells and the chain count (exit $$status)"; exit 1; \
 	    fi
 
 # The placement checks on broken copies of the placed database, which they

@@ -37,6 +37,7 @@ set cell_area 0.0
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend srams $inst
@@ -251,6 +252,56 @@ foreach inst [$block getInsts] {
 set share [expr {$scan_flops == 0 ? 0.0 : 100.0 * $scan_flops / ($scan_flops + [llength $plain])}]
 verdict scan_flops [expr {$scan_flops > 0 && [llength $plain] == 0}] \
   [format "%d scan flops, %.1f%% of the flops, others %s" $scan_flops $share [lrange $plain 0 4]]
+
+# Scan chains
+# The chain list of the stage holds every scan flop once, in 16 chains whose
+# lengths differ by one at most.
+set chain_file [file join $design(out) [expr {$stage eq "3_place" ? $scan(order_file) : "scan_chains.txt"}]]
+set lengths [lrepeat $scan(chains) 0]
+set listed {}
+set ok [file exists $chain_file]
+set detail "no chain list $chain_file"
+if {$ok} {
+  set handle [open $chain_file]
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [llength $line] != 3} continue
+    lassign $line chain position name
+    if {$chain < 0 || $chain >= $scan(chains)} {
+      set ok 0
+      set detail "chain $chain out of range"
+      continue
+    }
+    lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+    dict incr listed $name
+  }
+  close $handle
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set repeated [llength [dict filter $listed value {[2-9]*}]]
+  set detail "$scan(chains) chains of $shortest to $longest, [dict size $listed] flops listed"
+  if {$longest - $shortest > 1 || $repeated > 0 || [dict size $listed] != $scan_flops} {
+    set ok 0
+    append detail ", $repeated listed twice, $scan_flops scan flops"
+  }
+}
+verdict scan_chains $ok $detail
+
+# SLVT share
+# Of the cells that carry logic, tap and fill cells aside, at most a quarter
+# are SLVT.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]
+verdict slvt_share [expr {$slvt_share <= 25.0}] \
+  [format "%d of %d cells SLVT, %.1f%%" $slvt_cells $logic_cells $slvt_share]
 
 # Routing layers
 # Signals stay on M1 to M7, and M8 and M9 carry the supplies alone.
