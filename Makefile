@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/correlation.mk
 -include protocol/model.mk
 
 # The steps that CI runs, in order
@@ -17,18 +18,33 @@ CI_STEPS := function place equivalence early check-floorplan check-floorplan-fau
 
 help:
 	@echo "make ci        CI: $(CI_STEPS)"
-	@echo "make function  sign-off lock, design, bench, mutants and goals checks on the RTL"
+	@echo "make function  sign-off lock, design, bench, coverage, mutants and goals checks on the RTL"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make layout    clock tree, routing, ECO, final DEF and GDS, picture and clock report (outside CI)"
+	@echo "make signoff   the layout, the sign-off command and the project's own checks (outside CI)"
 
 # Sign-off on the RTL
-FUNCTION_CHECKS ?= lock,design,bench,mutants,goals
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants,goals
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
 # Sign-off on the placed database
 early: $(LAYOUT_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+# Full sign-off from a clean checkout: the layout to GDS with its ECO stage,
+# the sign-off command on it, then the project's own checks. Every check runs,
+# and the target fails when any of them fails.
+SIGNOFF_THREADS ?= 8
+OWN_CHECKS := check-final clock-aims scan-shift reset-x rc-correlation slack-correlation
+
+.PHONY: signoff own-checks
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP); status=$$?; \
+	    $(MAKE) -k own-checks RESET_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	    exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 ci: $(CI_STEPS)
 

@@ -80,3 +80,9 @@ check-final: $(LAYOUT_DIR)/6_final.odb scripts/check_floorplan.tcl
 	$(LAYOUT_ENV) CHECK_STAGE=6_final $(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_final.log 2>&1; \
 	    status=$$?; grep -E "^(ok|FAIL|check_floorplan)" $(LAYOUT_DIR)/check_final.log || tail -20 $(LAYOUT_DIR)/check_final.log; \
 	    exit $$status
+
+# The clock aims of the plan, from the clock report of the final database
+.PHONY: clock-aims
+clock-aims: $(LAYOUT_DIR)/reports/clock_6_final.rpt
+	@grep -E "^(Port registers|Insertion|SRAM advance)" $<; \
+	    if grep -q ": missed" $<; then echo "clock_aims: FAIL"; exit 1; else echo "clock_aims: PASS"; fi
