@@ -237,8 +237,8 @@ Findings since
      - Message model (its fault 5).
      - The message model, which reports ``config_done`` once for each
        CONFIG of the pair, passes. The RTL reports once, as the interface
-       specification states. No bench run sends two CONFIGs back to back
-       yet.
+       specification states, and bench run ``config`` checks it on four
+       pairs taken in cycles C and C+1.
    * - R20
      - major
      - With R1's masking, one row hit per frame to an open row is granted in
@@ -259,3 +259,91 @@ Findings since
      - The model checks an earlier form of the fix (younger reads held at
        once, not after three decisions), and passes. Bench run ``cascade``
        passes with a difference of 5.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements raised five cases. Each
+was worked into a bench test and run on the design as it stood, before any
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 24 20 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - R22
+     - critical
+     - The two ranks of a DIMM share its data bus, but tWTR is kept per rank
+       and nothing spaces a RD after a WR, or a WR after a RD, across ranks.
+       With the write burst 20 cycles after the WR and the read burst 14
+       after the RD, a WR to rank 0 and a RD to rank 1 six cycles later
+       collide on the bus.
+     - Two parameters per cascade position, tRDWR(k) and tWRRD(k), held
+       between any two column commands to the position and against commands
+       in flight. They ride in the unused upper bytes of CONFIG lanes 0 to 3.
+     - Bench run ``cascade``: a DIMM model with its own burst timing per
+       position flags any read burst meeting a write burst, and checks both
+       rules on every command.
+     - Failed before the fix (251 errors, the first a WR to RD of 2 cycles
+       against tWRRD of 11), passes after it.
+   * - R23
+     - major
+     - A WRITE whose header and first beat are in when a CONFIG stops intake
+       could hold its channel's queue for good, and a WRITE cut short by a
+       header could keep its crossbar grant.
+     - Already handled (R17): data beats of a started WRITE are still taken,
+       and a header inside a WRITE is dropped, reported and abandons the
+       WRITE, which frees its entry and line.
+     - Bench run ``config``: a CONFIG between a WRITE's beats, and four WRITEs
+       cut short by a READ header, each followed at once by another port's
+       WRITE and READ to the same channel.
+     - Passes before and after, the READs after a cut WRITE within 50 to 60
+       cycles against 56 without one.
+   * - R24
+     - major
+     - Reads to one cascade position could keep the link cycles that a read
+       to the other position needs, and a stream of column commands could
+       keep a turnaround timer (tWTR, tWRRD, tRDWR) running for an old
+       request without end.
+     - Ageing. Once the oldest request of a channel queue has waited 64
+       cycles and its bank and rank would take it, the channel sends no
+       column command that pushes it back, and its ACT goes first. The
+       interface specification states the longest wait in the queue.
+     - Bench run ``cascade``: RL 20 and 40 both ways with three ports
+       streaming row hits to position 1 past twelve reads to position 0, a
+       WRITE behind READs with tRDWR of 40, and a READ behind WRITEs with
+       tWRRD of 40, each within 400 cycles.
+     - The link part passed before the fix (71 cycles at most), because the
+       hold of R21 already serves the oldest read. The turnaround parts
+       failed before the fix and pass after it (113 and 136 cycles).
+   * - R25
+     - critical
+     - Two refused channels could claim the same landing cycle and block
+       each other, and the port, for good.
+     - Already handled: each claimed landing has one owner, the earlier
+       channel in the rotating decision order, and a channel that loses
+       claims again at its next refusal.
+     - Bench run ``collide``: all RL equal, port 0 keeps channels 0, 1 and 2
+       full of READs.
+     - Passes before and after, 500 lines in every 1,000 cycles (the port's
+       full rate) and every READ within its bound.
+   * - R26
+     - critical
+     - A reset clears the scheduler's count of postponed refreshes but not
+       the DRAM. After eight postponed refreshes and a reset, a rank can go
+       well past 9 x tREFI without a REF.
+     - After a reset every rank is taken to owe eight refreshes. The
+       recovery sends one REF to each rank before ``req_ready`` rises (still
+       at R+600), and the interface specification states the longest reset
+       that keeps the DRAM contents (tREFI - 734 cycles).
+     - Bench run ``refresh``: a DIMM model that is not reset with the block
+       checks 9 x tREFI and the owed count across a 2-cycle reset in a
+       stream of row hits, and a REF to every rank between R and R+600.
+     - Failed before the fix (a rank went 10,801 cycles without a REF against
+       10,800), passes after it, with at most five owed.

@@ -350,7 +350,9 @@ Configuration
 
 Timing parameters are counted in ``clk_core`` cycles. Each is in a 16-bit
 lane of the CONFIG header, ``params`` lane ``i`` starting at header bit
-``48 + 16i``, and uses the low bits of its lane.
+``48 + 16i``. Most use the low bits of their lane. The four bus turnarounds
+use bits [13:8] of lanes 0 to 3, which are header bits 61:56 (``tRDWR0``),
+77:72 (``tRDWR1``), 93:88 (``tWRRD0``) and 109:104 (``tWRRD1``).
 
 .. list-table::
    :header-rows: 1
@@ -439,15 +441,48 @@ lane of the CONFIG header, ``params`` lane ``i`` starting at header bit
      - 256 to 16383
      - 3500
      - Average refresh interval per rank
+   * - 0, bits [13:8]
+     - ``tRDWR0``
+     - 6
+     - 1 to 63
+     - 63
+     - RD to WR, either rank of cascade position 0
+   * - 1, bits [13:8]
+     - ``tRDWR1``
+     - 6
+     - 1 to 63
+     - 63
+     - RD to WR, either rank of cascade position 1
+   * - 2, bits [13:8]
+     - ``tWRRD0``
+     - 6
+     - 1 to 63
+     - 63
+     - WR to RD, either rank of cascade position 0
+   * - 3, bits [13:8]
+     - ``tWRRD1``
+     - 6
+     - 1 to 63
+     - 63
+     - WR to RD, either rank of cascade position 1
 
 A rule "X to Y is at least t" means that Y's command cycle minus X's command
 cycle is at least t. The command cycle of a row command and of a column
 command in slot 0 is the frame's first cycle, and that of a column command
-in slot 1 is the frame's third cycle. tWR and tWTR count from the WR's
+in slot 1 is the frame's third cycle. tWR, tWTR and tWRRD count from the WR's
 command cycle and include the write data frame. Values outside the legal
 range are loaded as given, and DRAM behaviour is then undefined. No RL value
 is safe, so READs are refused until the first CONFIG after reset has taken
 effect.
+
+The two ranks of a DIMM buffer share its data bus, so tRDWR(k) and tWRRD(k)
+hold between any two column commands to cascade position k, whichever their
+ranks, while tWTR still holds within one rank. Both follow from the DIMM's
+own burst timing on its DRAM bus. For example, when the write burst starts 20
+cycles after the WR and the read burst 14 cycles after the RD, with bursts of
+4 cycles and a gap of 1 cycle between them, tWRRD = 20 + 4 + 1 - 14 = 11 and
+tRDWR = max(1, 14 + 4 + 1 - 20) = 1. With the two latencies swapped, tRDWR is
+11 and tWRRD is 1.
 
 A CONFIG accepted on port 0 in cycle C works as follows. Beats accepted on any
 port in cycles C and C+1 are processed normally, before the CONFIG takes
@@ -457,10 +492,13 @@ complete and drain. If the requester sends a header there instead, framing
 drops it and abandons the WRITE, as it always does. A second CONFIG taken on
 port 0 in cycle C+1 replaces the parameters of the first, and the two take
 effect together with one ``config_done`` report. The switch waits until every
-channel queue is empty, every granted read has landed, and every bank and
-rank timer has run out, then loads the parameters and reports ``config_done``
-on port 0 in some cycle X. Headers are taken again from cycle X+1. The refresh interval
-counters keep running and compare against the new tREFI.
+channel queue is empty, every granted read has landed, and every bank, rank
+and bus turnaround timer has run out, then loads the parameters and reports
+``config_done`` on port 0 in some cycle X. Headers are taken again from cycle
+X+1. While a CONFIG waits, a rank that owes fewer than eight refreshes (see
+Reset) starts no new one, so a refresh already under way delays the CONFIG by
+at most tRP + tRFC and a few frames. The refresh interval counters keep running and compare
+against the new tREFI.
 
 
 Downstream frames
@@ -592,15 +630,71 @@ cycles ahead, so the bounds use max(tRCD, 6).
 A WRITE of the same row accepted just after the READ does not change these
 bounds. Among the column requests that are ready, the oldest goes first, so a
 WRITE does not pass an older READ that is ready, and the READ does not wait for
-tWTR. On a channel that serves one port, a WRITE is sent before an older READ
-of its own row only while an earlier WR to the rank holds that READ back, that
-is within tWTR + 12 cycles of that WR.
+tWTR or tWRRD. On a channel that serves one port, a WRITE is sent before an
+older READ of its own row only while an earlier WR to the rank or its cascade
+position holds that READ back, which ends max(tWTR, tWRRD(k)) + 12 cycles after
+that WR.
 
 Row hits do not starve a READ to another row of the same bank. While other
 requests keep hitting the open row, such a READ is reported within its
 other-row bound plus tRTP + 32 cycles, because the oldest request of the queue
 is never passed at its bank. A request queued ahead of a READ for a bank of
 another rank delays it by at most 8 cycles, two frames for its row commands.
+
+Ageing
+~~~~~~
+
+Reads to one cascade position could hold off a READ to the other one, whose
+beats need link cycles that they keep taking, and a stream of column commands
+could keep a turnaround timer running for an old request. So once the oldest
+request of a channel queue has waited 64 cycles (``AGE_LIMIT``) since it
+entered the queue, and its row is open, tRCD has passed and its rank is not
+refreshing, the channel sends no column command that would push it back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Oldest request
+     - Column commands held back
+   * - READ to position k
+     - READs to the other position, when RL0 and RL1 differ
+   * - READ to position k
+     - WRITEs to position k (tWRRD, and tWTR within its rank)
+   * - WRITE to position k
+     - READs to position k (tRDWR)
+
+Turnaround timers that are already running do not stop the rule, because
+they are what the old request waits out. With equal read latencies a read of
+the other position takes only the link cycles of its own slot, so it is not
+held back. From the same point on, the oldest request's ACT also goes ahead of
+the ACTs for the cascade position with the shorter RL.
+
+A request leaves its channel queue, with its column command on the pins,
+within W = 64 + QUEUE_DEPTH x S cycles of entering it. QUEUE_DEPTH is 6, and
+S is the longest that an aged oldest request needs to its column command::
+
+  S = max(tRAS, tRC - tRP, tWR, tRTP + 2) + tRP + max(tRRD, tFAW) + max(tRCD, 6)
+      + max(tWTR, tWRRD(0), tWRRD(1), tRDWR(0), tRDWR(1), abs(RL1 - RL0) + 2)
+      + 4 x QUEUE_DEPTH + 32
+
+The terms are the wait until its bank allows a PRE, tRP and the ACT window of
+its rank, tRCD, the turnaround or link cycles it waits out, and the frame
+pipeline with the PREs of younger requests, which go ahead of its ACT. After
+64 cycles every older request has aged too, so the requests ahead are served
+one after the other, each within S.
+
+The bound holds while no refresh of the request's rank falls in the wait and
+its read meets no port conflict at the checker. Each refresh of another rank
+of the channel in the wait adds at most 8 cycles, and a READ refused for a port
+conflict adds the 13 frames of the checker's bound. A request enters its queue
+4 cycles after its header (a READ) or its second data beat (a WRITE) when its
+port's queue and the channel queue have room, so such a READ is reported
+within W + RL(k) + 9 cycles of H. A request that finds the channel queue full
+first waits for an entry, which every earlier request frees within W.
+
+With the reset values S = 340 and W = 2104. With tRCD = tRP = 2, tRAS = 4,
+tRC = 6, tRTP = 1, tWR = tWTR = 8, tRRD = 1, tFAW = 4, RL0 = 20, RL1 = 24 and
+turnarounds of at most 11, S = 87 and W = 586.
 
 Reset
 -----
@@ -614,10 +708,56 @@ A reset does not reach the link or the DIMM buffers, so rows may be open,
 timers running and beats of earlier reads still on the link. Let edge R be
 the first at which ``rst_n`` is sampled high again. The channels then run a
 fixed recovery: they ignore the link, wait out the largest legal tRAS, tWR,
-tRFC and RL, send one PREA to each of the four ranks of every channel, and
-wait the largest legal tRP. ``req_ready`` rises on every port in cycle R+600
-exactly, and the first beat can be accepted in that cycle. The recovery does
-not depend on the reset's length, so a one-cycle reset works.
+tRFC and RL, send one PREA to each of the four ranks of every channel, wait
+the largest legal tRP, and send one REF to each rank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank ``{position, rank}``
+     - PREA on the pins
+     - REF on the pins
+   * - 0
+     - R+530
+     - R+562
+   * - 1
+     - R+534
+     - R+566
+   * - 2
+     - R+538
+     - R+570
+   * - 3
+     - R+542
+     - R+574
+
+``req_ready`` rises on every port in cycle R+600 exactly, and the first beat
+can be accepted in that cycle. The recovery does not depend on the reset's
+length, so a one-cycle reset works. Each REF blocks its rank for tRFC at the
+reset value, until R+1085 for rank 3.
+
+A reset also loses the count of refreshes that each rank owes, while the DRAM
+keeps its own. So after a reset every rank is taken to owe eight, the most the
+switch ever lets a rank owe. The recovery REF leaves seven, and the switch pays
+them back whenever the rank has no queued row hits, and forces a REF once eight
+are owed again. While a CONFIG waits, a rank that owes fewer than eight starts
+no refresh.
+
+Between resets and CONFIGs, the switch sends a rank's REFs at most
+8 x tREFI + D cycles apart, where D = 160 cycles is the longest from the end
+of the eighth owed interval to the forced REF on the pins. D covers an ACT
+that was picked just before the refresh blocked the rank (4 cycles), the
+largest legal tRC - tRP and tRP after it, each rounded up to whole frames (132
+cycles), and six frames in which the forced refreshes of up to three other
+ranks go first. It assumes that tRFC + D is at most tREFI. The DRAM needs a REF at least once
+in every 9 x tREFI cycles, so a reset keeps the DRAM contents when the rank's
+last REF before E and its recovery REF are at most 9 x tREFI apart. That holds
+for every reset with::
+
+  R - E <= tREFI - D - 574 = tREFI - 734
+
+where 574 is the recovery REF of rank 3 counted from R and tREFI is the value
+in use before the reset. For tREFI = 3500 a reset of up to 2766 cycles
+(3.07 us) keeps the contents. After a longer reset they are undefined.
 
 After reset the timing parameters have their reset values, no CONFIG has
 taken effect (READs are refused), every slot is empty and every port expects

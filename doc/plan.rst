@@ -199,7 +199,12 @@ yet include the frame just built. The scheduler keeps the commands picked but
 not yet in the flags (bank, rank, kind, slot cycle) and masks every pick
 against them: no PRE or ACT to a bank with a column command in flight, no
 column command to a bank with a PRE or ACT in flight, no RD to a rank with a WR
-in flight, and no ACT to a rank with an ACT in flight. A PREA counts as a PRE
+in flight, and no ACT to a rank with an ACT in flight. The bus turnarounds are
+masked only when they are longer than the distance to the command in flight,
+which is two cycles from a slot 1 RD to the next slot 0 and from a slot 0 WR to
+its own slot 1, and four cycles from one slot 0 to the next. Registered
+compares of tRDWR(k) and tWRRD(k) against 2 and 4 make these masks as short as
+the others. A PREA counts as a PRE
 to every bank of its rank, and a refresh PREA waits while any column command
 or slot 1 candidate of the rank is in flight, because the message model found
 a PREA landing in the same frame as a read of its rank. This closes design
@@ -212,7 +217,10 @@ Every timer counts from its command's own slot cycle, the frame's first cycle
 for row commands and slot 0, and its third cycle for slot 1. Each bank has
 down-counters until an ACT, a column command and a PRE are allowed. Each rank
 has counters for tRRD, tWTR and tRFC, the times of its last four ACTs for
-tFAW, and its refresh state. A flag compares a counter against the number of
+tFAW, and its refresh state. Each cascade position has one counter for tRDWR
+and one for tWRRD, because its two ranks share the DIMM's data bus. A slot 1
+RD loads tRDWR + 2, since its command cycle is two cycles after the frame's
+first. A flag compares a counter against the number of
 cycles between the flag's computation and the slot cycle it is used for (six
 for column commands, three for row commands), so a flag is never late and at
 most a cycle early.
@@ -224,7 +232,25 @@ Each rank has a refresh interval counter. The four ranks start a quarter of
 tREFI apart, so their refreshes do not fall together. A due refresh is
 postponed while the rank has queued row hits, up to eight intervals. Then the
 rank takes no new ACT or column command, gets a PREA once its banks allow it,
-a REF after tRP, and is blocked for tRFC.
+a REF after tRP, and is blocked for tRFC. When refresh steps of several ranks
+are ready in one frame, those of ranks that owe eight go first, so a forced
+REF waits for at most three other forced ones.
+
+A reset clears the count of refreshes owed, but the DRAM keeps its own, so
+every rank comes out of reset owing eight. The recovery REF leaves seven, and
+the normal logic pays them back while the rank has no queued hits. We do not
+want a CONFIG after reset to wait for seven refreshes at the reset tRFC, so the
+parameter bus from ``cms_config`` also carries a flag that a CONFIG is
+waiting, and while it is set a rank that owes fewer than eight starts no
+refresh. A forced refresh still goes ahead.
+
+The longest REF-to-REF distance is 8 x tREFI + D. From the end of the eighth
+interval, the rank is blocked in the flags two cycles later, an ACT picked in
+the same cycle reaches the pins at most four cycles after the interval ended,
+the PREA waits for tRC - tRP after it (125 cycles at most) rounded up to a
+frame, and the REF for tRP rounded up to a frame, together at most 132 cycles
+after the ACT. With six frames for the forced refreshes of the other three
+ranks, D = 4 + 132 + 24 = 160 cycles.
 
 Read candidates and the link window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,6 +283,19 @@ Within the oldest-first rule a few choices keep the link and the banks busy.
   the next miss by a whole tRAS.
 * Each rank counts the refreshes it owes. A refresh waits while the rank has
   queued hits and is forced when eight are owed.
+* Each entry counts the cycles since it entered the queue, up to
+  ``AGE_LIMIT`` = 64 less the six cycles of the column flags' lead. Once the
+  oldest entry has a full count, and its row is open, tRCD has passed and its
+  rank is not refreshing, registered flags stop the column commands that would
+  push it back. For a READ to position k these are WRITEs to position k and,
+  when RL0 and RL1 differ, READs to the other position. For a WRITE to
+  position k they are READs to position k. The oldest entry's ACT then also
+  goes by age, ahead of the shorter-RL preference. The flags are computed in
+  the same cycle and from the same tables as the column flags, so they have
+  the same lead. The bound that follows is in the Caerleon-CMS interface
+  specification, section Latency and throughput. The bench's throughput
+  figures came out the same with the rule disabled, so ``AGE_LIMIT`` stays at
+  64.
 
 Two simplifications save logic at a small cost in latency. A request that
 finds its row already open still waits a full tRCD from the cycle it enters
@@ -286,11 +325,13 @@ Recovery
 
 After the internal reset ends, each scheduler waits 528 cycles, which covers
 the largest legal tRAS, tWR, tRFC and RL, sends a PREA to each of its four
-ranks in four consecutive frames, and waits out the largest tRP. The ports'
+ranks in four consecutive frames, and eight frames later, after the largest
+tRP, a REF to each rank in four consecutive frames. The ports'
 ``req_ready`` rises 600 cycles after ``rst_n`` is first sampled high, whatever
 the reset's length (design review finding R4). The tables come out of reset
 with every bank closed and every timer run out, which the PREAs make true on
-the DIMMs.
+the DIMMs. The recovery REFs load the rank timers with the reset tRFC like any
+other REF, and the last one is on the pins at R+574.
 
 
 Return-slot checker

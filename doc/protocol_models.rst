@@ -373,11 +373,14 @@ Second CONFIG in cycle C+1
 Beats taken in cycles C and C+1 are processed normally, so a second CONFIG on
 port 0 in cycle C+1 is decoded while the first is pending. Neither document
 says what happens (fault 5 finds it in two steps). We chose to merge them. The
-later parameters are loaded at the one load, ``config_done`` is reported once
-for each CONFIG, in cycles X and X+1, and headers are taken again from the
-cycle after the last report. The bench test is two CONFIG headers back to back
-on port 0, with different parameters, expecting two reports and the second
-set of parameters in force.
+later parameters are loaded at the one load. The model reports
+``config_done`` once for each CONFIG, in cycles X and X+1, and takes headers
+again from the cycle after the last report. The interface specification
+settled on one report for the pair instead, and the RTL and the bench follow
+it, so the model is one report ahead of them here. The bench test (run
+``config``) sends two CONFIG headers back to back on port 0 four times, with
+different read latencies, and expects one report and the second set in
+force.
 
 Decisions from reading the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,7 +431,8 @@ model's small ones, and a bench test keeps their differences at legal values
      - The load waits until the line has landed
    * - Back-to-back CONFIG
      - Two CONFIG headers on port 0 in consecutive cycles
-     - Two ``config_done`` reports and the second parameters in force
+     - One ``config_done`` report (two in the model) and the second
+       parameters in force
    * - Miss behind a hit
      - READ bank 0 row 0 granted in slot 0, READ bank 0 row 1 queued
      - No PRE in the frame of the row 0 read, both lines correct

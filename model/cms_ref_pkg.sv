@@ -36,7 +36,18 @@ package cms_ref_pkg;
   localparam int P_TWTR = 10;
   localparam int P_TRFC = 11;
   localparam int P_TREFI = 12;
-  localparam int PARAM_COUNT = 13;
+  localparam int P_TRDWR0 = 13;
+  localparam int P_TRDWR1 = 14;
+  localparam int P_TWRRD0 = 15;
+  localparam int P_TWRRD1 = 16;
+  localparam int PARAM_COUNT = 17;
+
+  // The two ranks of a DIMM buffer share its DRAM bus. A burst there starts a fixed
+  // number of cycles after its RD or WR, set per cascade position.
+  localparam int BUS_BURST = 4;
+  localparam int BUS_GAP = 1;
+  localparam int BUS_READ_DELAY [2] = '{14, 20};
+  localparam int BUS_WRITE_DELAY [2] = '{20, 14};
 
   // Downstream command codes
   localparam int ROW_NOP = 0;
@@ -48,9 +59,25 @@ package cms_ref_pkg;
   localparam int COL_RD = 1;
   localparam int COL_WR = 2;
 
+  // Lane and first bit of each parameter in the CONFIG params field
+  function automatic int param_lane(int index);
+    case (index)
+      P_TRDWR0: return 0;
+      P_TRDWR1: return 1;
+      P_TWRRD0: return 2;
+      P_TWRRD1: return 3;
+      default: return index;
+    endcase
+  endfunction
+
+  function automatic int param_shift(int index);
+    return index >= P_TRDWR0 ? 8 : 0;
+  endfunction
+
   function automatic int param_width(int index);
     case (index)
       P_RL0, P_RL1, P_TRAS, P_TWR, P_TFAW, P_TWTR: return 6;
+      P_TRDWR0, P_TRDWR1, P_TWRRD0, P_TWRRD1: return 6;
       P_TRCD, P_TRP: return 5;
       P_TRC: return 7;
       P_TRTP, P_TRRD: return 4;
@@ -66,6 +93,7 @@ package cms_ref_pkg;
       P_TRAS, P_TFAW: return 4;
       P_TRC: return 6;
       P_TRTP, P_TRRD: return 1;
+      P_TRDWR0, P_TRDWR1, P_TWRRD0, P_TWRRD1: return 1;
       P_TRFC: return 16;
       default: return 256;
     endcase
@@ -76,6 +104,7 @@ package cms_ref_pkg;
       P_RL0, P_RL1: return 40;
       P_TRCD, P_TRP: return 31;
       P_TRAS, P_TWR, P_TFAW, P_TWTR: return 63;
+      P_TRDWR0, P_TRDWR1, P_TWRRD0, P_TWRRD1: return 63;
       P_TRC: return 127;
       P_TRTP, P_TRRD: return 15;
       P_TRFC: return 511;
@@ -103,8 +132,25 @@ package cms_ref_pkg;
       P_TFAW: return "tFAW";
       P_TWTR: return "tWTR";
       P_TRFC: return "tRFC";
+      P_TRDWR0: return "tRDWR0";
+      P_TRDWR1: return "tRDWR1";
+      P_TWRRD0: return "tWRRD0";
+      P_TWRRD1: return "tWRRD1";
       default: return "tREFI";
     endcase
+  endfunction
+
+  // Smallest safe turnarounds on the DRAM bus of a position
+  function automatic int bus_rdwr(int position);
+    int gap;
+    gap = BUS_READ_DELAY[position] + BUS_BURST + BUS_GAP - BUS_WRITE_DELAY[position];
+    return gap > 1 ? gap : 1;
+  endfunction
+
+  function automatic int bus_wrrd(int position);
+    int gap;
+    gap = BUS_WRITE_DELAY[position] + BUS_BURST + BUS_GAP - BUS_READ_DELAY[position];
+    return gap > 1 ? gap : 1;
   endfunction
 
   // Small deterministic generators
@@ -203,13 +249,29 @@ package cms_ref_pkg;
       value[P_TWTR] = 8;
       value[P_TRFC] = 16;
       value[P_TREFI] = refresh_interval;
+      set_bus_turnaround();
+    endfunction
+
+    function void set_bus_turnaround();
+      for (int k = 0; k < 2; k++) begin
+        value[P_TRDWR0 + k] = bus_rdwr(k);
+        value[P_TWRRD0 + k] = bus_wrrd(k);
+      end
+    endfunction
+
+    function int trdwr(int position);
+      return value[P_TRDWR0 + (position & 1)];
+    endfunction
+
+    function int twrrd(int position);
+      return value[P_TWRRD0 + (position & 1)];
     endfunction
 
     // Lanes of a CONFIG header, unused lane bits filled with noise
     function void load_header(logic [255:0] header);
       for (int i = 0; i < PARAM_COUNT; i++) begin
         logic [15:0] lane;
-        lane = header[48 + 16*i +: 16];
+        lane = header[48 + 16*param_lane(i) +: 16] >> param_shift(i);
         value[i] = int'(lane & 16'((1 << param_width(i)) - 1));
       end
     endfunction
@@ -221,9 +283,11 @@ package cms_ref_pkg;
       header[8] = 1'b0;
       for (int i = 0; i < PARAM_COUNT; i++) begin
         logic [15:0] lane;
-        lane = header[48 + 16*i +: 16];
-        lane = (lane & ~16'((1 << param_width(i)) - 1)) | 16'(value[i]);
-        header[48 + 16*i +: 16] = lane;
+        logic [15:0] mask;
+        mask = 16'((1 << param_width(i)) - 1) << param_shift(i);
+        lane = header[48 + 16*param_lane(i) +: 16];
+        lane = (lane & ~mask) | ((16'(value[i]) << param_shift(i)) & mask);
+        header[48 + 16*param_lane(i) +: 16] = lane;
       end
       return header;
     endfunction

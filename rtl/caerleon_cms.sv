@@ -106,6 +106,7 @@ module caerleon_cms
   logic                    xbar_idle;
   logic [NUM_CHANNELS-1:0] sched_idle;
   params_t                 params;
+  logic                    config_wait;
 
   // Ports to read buffers
   logic [NUM_PORTS-1:0][NUM_SLOTS-1:0] slot_busy;
@@ -200,6 +201,7 @@ module caerleon_cms
     .hold_headers (hold_headers),
     .configured   (configured),
     .config_done  (config_done),
+    .config_wait  (config_wait),
     .port_idle    (port_idle),
     .xbar_idle    (xbar_idle),
     .sched_idle   (sched_idle),
@@ -389,6 +391,7 @@ module caerleon_cms
     .wbuf_abort_valid (wbuf_abort_valid[0]),
     .wbuf_abort_line  (wbuf_abort_line[0]),
     .params           (params),
+    .config_wait      (config_wait),
     .cand_valid       (cand_valid[0]),
     .cand_pos         (cand_pos[0]),
     .cand_older       (cand_older[0]),
@@ -426,6 +429,7 @@ module caerleon_cms
     .wbuf_abort_valid (wbuf_abort_valid[1]),
     .wbuf_abort_line  (wbuf_abort_line[1]),
     .params           (params),
+    .config_wait      (config_wait),
     .cand_valid       (cand_valid[1]),
     .cand_pos         (cand_pos[1]),
     .cand_older       (cand_older[1]),
@@ -463,6 +467,7 @@ module caerleon_cms
     .wbuf_abort_valid (wbuf_abort_valid[2]),
     .wbuf_abort_line  (wbuf_abort_line[2]),
     .params           (params),
+    .config_wait      (config_wait),
     .cand_valid       (cand_valid[2]),
     .cand_pos         (cand_pos[2]),
     .cand_older       (cand_older[2]),
@@ -500,6 +505,7 @@ module caerleon_cms
     .wbuf_abort_valid (wbuf_abort_valid[3]),
     .wbuf_abort_line  (wbuf_abort_line[3]),
     .params           (params),
+    .config_wait      (config_wait),
     .cand_valid       (cand_valid[3]),
     .cand_pos         (cand_pos[3]),
     .cand_older       (cand_older[3]),

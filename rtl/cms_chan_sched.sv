@@ -28,6 +28,7 @@ module cms_chan_sched
   input  logic                                 wbuf_abort_valid,
   input  logic [5:0]                           wbuf_abort_line,
   input  params_t                              params,
+  input  logic                                 config_wait,
   output logic [NUM_PORTS-1:0]                 cand_valid,
   output logic [NUM_PORTS-1:0]                 cand_pos,
   output logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  cand_older,
@@ -48,6 +49,10 @@ module cms_chan_sched
   localparam int N = QUEUE_DEPTH;
   localparam int LINK_LENGTH = 48;
   localparam int RECOVERY_PREA = RECOVERY_WAIT - 2;
+  localparam int RECOVERY_REF = RECOVERY_PREA + 4 * ((int'(PARAMS_RESET.trp) + 3) / 4);
+  localparam int OWED_FORCE = 8;
+  localparam int AGE_LIMIT = 64;
+  localparam int AGE_LEAD = 6;
 
   localparam logic [1:0] REFRESH_IDLE = 2'd0;
   localparam logic [1:0] REFRESH_PENDING = 2'd1;
@@ -80,8 +85,10 @@ module cms_chan_sched
   // Recovery after reset
   logic [9:0] recovery_count_q;
   logic       recovery_prea;
+  logic       recovery_ref;
   logic [1:0] recovery_rank;
   logic [9:0] recovery_step;
+  logic [9:0] recovery_ref_step;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -99,10 +106,13 @@ module cms_chan_sched
     end
   end
 
-  // One PREA per rank in the four frames from RECOVERY_WAIT on
+  // One PREA per rank in the four frames from RECOVERY_WAIT on, and one REF per rank the
+  // largest tRP later
   assign recovery_step = recovery_count_q - 10'(RECOVERY_PREA);
+  assign recovery_ref_step = recovery_count_q - 10'(RECOVERY_REF);
   assign recovery_prea = recovery_step < 10'd16 && recovery_step[1:0] == 2'd0;
-  assign recovery_rank = recovery_step[3:2];
+  assign recovery_ref = recovery_ref_step < 10'd16 && recovery_ref_step[1:0] == 2'd0;
+  assign recovery_rank = recovery_prea ? recovery_step[3:2] : recovery_ref_step[3:2];
 
   // Timing derived from the parameters
   logic [5:0] offset0_q;
@@ -123,6 +133,21 @@ module cms_chan_sched
   logic [7:0] diff_next;
 
   assign diff_next = 8'(params.rl1) - 8'(params.rl0);
+
+  // Turnarounds longer than the two cycles between the slots of a frame, or the four between frames
+  logic [1:0] rdwr_over_slot_q;
+  logic [1:0] rdwr_over_frame_q;
+  logic [1:0] wrrd_over_slot_q;
+  logic [1:0] wrrd_over_frame_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      rdwr_over_slot_q[k] <= params.trdwr[k] > 6'd2;
+      rdwr_over_frame_q[k] <= params.trdwr[k] > 6'd4;
+      wrrd_over_slot_q[k] <= params.twrrd[k] > 6'd2;
+      wrrd_over_frame_q[k] <= params.twrrd[k] > 6'd4;
+    end
+  end
 
   always_ff @(posedge clk) begin
     offset0_q <= params.rl0 + 6'd4;
@@ -294,6 +319,8 @@ module cms_chan_sched
   logic [NUM_RANKS-1:0] rank_row_ok;
   logic [NUM_RANKS-1:0] rank_act_ok;
   logic [NUM_RANKS-1:0] rank_prea_ok;
+  logic [1:0]           pos_read_ok;
+  logic [1:0]           pos_write_ok;
   logic [1:0]           slot0_cmd;
 
   assign slot0_cmd = !slot0_valid_q ? 2'(COL_NOP) : slot0_write_q ? 2'(COL_WR) : 2'(COL_RD);
@@ -319,6 +346,8 @@ module cms_chan_sched
     .rank_row_ok  (rank_row_ok),
     .rank_act_ok  (rank_act_ok),
     .rank_prea_ok (rank_prea_ok),
+    .pos_read_ok  (pos_read_ok),
+    .pos_write_ok (pos_write_ok),
     .bank_open    (bank_open)
   );
 
@@ -331,10 +360,12 @@ module cms_chan_sched
   logic [NUM_RANKS-1:0]       tick;
   logic [NUM_RANKS-1:0]       prea_issued;
   logic [NUM_RANKS-1:0]       ref_issued;
+  logic [NUM_RANKS-1:0]       forced;
 
   always_comb begin
     for (int r = 0; r < NUM_RANKS; r++) begin
       refresh_block[r] = refresh_q[r] != REFRESH_IDLE;
+      forced[r] = owed_q[r] >= 4'(OWED_FORCE);
       tick[r] = interval_q[r] >= params.trefi - 14'd1;
       prea_issued[r] = assemble && row_cmd_q == 3'(ROW_PREA) && row_bank_q[4:3] == 2'(r);
       ref_issued[r] = assemble && row_cmd_q == 3'(ROW_REF) && row_bank_q[4:3] == 2'(r);
@@ -360,10 +391,11 @@ module cms_chan_sched
     end
   end
 
+  // A reset leaves the DRAM as it was, so every rank is taken to owe the most it can
   always_ff @(posedge clk) begin
     for (int r = 0; r < NUM_RANKS; r++) begin
       if (reset) begin
-        owed_q[r] <= '0;
+        owed_q[r] <= 4'(OWED_FORCE);
       end else if (tick[r] && !ref_issued[r] && owed_q[r] != 4'd15) begin
         owed_q[r] <= owed_q[r] + 4'd1;
       end else if (!tick[r] && ref_issued[r] && owed_q[r] != 4'd0) begin
@@ -380,7 +412,7 @@ module cms_chan_sched
       end else begin
         case (refresh_q[r])
           REFRESH_IDLE: begin
-            if (recovered && owed_q[r] != '0 && (!rank_hits[r] || owed_q[r] >= 4'd8)) begin
+            if (recovered && owed_q[r] != '0 && ((!rank_hits[r] && !config_wait) || forced[r])) begin
               refresh_q[r] <= REFRESH_PENDING;
             end
           end
@@ -443,7 +475,8 @@ module cms_chan_sched
                   && hit_q[e]
                   && col_wait_q[e] <= 5'd6
                   && rank_col_ok[entry_rank[e]]
-                  && (entry_write[e] || rank_read_ok[entry_rank[e]])
+                  && (entry_write[e] ? pos_write_ok[entry_pos[e]]
+                                     : rank_read_ok[entry_rank[e]] && pos_read_ok[entry_pos[e]])
                   && !refresh_block[entry_rank[e]]
                   && !older_same_line[e]
                   && !behind_oldest[e];
@@ -481,6 +514,64 @@ module cms_chan_sched
       act_flag_q <= act_flag;
       rank_prea_ok_q <= rank_prea_ok;
       rank_ref_ok_q <= rank_row_ok;
+    end
+  end
+
+  // Ageing. Each entry counts the cycles since it entered, up to the flags' lead short of
+  // AGE_LIMIT, so a full count means AGE_LIMIT cycles by the slot the flags are for.
+  logic [N-1:0][5:0] age_q;
+  logic [N-1:0]      aged;
+  logic [N-1:0]      aged_ready;
+  logic [1:0]        aged_read;
+  logic [1:0]        aged_write;
+  logic [1:0]        aged_read_q;
+  logic [1:0]        aged_link_q;
+  logic [1:0]        aged_write_q;
+  logic              oldest_aged_q;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (push_slot[e]) begin
+        age_q[e] <= '0;
+      end else if (!aged[e]) begin
+        age_q[e] <= age_q[e] + 6'd1;
+      end
+    end
+  end
+
+  // The oldest entry, once aged and held back only by turnarounds, stops the column commands
+  // that would restart them or take its link cycles. With equal read latencies a read of the
+  // other position takes only the link cycles of its own slot, so it is not stopped.
+  always_comb begin
+    aged_read = '0;
+    aged_write = '0;
+    for (int e = 0; e < N; e++) begin
+      aged[e] = age_q[e] == 6'(AGE_LIMIT - AGE_LEAD);
+      aged_ready[e] = valid_q[e]
+                    && oldest_entry[e]
+                    && aged[e]
+                    && hit_q[e]
+                    && col_wait_q[e] <= 5'd6
+                    && rank_col_ok[entry_rank[e]]
+                    && !refresh_block[entry_rank[e]];
+      if (aged_ready[e]) begin
+        aged_read[entry_pos[e]] = !entry_write[e];
+        aged_write[entry_pos[e]] = entry_write[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      aged_read_q <= '0;
+      aged_link_q <= '0;
+      aged_write_q <= '0;
+      oldest_aged_q <= 1'b0;
+    end else begin
+      aged_read_q <= aged_read;
+      aged_link_q <= params.rl0 == params.rl1 ? 2'b00 : aged_read;
+      aged_write_q <= aged_write;
+      oldest_aged_q <= |(oldest_entry & valid_q & aged);
     end
   end
 
@@ -678,6 +769,8 @@ module cms_chan_sched
   logic [N-1:0]         bank_block;
   logic [NUM_RANKS-1:0] rank_read_block;
   logic [NUM_RANKS-1:0] rank_write_block;
+  logic [1:0]           pos_read_block;
+  logic [1:0]           pos_write_block;
   logic [1:0]           link_ok;
 
   assign granted_entry = grant_valid ? cand_entry_q[grant_port] : '0;
@@ -699,6 +792,24 @@ module cms_chan_sched
         end
         if (slot0_valid_q && slot0_write_q && slot0_bank_q[4:3] == 2'(r)) begin
           rank_read_block[r] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Turnarounds against the frame being assembled: its slot 0 is a frame ahead of the new slot 0,
+  // and its slot 1 read, granted in this cycle, two cycles ahead
+  always_comb begin
+    pos_read_block = '0;
+    pos_write_block = '0;
+    if (slot0_form) begin
+      for (int k = 0; k < 2; k++) begin
+        if (slot0_valid_q && slot0_bank_q[4] == 1'(k)) begin
+          pos_read_block[k] = slot0_write_q && wrrd_over_frame_q[k];
+          pos_write_block[k] = !slot0_write_q && rdwr_over_frame_q[k];
+        end
+        if (grant_valid && granted_pos == 1'(k) && rdwr_over_slot_q[k]) begin
+          pos_write_block[k] = 1'b1;
         end
       end
     end
@@ -728,7 +839,9 @@ module cms_chan_sched
                      && entry_write[e]
                      && !removed_now[e]
                      && !bank_block[e]
-                     && !rank_write_block[entry_rank[e]];
+                     && !rank_write_block[entry_rank[e]]
+                     && !pos_write_block[entry_pos[e]]
+                     && !aged_read_q[entry_pos[e]];
     end
   end
 
@@ -778,8 +891,9 @@ module cms_chan_sched
     end
   end
 
-  // Slot 1 must not read a rank that slot 0 writes
+  // Slot 1 must not read a rank that slot 0 writes, nor its position within tWRRD
   logic [NUM_RANKS-1:0] slot1_rank_block;
+  logic [1:0]           slot1_pos_block;
   logic [1:0]           slot0_rank_next;
 
   always_comb begin
@@ -798,6 +912,15 @@ module cms_chan_sched
         slot1_rank_block[r] = 1'b1;
       end
     end
+    slot1_pos_block = '0;
+    for (int k = 0; k < 2; k++) begin
+      if (slot1_form && slot0_valid_q && slot0_write_q && slot0_bank_q[4] == 1'(k)) begin
+        slot1_pos_block[k] = wrrd_over_slot_q[k];
+      end
+      if (fallback_take && slot0_rank_next[1] == 1'(k)) begin
+        slot1_pos_block[k] = wrrd_over_slot_q[k];
+      end
+    end
   end
 
   // Ready reads, one candidate per port
@@ -810,6 +933,10 @@ module cms_chan_sched
                     && !bank_block[e]
                     && !rank_read_block[entry_rank[e]]
                     && !slot1_rank_block[entry_rank[e]]
+                    && !pos_read_block[entry_pos[e]]
+                    && !slot1_pos_block[entry_pos[e]]
+                    && !aged_link_q[!entry_pos[e]]
+                    && !aged_write_q[entry_pos[e]]
                     && link_ok[entry_pos[e]]
                     && !claim_block_q[entry_port[e]][entry_pos[e]]
                     && (!hold || entry_pos[e] == hold_pos_q || claim_round[entry_port[e]]);
@@ -1039,7 +1166,7 @@ module cms_chan_sched
 
   assign pre_request = pre_flag_q & valid_q & ~bank_column_busy;
   // An ACT for the shorter read latency goes first: a read there that misses its decision leaves
-  // a link gap that no later read can fill
+  // a link gap that no later read can fill. Once the oldest entry has aged, its ACT goes by age.
   logic [N-1:0] act_ready;
   logic [N-1:0] act_short;
 
@@ -1050,7 +1177,7 @@ module cms_chan_sched
     end
   end
 
-  assign act_request = |act_short ? act_short : act_ready;
+  assign act_request = (|act_short && !oldest_aged_q) ? act_short : act_ready;
 
   cms_sched_oldest #(.N(N)) u_oldest_pre (
     .request (pre_request),
@@ -1068,6 +1195,19 @@ module cms_chan_sched
 
   assign act_any = |act_request;
 
+  // Refresh steps, those of ranks that owe the most first
+  logic [NUM_RANKS-1:0] refresh_prea;
+  logic [NUM_RANKS-1:0] refresh_ref;
+  logic [NUM_RANKS-1:0] refresh_first;
+
+  always_comb begin
+    for (int r = 0; r < NUM_RANKS; r++) begin
+      refresh_prea[r] = refresh_q[r] == REFRESH_PENDING && rank_prea_ok_q[r] && !rank_column_busy[r];
+      refresh_ref[r] = refresh_q[r] == REFRESH_PRECHARGED && rank_ref_ok_q[r];
+    end
+    refresh_first = |((refresh_prea | refresh_ref) & forced) ? forced : '1;
+  end
+
   always_comb begin
     row_cmd_next = 3'(ROW_NOP);
     row_bank_next = '0;
@@ -1080,15 +1220,19 @@ module cms_chan_sched
         row_cmd_next = 3'(ROW_PREA);
         row_bank_next = {recovery_rank, 3'd0};
       end
+      if (recovery_ref) begin
+        row_cmd_next = 3'(ROW_REF);
+        row_bank_next = {recovery_rank, 3'd0};
+      end
     end else begin
       for (int r = NUM_RANKS - 1; r >= 0; r--) begin
-        if (refresh_q[r] == REFRESH_PENDING && rank_prea_ok_q[r] && !rank_column_busy[r]) begin
+        if (refresh_prea[r] && refresh_first[r]) begin
           row_cmd_next = 3'(ROW_PREA);
           row_bank_next = {2'(r), 3'd0};
         end
       end
       for (int r = NUM_RANKS - 1; r >= 0; r--) begin
-        if (refresh_q[r] == REFRESH_PRECHARGED && rank_ref_ok_q[r]) begin
+        if (refresh_ref[r] && refresh_first[r]) begin
           row_cmd_next = 3'(ROW_REF);
           row_bank_next = {2'(r), 3'd0};
         end

@@ -14,6 +14,7 @@ module cms_config
   output logic                    hold_headers,
   output logic                    configured,
   output logic                    config_done,
+  output logic                    config_wait,
   input  logic [NUM_PORTS-1:0]    port_idle,
   input  logic                    xbar_idle,
   input  logic [NUM_CHANNELS-1:0] sched_idle,
@@ -67,6 +68,9 @@ module cms_config
       configured <= 1'b1;
     end
   end
+
+  // Schedulers hold back refreshes that can wait, so that a CONFIG is not kept waiting
+  assign config_wait = pending_q;
 
   assign config_done = load;
   assign hold_headers = pending_q | cfg_valid;

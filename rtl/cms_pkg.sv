@@ -62,8 +62,11 @@ package cms_pkg;
     COL_WR = 2'd2
   } col_cmd_e;
 
-  // Timing parameters, one 16-bit header lane each
+  // Timing parameters, one 16-bit header lane each. The turnarounds of the
+  // two cascade positions sit in the upper bytes of lanes 0 to 3.
   typedef struct packed {
+    logic [1:0][5:0] twrrd;
+    logic [1:0][5:0] trdwr;
     logic [13:0] trefi;
     logic [8:0] trfc;
     logic [5:0] twtr;
@@ -80,6 +83,8 @@ package cms_pkg;
   } params_t;
 
   localparam params_t PARAMS_RESET = '{
+    twrrd: {2{6'd63}},
+    trdwr: {2{6'd63}},
     trefi: 14'd3500,
     trfc: 9'd511,
     twtr: 6'd63,

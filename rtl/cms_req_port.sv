@@ -107,6 +107,10 @@ module cms_req_port
     cfg_params.twtr = data_q[HDR_PARAMS_LSB + 160 +: 6];
     cfg_params.trfc = data_q[HDR_PARAMS_LSB + 176 +: 9];
     cfg_params.trefi = data_q[HDR_PARAMS_LSB + 192 +: 14];
+    cfg_params.trdwr[0] = data_q[HDR_PARAMS_LSB + 8 +: 6];
+    cfg_params.trdwr[1] = data_q[HDR_PARAMS_LSB + 24 +: 6];
+    cfg_params.twrrd[0] = data_q[HDR_PARAMS_LSB + 40 +: 6];
+    cfg_params.twrrd[1] = data_q[HDR_PARAMS_LSB + 56 +: 6];
   end
 
   // Decode

@@ -2,7 +2,9 @@
 // row and one down-counter: while the bank is open it counts until a PRE is
 // allowed (tRAS, tRTP, tWR), and once closed until the next ACT (tRP). An
 // ACT loads at least tRC-tRP, so that ACT to ACT keeps tRC. Each rank keeps
-// counters for tRP and tRFC, tWTR, tRRD and its last four ACTs. A frame's commands are applied at
+// counters for tRP and tRFC, tWTR, tRRD and its last four ACTs, and each
+// cascade position one for tRDWR and one for tWRRD, because its two ranks
+// share one data bus. A frame's commands are applied at
 // the end of the cycle before they reach the pins, so a counter value c in
 // cycle x means that the command is allowed from cycle x+c on, and the flags
 // compare against the cycles left until the command they are used for.
@@ -32,10 +34,12 @@ module cms_sched_banks
   output logic [NUM_RANKS-1:0]  rank_row_ok,
   output logic [NUM_RANKS-1:0]  rank_act_ok,
   output logic [NUM_RANKS-1:0]  rank_prea_ok,
+  output logic [1:0]            pos_read_ok,
+  output logic [1:0]            pos_write_ok,
   output logic [NUM_BANKS-1:0]  bank_open
 );
 
-  // The read latencies, tRCD and tREFI are used elsewhere
+  // The read latencies, tRCD, tREFI and the CONFIG wait are used elsewhere
   logic params_unused;
 
   assign params_unused = ^{params.trefi, params.trcd, params.rl1, params.rl0};
@@ -226,6 +230,44 @@ module cms_sched_banks
         faw_count_q[r][2] <= count_down(faw_count_q[r][2]);
         faw_count_q[r][3] <= count_down(faw_count_q[r][3]);
       end
+    end
+  end
+
+  // Bus turnaround per cascade position. A slot 1 RD counts from the frame's
+  // third cycle, and its load always covers what is left of an earlier one.
+  logic [1:0][6:0] rdwr_count_q;
+  logic [1:0][5:0] wrrd_count_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (reset) begin
+        rdwr_count_q[k] <= '0;
+      end else if (update && col1_read && col1_bank[4] == 1'(k)) begin
+        rdwr_count_q[k] <= 7'(params.trdwr[k]) + 7'd2;
+      end else if (update && col0_cmd == 2'(COL_RD) && col0_bank[4] == 1'(k)) begin
+        rdwr_count_q[k] <= 7'(params.trdwr[k]);
+      end else if (rdwr_count_q[k] != '0) begin
+        rdwr_count_q[k] <= rdwr_count_q[k] - 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (reset) begin
+        wrrd_count_q[k] <= '0;
+      end else if (update && col0_cmd == 2'(COL_WR) && col0_bank[4] == 1'(k)) begin
+        wrrd_count_q[k] <= params.twrrd[k];
+      end else if (wrrd_count_q[k] != '0) begin
+        wrrd_count_q[k] <= wrrd_count_q[k] - 6'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      pos_read_ok[k] = wrrd_count_q[k] <= 6'd6;
+      pos_write_ok[k] = rdwr_count_q[k] <= 7'd6;
     end
   end
 

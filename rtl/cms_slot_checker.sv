@@ -30,7 +30,8 @@ module cms_slot_checker
   logic params_unused;
 
   assign params_unused = ^{params.trefi, params.trfc, params.twtr, params.tfaw, params.trrd, params.twr,
-                           params.trtp, params.trc, params.tras, params.trp, params.trcd};
+                           params.trtp, params.trc, params.tras, params.trp, params.trcd, params.trdwr,
+                           params.twrrd};
 
   // Frame phase, equal in every unit
   logic [1:0] phase_q;

@@ -26,15 +26,18 @@ module caerleon_cms_tb;
     int gap;
   } request_beat_t;
 
+  // A rank or bank of -1 walks with the stream
   typedef struct {
     int channel;
     int position;
+    int rank;
+    int bank;
     int row;
   } stream_target_t;
 
   typedef enum int {
     LINK_PARAMS,
-    LINK_REFRESH,
+    LINK_DRAM_TREFI,
     LINK_RESET_START,
     LINK_RESET_END,
     LINK_ARM,
@@ -265,6 +268,8 @@ module caerleon_cms_tb;
     int stream_next_slot [PORTS];
     int stream_lag [PORTS];
     int stream_gap [PORTS];
+    bit stream_write [PORTS];
+    int stream_bound [PORTS];
     int stream_issued [PORTS][$];
 
     // Random generators
@@ -330,6 +335,17 @@ module caerleon_cms_tb;
     longint wr_at [int unsigned];
     longint max_cycles = 60000;
     longint last_progress = 0;
+
+    // Phases of a run, each with its own error count
+    string phase_name = "";
+    int phase_errors_at = 0;
+    int phase_link_errors_at = 0;
+
+    // One line whose WR the test times, and the cycle of each port's last complete WRITE
+    int unsigned watch_line = 0;
+    longint watch_wr_at = NEVER;
+    longint write_queued_at [PORTS];
+    longint config_taken_at [$];
 
     // Statistics
     int beats_accepted = 0;
@@ -400,6 +416,8 @@ module caerleon_cms_tb;
             EV_WR: begin
               if (track_order)
                 wr_at[ev.addr] = ev.at;
+              if (ev.addr == watch_line)
+                watch_wr_at = ev.at;
             end
             EV_BEAT1: begin
               landings[c].push_back(ev);
@@ -589,7 +607,7 @@ module caerleon_cms_tb;
             && cycle >= config_cycle + 2) begin
           model.take_config();
           link_request(LINK_PARAMS, cycle, model.params, 0);
-          link_request(LINK_REFRESH, cycle, null, 0);
+          link_request(LINK_DRAM_TREFI, cycle, model.params, 0);
           ready_required_at = cycle + 1;
             config_count++;
           last_progress = cycle;
@@ -796,14 +814,21 @@ module caerleon_cms_tb;
       n = stream_targets[p].size();
       target = stream_targets[p][stream_index[p] % n];
       j = stream_index[p] / n;
-      return line_address(target.channel, target.position, (j / 1024) % 2, (j / 128) % 8,
-                          target.row + j / 2048, j % 128);
+      if (target.bank >= 0)
+        return line_address(target.channel, target.position, target.rank, target.bank, target.row, j % 128);
+      return line_address(target.channel, target.position, target.rank >= 0 ? target.rank : (j / 1024) % 2,
+                          (j / 128) % 8, target.row + j / 2048, j % 128);
     endfunction
 
     function void generate_stream(int p);
       int s;
       bit release_enable;
       int release_slot;
+      if (stream_write[p]) begin
+        push_write(p, stream_address(p), stream_gap[p] > 0 ? stream_gap[p] : 0);
+        stream_index[p]++;
+        return;
+      end
       s = stream_next_slot[p];
       if (!model.slot_free(p, s, cycle))
         return;
@@ -819,6 +844,7 @@ module caerleon_cms_tb;
       else
         push_header(p, CMD_READ, s, release_enable, release_slot, stream_address(p),
                     rng.chance(-stream_gap[p]) ? 1 : 0);
+      read_bound[p][s] = stream_bound[p];
       stream_issued[p].push_back(s);
       stream_next_slot[p] = (s + 1) % SLOTS;
       stream_index[p]++;
@@ -959,6 +985,10 @@ module caerleon_cms_tb;
       params.value[P_TWTR] = rng.range(8, 20);
       params.value[P_TRFC] = rng.range(16, 120);
       params.value[P_TREFI] = rng.range(600, 2500);
+      for (int k = 0; k < 2; k++) begin
+        params.value[P_TRDWR0 + k] = bus_rdwr(k) + rng.range(0, 6);
+        params.value[P_TWRRD0 + k] = bus_wrrd(k) + rng.range(0, 6);
+      end
     endfunction
 
     // Request drivers
@@ -1015,16 +1045,20 @@ module caerleon_cms_tb;
         refused_headers++;
       if (result.read_issued)
         reads_accepted++;
-      if (result.write_queued)
+      if (result.write_queued) begin
         writes_accepted++;
+        write_queued_at[p] = cycle;
+      end
       if (track_order && result.read_issued)
         read_header_at[result.read_addr] = cycle;
       if (track_order && result.write_queued)
         write_header_at[result.write_addr] = model.write_header_cycle[p];
       if (result.release_done)
         first_present[p][result.release_slot] = NEVER;
-      if (result.config_taken)
+      if (result.config_taken) begin
         config_cycle = cycle;
+        config_taken_at.push_back(cycle);
+      end
     endfunction
 
     // Reset sequencing
@@ -1128,15 +1162,40 @@ module caerleon_cms_tb;
       stream_index[p] = 0;
       stream_lag[p] = lag;
       stream_gap[p] = gap;
+      stream_write[p] = 0;
+      stream_bound[p] = 0;
       stream_issued[p].delete();
     endfunction
 
+    function void start_write_stream(int p, int gap);
+      start_stream(p, 0, gap);
+      stream_write[p] = 1;
+    endfunction
+
     function void add_target(int p, int channel, int position, int row);
+      add_fixed_target(p, channel, position, -1, -1, row);
+    endfunction
+
+    function void add_fixed_target(int p, int channel, int position, int rank, int bank, int row);
       stream_target_t target;
       target.channel = channel;
       target.position = position;
+      target.rank = rank;
+      target.bank = bank;
       target.row = row;
       stream_targets[p].push_back(target);
+    endfunction
+
+    // Back to plain requesters for a new phase
+    function void quiet_ports();
+      for (int p = 0; p < PORTS; p++) begin
+        generator[p] = GEN_OFF;
+        stream_targets[p].delete();
+        stream_write[p] = 0;
+        stream_bound[p] = 0;
+        rsp_mode[p] = RSP_ALWAYS;
+      end
+      max_read_latency = 0;
     endfunction
 
     function void set_random(int p, int read, int write, int release_weight, int config_weight,
@@ -1230,6 +1289,9 @@ module caerleon_cms_tb;
         stream_next_slot[p] = 0;
         stream_lag[p] = 32;
         stream_gap[p] = 0;
+        stream_write[p] = 0;
+        stream_bound[p] = 0;
+        write_queued_at[p] = NEVER;
           rsp_mode[p] = RSP_ALWAYS;
         rsp_percent[p] = 100;
         rsp_run_left[p] = 0;
@@ -1287,11 +1349,11 @@ module caerleon_cms_tb;
         u_dimm2.link.set_params(command.params, command.at);
         u_dimm3.link.set_params(command.params, command.at);
       end
-      LINK_REFRESH: begin
-        u_dimm0.link.restart_refresh(command.at);
-        u_dimm1.link.restart_refresh(command.at);
-        u_dimm2.link.restart_refresh(command.at);
-        u_dimm3.link.restart_refresh(command.at);
+      LINK_DRAM_TREFI: begin
+        u_dimm0.link.set_dram_trefi(command.params.value[P_TREFI], command.at);
+        u_dimm1.link.set_dram_trefi(command.params.value[P_TREFI], command.at);
+        u_dimm2.link.set_dram_trefi(command.params.value[P_TREFI], command.at);
+        u_dimm3.link.set_dram_trefi(command.params.value[P_TREFI], command.at);
       end
       LINK_RESET_START: begin
         u_dimm0.link.reset_started(command.at);
@@ -1322,6 +1384,27 @@ module caerleon_cms_tb;
 
   function automatic int link_errors();
     return u_dimm0.link.errors + u_dimm1.link.errors + u_dimm2.link.errors + u_dimm3.link.errors;
+  endfunction
+
+  // Closes the running phase with its error count and opens the next
+  function automatic void phase(string name);
+    if (bench.phase_name != "")
+      $display("phase %s: %0d bench and %0d link errors, cycles up to %0d", bench.phase_name,
+               bench.errors - bench.phase_errors_at, link_errors() - bench.phase_link_errors_at, bench.cycle);
+    bench.phase_name = name;
+    bench.phase_errors_at = bench.errors;
+    bench.phase_link_errors_at = link_errors();
+    if (name != "")
+      $display("phase %s from cycle %0d", name, bench.cycle);
+  endfunction
+
+  function automatic int bus_checks(int channel);
+    case (channel)
+      0: return u_dimm0.link.bus_checks;
+      1: return u_dimm1.link.bus_checks;
+      2: return u_dimm2.link.bus_checks;
+      default: return u_dimm3.link.bus_checks;
+    endcase
   endfunction
 
   // One bench cycle, in the middle of the clock period
@@ -1361,6 +1444,7 @@ module caerleon_cms_tb;
 
   function automatic void finish_run();
     int dimm_total;
+    phase("");
     dimm_total = link_errors();
     $display("summary: test %s, %0d cycles, %0d beats, %0d reads, %0d writes, %0d landed, %0d returned, %0d refused headers, %0d reports, %0d CONFIGs, %0d resets, %0d latency checks",
              test_name, bench.cycle, bench.beats_accepted, bench.reads_accepted, bench.writes_accepted, bench.lines_landed,
@@ -1370,6 +1454,9 @@ module caerleon_cms_tb;
              u_dimm0.link.ref_count, u_dimm1.link.ref_count, u_dimm2.link.ref_count, u_dimm3.link.ref_count,
              u_dimm0.link.rd_count, u_dimm1.link.rd_count, u_dimm2.link.rd_count, u_dimm3.link.rd_count,
              u_dimm0.link.wr_count, u_dimm1.link.wr_count, u_dimm2.link.wr_count, u_dimm3.link.wr_count);
+    $display("link: most refreshes owed per rank, channel 0: %0d %0d %0d %0d, DRAM bus comparisons %0d %0d %0d %0d",
+             u_dimm0.link.most_owed[0], u_dimm0.link.most_owed[1], u_dimm0.link.most_owed[2], u_dimm0.link.most_owed[3],
+             u_dimm0.link.bus_checks, u_dimm1.link.bus_checks, u_dimm2.link.bus_checks, u_dimm3.link.bus_checks);
     $display("FIGURE cycles %0d", bench.cycle);
     if (bench.errors == 0 && dimm_total == 0)
       $display("BENCH PASS");
@@ -1411,6 +1498,19 @@ module caerleon_cms_tb;
 
   task automatic wait_scripts_empty(longint limit);
     wait_for(WAIT_SCRIPTS_EMPTY, limit, "requests not taken");
+  endtask
+
+  // One port's requests taken, while other ports keep streaming
+  task automatic wait_port_taken(int p, longint limit);
+    longint start;
+    start = bench.cycle;
+    while (bench.script[p].size() > 0 || bench.beat_pending[p]) begin
+      @(cycle_done);
+      if (bench.cycle - start > limit) begin
+        bench.bench_fail($sformatf("timeout: requests of port %0d not taken", p));
+        finish_run();
+      end
+    end
   endtask
 
   task automatic configure(cms_params params);
@@ -2105,6 +2205,408 @@ module caerleon_cms_tb;
     end
   endtask
 
+  // Shared DRAM bus, ageing, landing claims, CONFIG in a WRITE and refresh across reset
+
+  // STARVATION_BOUND is the longest wait, in cycles from acceptance, of a request that
+  // younger traffic holds back. The other two give the bound of a READ behind a full queue.
+  // Bounds of these tests
+  localparam int STARVATION_BOUND = 400;
+  localparam int CHANNEL_QUEUE_ENTRIES = 6;
+  localparam int CHECKER_FRAMES = 13;
+
+  // A new phase; a run that starts with it needs the first reset
+  task automatic start_phase(string name, longint budget);
+    if (!bench.armed) begin
+      reset_dut(5);
+      wait_cycles(2);
+    end
+    bench.quiet_ports();
+    phase(name);
+    bench.max_cycles = bench.cycle + budget;
+  endtask
+
+  // Bus turnaround: WR and RD to the two ranks of one position, close together in both orders.
+  // Position 0 has the shorter read delay on its DRAM bus and position 1 the longer one.
+  task automatic test_turnaround();
+    cms_params params;
+    int checks_before;
+    start_phase("turnaround", 30000);
+    params = new();
+    params.set_fast(16, 24, 16383);
+    params.value[P_TWTR] = 8;
+    configure(params);
+    $display("tRDWR %0d %0d, tWRRD %0d %0d", params.trdwr(0), params.trdwr(1), params.twrrd(0), params.twrrd(1));
+    checks_before = bus_checks(1);
+    for (int k = 0; k < 2; k++) begin
+      for (int order = 0; order < 2; order++) begin
+        for (int g = 0; g < 24; g++) begin
+          int unsigned write_line;
+          int unsigned read_line;
+          int offset;
+          write_line = line_address(1, k, 0, 2, 400 + k, 4 * g + order);
+          read_line = line_address(1, k, 1, 3, 410 + k, 4 * g + order);
+          offset = bench.rng.range(0, 6);
+          if (order == 0) begin
+            bench.push_write(1, write_line, g == 0 ? 0 : 4);
+            bench.script[1][bench.script[1].size() - 1].gap = 0;
+            bench.script[1][bench.script[1].size() - 2].gap = 0;
+            bench.push_header(2, CMD_READ, g, 1'b0, 0, read_line, g == 0 ? 2 + offset : 5);
+          end else begin
+            bench.push_header(2, CMD_READ, g, 1'b0, 0, read_line, g == 0 ? 0 : 5);
+            bench.push_write(1, write_line, g == 0 ? offset : 4);
+            bench.script[1][bench.script[1].size() - 1].gap = 0;
+            bench.script[1][bench.script[1].size() - 2].gap = 0;
+          end
+        end
+        wait_scripts_empty(5000);
+        drain(5000);
+      end
+    end
+    $display("channel 1: %0d read and write bursts compared on the DRAM buses", bus_checks(1) - checks_before);
+    if (bus_checks(1) - checks_before < 150)
+      bench.bench_fail($sformatf("only %0d read and write bursts were compared on the DRAM buses",
+                                 bus_checks(1) - checks_before));
+  endtask
+
+  // One READ to position k whose row is open, timed against the starvation bound
+  task automatic starved_reads(int k, int row, int first_slot, int count, output int checked, output int longest);
+    checked = 0;
+    longest = 0;
+    for (int i = 0; i < count; i++) begin
+      int s;
+      int checks;
+      s = first_slot + i;
+      checks = bench.bound_checks;
+      bench.read_bound[0][s] = STARVATION_BOUND;
+      bench.push_header(0, CMD_READ, s, 1'b0, 0, line_address(0, k, 0, 4, row, 1 + i), 0);
+      wait_port_taken(0, 1000);
+      wait_landed(0, s, STARVATION_BOUND + 200);
+      if (!bench.model.slot[0][s].landed) begin
+        bench.bench_fail($sformatf("READ of port 0 slot %0d to position %0d not reported %0d cycles after it was accepted",
+                                   s, k, STARVATION_BOUND + 200));
+      end else begin
+        if (bench.bound_checks > checks)
+          checked++;
+        if (bench.read_latency[0][s] > longest)
+          longest = bench.read_latency[0][s];
+      end
+      wait_cycles(bench.rng.range(100, 300));
+    end
+  endtask
+
+  // Opens the row of the starved READs on channel 0 and empties slot 0 again
+  task automatic open_row(int k, int row);
+    bench.push_header(0, CMD_READ, 0, 1'b0, 0, line_address(0, k, 0, 4, row, 0), 0);
+    wait_landed(0, 0, 2000);
+    bench.push_header(0, CMD_NONE, 0, 1'b1, 0, 0, 0);
+    wait_port_taken(0, 1000);
+    wait_cycles(20);
+  endtask
+
+  // Ageing: READs to one position against a READ to the other, and the turnaround timers
+  task automatic test_starvation();
+    cms_params params;
+    int rl0 [2];
+    int checked;
+    int longest;
+    start_phase("starvation", 60000);
+    params = new();
+    rl0 = '{20, 40};
+    for (int order = 0; order < 2; order++) begin
+      params.set_fast(rl0[order], 60 - rl0[order], 16383);
+      configure(params);
+      open_row(0, 500 + order);
+      bench.add_fixed_target(1, 0, 1, 0, 1, 600);
+      bench.add_fixed_target(2, 0, 1, 1, 2, 601);
+      bench.add_fixed_target(3, 0, 1, 0, 3, 602);
+      bench.add_fixed_target(3, 0, 1, 1, 3, 603);
+      for (int p = 1; p < PORTS; p++)
+        bench.start_stream(p, 24, 0);
+      wait_cycles(300);
+      measure(200);
+      $display("channel 0: %0d lines in 200 cycles from the position 1 streams", bench.window_lines[0]);
+      starved_reads(0, 500 + order, 1, 12, checked, longest);
+      $display("RL0 %0d RL1 %0d: %0d READs to position 0 checked, longest %0d cycles, bound %0d",
+               rl0[order], 60 - rl0[order], checked, longest, STARVATION_BOUND);
+      if (checked < 8)
+        bench.bench_fail($sformatf("only %0d READs to position 0 behind position 1 streams were checked", checked));
+      drain(5000);
+      bench.quiet_ports();
+    end
+
+    // A WRITE behind READs to its position, with a large tRDWR
+    params.set_fast(16, 20, 16383);
+    params.value[P_TRDWR0] = 40;
+    params.value[P_TRDWR1] = 40;
+    configure(params);
+    bench.add_fixed_target(1, 0, 0, 0, 1, 610);
+    bench.add_fixed_target(2, 0, 0, 1, 2, 611);
+    bench.add_fixed_target(3, 0, 0, 1, 3, 612);
+    for (int p = 1; p < PORTS; p++)
+      bench.start_stream(p, 24, 0);
+    wait_cycles(400);
+    begin
+      int checked_writes;
+      int longest_write;
+      checked_writes = 0;
+      longest_write = 0;
+      for (int i = 0; i < 10; i++) begin
+        int unsigned line;
+        line = line_address(0, 0, 0, 4, 620, i);
+        bench.watch_line = line;
+        bench.watch_wr_at = NEVER;
+        bench.push_write(0, line, 0);
+        wait_port_taken(0, 1000);
+        while (bench.watch_wr_at == NEVER && bench.cycle - bench.write_queued_at[0] <= STARVATION_BOUND + 200)
+          @(cycle_done);
+        if (bench.watch_wr_at == NEVER) begin
+          bench.bench_fail($sformatf("WRITE of line %h completed in cycle %0d had no WR %0d cycles later",
+                                     line, bench.write_queued_at[0], STARVATION_BOUND + 200));
+        end else begin
+          int wait_time;
+          wait_time = int'(bench.watch_wr_at - bench.write_queued_at[0]);
+          checked_writes++;
+          if (wait_time > longest_write)
+            longest_write = wait_time;
+          if (wait_time > STARVATION_BOUND)
+            bench.bench_fail($sformatf("WR of line %h in cycle %0d, %0d cycles after its WRITE, bound %0d",
+                                       line, bench.watch_wr_at, wait_time, STARVATION_BOUND));
+        end
+        wait_cycles(bench.rng.range(100, 300));
+      end
+      bench.watch_line = 0;
+      $display("tRDWR 40: %0d WRITEs behind READs checked, longest %0d cycles to the WR", checked_writes, longest_write);
+      if (checked_writes < 10)
+        bench.bench_fail($sformatf("only %0d WRITEs behind READs were checked", checked_writes));
+    end
+    drain(5000);
+    bench.quiet_ports();
+
+    // A READ behind WRITEs to its position, with a large tWRRD
+    params.set_fast(16, 20, 16383);
+    params.value[P_TWRRD0] = 40;
+    params.value[P_TWRRD1] = 40;
+    configure(params);
+    open_row(0, 630);
+    bench.add_fixed_target(1, 0, 0, 0, 1, 640);
+    bench.add_fixed_target(2, 0, 0, 1, 2, 641);
+    bench.add_fixed_target(3, 0, 0, 1, 3, 642);
+    for (int p = 1; p < PORTS; p++)
+      bench.start_write_stream(p, 0);
+    wait_cycles(400);
+    starved_reads(0, 630, 1, 10, checked, longest);
+    $display("tWRRD 40: %0d READs behind WRITEs checked, longest %0d cycles, bound %0d", checked, longest, STARVATION_BOUND);
+    if (checked < 7)
+      bench.bench_fail($sformatf("only %0d READs behind WRITEs were checked", checked));
+    drain(5000);
+  endtask
+
+  // Landing claims: three channels always holding READs for port 0, all RL equal
+  task automatic test_claims();
+    cms_params params;
+    int bound;
+    int longest;
+    int checks;
+    start_phase("claims", 30000);
+    params = new();
+    params.set_fast(20, 20, 16383);
+    configure(params);
+    bound = closed_bank_bound(params, 0) + CHANNEL_QUEUE_ENTRIES * CHECKER_FRAMES * 4;
+    bench.add_target(0, 0, 0, 300);
+    bench.add_target(0, 1, 1, 301);
+    bench.add_target(0, 2, 0, 302);
+    bench.start_stream(0, 32, 0);
+    bench.stream_bound[0] = bound;
+    checks = bench.bound_checks;
+    wait_cycles(400);
+    for (int window = 0; window < 4; window++) begin
+      measure(1000);
+      $display("port 0: %0d lines landed in 1000 cycles, channels %0d %0d %0d", bench.window_dones[0],
+               bench.window_lines[0], bench.window_lines[1], bench.window_lines[2]);
+      if (bench.window_dones[0] < 495)
+        bench.bench_fail($sformatf("port 0 landed %0d lines in 1000 cycles, below one line every two cycles",
+                                   bench.window_dones[0]));
+    end
+    drain(5000);
+    longest = 0;
+    for (int s = 0; s < SLOTS; s++)
+      if (bench.read_latency[0][s] > longest)
+        longest = bench.read_latency[0][s];
+    $display("port 0: %0d READs checked against %0d cycles, longest of the last 64 %0d cycles",
+             bench.bound_checks - checks, bound, longest);
+    if (bench.bound_checks - checks < 1500)
+      bench.bench_fail($sformatf("only %0d READs of three channels to port 0 were checked against their bound",
+                                 bench.bound_checks - checks));
+  endtask
+
+  // A CONFIG while port 1 is inside a WRITE, and WRITEs cut short by a header
+  task automatic test_config_write();
+    cms_params params;
+    int unsigned line_a;
+    int unsigned line_b;
+    int unsigned line_c;
+    int unsigned line_d;
+    longint taken;
+    start_phase("config_write", 30000);
+    params = new();
+    params.set_fast(18, 22, 3000);
+    configure(params);
+
+    // Last beat of a WRITE after a CONFIG
+    for (int round = 0; round < 2; round++) begin
+      line_a = line_address(0, round, 0, 1, 50, 3);
+      bench.push_header(1, CMD_WRITE, 0, 1'b0, 0, line_a, 0);
+      bench.push_beat(1, 1'b0, bench.rng.bits256(), 0);
+      while (bench.model.framing[1] != EXPECT_DATA1)
+        @(cycle_done);
+      params.set_fast(20 - 4 * round, 22, 3000);
+      bench.config_mark = bench.config_count;
+      bench.push_config(0, params, 0);
+      while (!bench.model.config_pending)
+        @(cycle_done);
+      bench.push_beat(1, 1'b0, bench.rng.bits256(), 3 + 20 * round);
+      wait_for(WAIT_CONFIG_DONE, 5000, "config_done with a WRITE open on port 1");
+      wait_scripts_empty(1000);
+      taken = bench.write_queued_at[1];
+      $display("CONFIG in cycle %0d, last WRITE beat in cycle %0d, config_done by cycle %0d",
+               bench.config_cycle, taken, bench.cycle);
+      if (taken <= bench.config_cycle + 1)
+        bench.bench_fail("the last WRITE beat was taken before the CONFIG stopped headers");
+      bench.push_header(2, CMD_READ, 0, 1'b0, 0, line_a, 0);
+      wait_landed(2, 0, 2000);
+      drain(2000);
+      if (bench.model.pending_writes() != 0)
+        bench.bench_fail("the WRITE open at the CONFIG never reached the link");
+    end
+
+    // A READ header instead of the last beat while the CONFIG is pending
+    line_b = line_address(0, 1, 1, 5, 51, 4);
+    bench.push_header(2, CMD_WRITE, 0, 1'b0, 0, line_b, 0);
+    bench.push_beat(2, 1'b0, bench.rng.bits256(), 0);
+    while (bench.model.framing[2] != EXPECT_DATA1)
+      @(cycle_done);
+    bench.config_mark = bench.config_count;
+    bench.push_config(0, params, 0);
+    while (!bench.model.config_pending)
+      @(cycle_done);
+    bench.push_header(2, CMD_READ, 1, 1'b0, 0, line_b, 4);
+    wait_for(WAIT_CONFIG_DONE, 5000, "config_done with a WRITE cut by a header");
+    wait_scripts_empty(1000);
+    bench.push_header(3, CMD_READ, 1, 1'b0, 0, line_b, 0);
+    wait_landed(3, 1, 2000);
+    drain(2000);
+
+    // A WRITE cut by a READ header, then other ports on the same channel at once.
+    // The last two rounds leave out the cut WRITE, for comparison.
+    for (int round = 0; round < 6; round++) begin
+      int unsigned line_e;
+      line_c = line_address(0, 0, 0, 6, 52 + round, 5);
+      line_d = line_address(0, 0, 1, 7, 60 + round, 6);
+      line_e = line_address(0, 1, 0, 2, 70 + round, 7);
+      if (round < 4) begin
+        bench.push_header(1, CMD_WRITE, 0, 1'b0, 0, line_c, 0);
+        bench.push_beat(1, 1'b0, bench.rng.bits256(), 0);
+        bench.push_header(1, CMD_READ, 2, 1'b0, 0, line_d, round % 2);
+        wait_port_taken(1, 1000);
+      end
+      bench.push_write(2, line_d, 0);
+      bench.read_bound[3][2] = (round == 0 ? closed_bank_bound(params, 1) : other_row_bound(params, 1)) + 8;
+      bench.push_header(3, CMD_READ, 2, 1'b0, 0, line_e, 0);
+      wait_landed(3, 2, 2000);
+      $display("round %0d: READ on port 3 reported after %0d cycles, cut WRITE before it %0d", round,
+               bench.read_latency[3][2], round < 4);
+      wait_scripts_empty(1000);
+      bench.read_bound[3][3] = other_row_bound(params, 0) + 8;
+      bench.push_header(3, CMD_READ, 3, 1'b0, 0, line_c, 0);
+      bench.push_header(3, CMD_READ, 4, 1'b0, 0, line_d, 0);
+      wait_landed(3, 4, 2000);
+      drain(2000);
+    end
+  endtask
+
+  // Two CONFIG headers back to back on port 0, the second taken in cycle C+1
+  task automatic test_double_config();
+    cms_params first;
+    cms_params second;
+    int back_to_back;
+    start_phase("double_config", 30000);
+    first = new();
+    second = new();
+    back_to_back = 0;
+    for (int round = 0; round < 4; round++) begin
+      int count_before;
+      first.set_fast(36 - round, 34, 2000);
+      second.set_fast(10 + 2 * round, 13 + round, 3000);
+      bench.config_taken_at.delete();
+      count_before = bench.config_count;
+      bench.push_config(0, first, 0);
+      bench.push_config(0, second, 0);
+      wait_scripts_empty(5000);
+      while (bench.config_count == count_before || bench.model.config_pending)
+        @(cycle_done);
+      wait_cycles(20);
+      if (bench.config_taken_at.size() == 2 && bench.config_taken_at[1] == bench.config_taken_at[0] + 1) begin
+        back_to_back++;
+        if (bench.config_count != count_before + 1)
+          bench.bench_fail("two CONFIGs back to back gave more than one config_done");
+      end
+      if (bench.model.params.value[P_RL0] != second.value[P_RL0])
+        bench.bench_fail("the second CONFIG's parameters are not the ones in force");
+      for (int c = 0; c < CHANNELS; c++)
+        for (int k = 0; k < 2; k++)
+          bench.push_header(c, CMD_READ, 2 * k, 1'b0, 0, line_address(c, k, 0, 1, 90, round), k);
+      for (int c = 0; c < CHANNELS; c++)
+        wait_landed(c, 2, 2000);
+      drain(2000);
+    end
+    $display("%0d of 4 CONFIG pairs taken in cycles C and C+1", back_to_back);
+    if (back_to_back < 2)
+      bench.bench_fail($sformatf("only %0d CONFIG pairs were taken in consecutive cycles", back_to_back));
+  endtask
+
+  // Refreshes owed at a reset. Row hits to one rank let the scheduler postpone
+  // its REFs, and a short reset comes after six intervals without one.
+  task automatic test_refresh_reset();
+    cms_params params;
+    localparam int TREFI = 1200;
+    longint seen;
+    start_phase("refresh_reset", 60000);
+    params = new();
+    params.set_fast(16, 19, TREFI);
+    params.value[P_TRFC] = 40;
+    params.value[P_TRP] = 5;
+    params.value[P_TRCD] = 4;
+    params.value[P_TRAS] = 12;
+    params.value[P_TRC] = 18;
+    configure(params);
+
+    // Idle first, so that the scheduler pays back what it owes, then row hits.
+    // A forced REF closes the rows and the scheduler then pays back all it owes,
+    // so the reset must come inside a long stretch without a REF.
+    wait_cycles(TREFI);
+    for (int p = 0; p < 2; p++) begin
+      bench.add_fixed_target(p, 0, 1, 1, 2 + p, 40 + p);
+      bench.start_stream(p, 32, 0);
+    end
+    seen = bench.cycle;
+    while (bench.cycle - u_dimm0.link.rank_ref[3] < 6 * TREFI && bench.cycle - seen < 12 * TREFI)
+      @(cycle_done);
+    $display("channel 0 rank 3: %0d refreshes owed in cycle %0d, last REF in cycle %0d", u_dimm0.link.owed[3],
+             bench.cycle, u_dimm0.link.rank_ref[3]);
+    if (bench.cycle - u_dimm0.link.rank_ref[3] < 6 * TREFI)
+      bench.bench_fail("the rank with the row hits never went six intervals without a REF");
+    bench.stop_generators();
+    bench.reset_request = 2;
+    wait_for(WAIT_RESET_RELEASED, 1000, "reset release");
+    wait_until_ready(2000);
+    configure(params);
+    for (int p = 0; p < 2; p++)
+      bench.start_stream(p, 32, 0);
+    wait_cycles(12 * TREFI);
+    $display("channel 0 rank 3: most refreshes owed %0d", u_dimm0.link.most_owed[3]);
+    drain(10000);
+  endtask
+
   initial begin
     int value;
     if ($value$plusargs("period_ns=%f", period_ns))
@@ -2126,6 +2628,7 @@ module caerleon_cms_tb;
       forever #(period_ns / 2.0) clk_core = ~clk_core;
     join_none
 
+    phase(test_name);
     case (test_name)
       "workload": test_workload();
       "random": test_random(0);
@@ -2139,8 +2642,24 @@ module caerleon_cms_tb;
       "config": test_config();
       "errors": test_errors();
       "reset": test_reset();
+      "turnaround", "starvation", "claims", "config_write", "double_config", "refresh_reset": ;
       default: bench.bench_fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Later phases of a run, or a run alone; each task is called once
+    // because the simulator build grows with every call of a task that waits
+    if (test_name == "cascade" || test_name == "turnaround")
+      test_turnaround();
+    if (test_name == "cascade" || test_name == "starvation")
+      test_starvation();
+    if (test_name == "collide" || test_name == "claims")
+      test_claims();
+    if (test_name == "config" || test_name == "config_write")
+      test_config_write();
+    if (test_name == "config" || test_name == "double_config")
+      test_double_config();
+    if (test_name == "refresh" || test_name == "refresh_reset")
+      test_refresh_reset();
     finish_run();
   end
 

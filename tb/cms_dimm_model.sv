@@ -35,6 +35,17 @@ module cms_dimm_model
       logic [511:0] line;
     } write_frame_t;
 
+    typedef struct {
+      longint first;
+      longint last;
+      longint command_cycle;
+      bit write;
+    } burst_t;
+
+    // A reset keeps the refresh record only when R - E is at most tREFI minus these
+    localparam int REFRESH_FORCE_LATENCY = 160;
+    localparam int RECOVERY_REF_LATEST = 574;
+
     // Control from the bench
     logic [1:0] channel = 2'd0;
     logic up_valid = 1'b0;
@@ -68,6 +79,20 @@ module cms_dimm_model
     longint rank_prea [4];
     longint refresh_base [4];
 
+    // Refresh as the DRAM counts it: its own tREFI, kept across resets
+    int dram_trefi = 3500;
+    int owed [4];
+    int most_owed [4];
+    longint next_interval [4];
+    longint recovery_from = FOREVER;
+    longint recovery_check_at = FOREVER;
+
+    // DRAM bus of each cascade position
+    burst_t bursts [2][$];
+    longint position_rd [2];
+    longint position_wr [2];
+    int bus_checks = 0;
+
     // Memory, returns and write frames
     logic [511:0] memory [int unsigned];
     beat_t beats [$];
@@ -98,6 +123,13 @@ module cms_dimm_model
         rank_ref[r] = NEVER;
         rank_prea[r] = NEVER;
         refresh_base[r] = 0;
+        owed[r] = 0;
+        most_owed[r] = 0;
+        next_interval[r] = FOREVER;
+      end
+      for (int k = 0; k < 2; k++) begin
+        position_rd[k] = NEVER;
+        position_wr[k] = NEVER;
       end
       up_valid = 1'b0;
       up_data = '0;
@@ -116,8 +148,7 @@ module cms_dimm_model
       armed = 1;
       armed_from = now;
       noise_state = mix64(64'(channel) + 64'h1234);
-      for (int r = 0; r < 4; r++)
-        refresh_base[r] = now;
+      restart_refresh(now);
     endfunction
 
     // Parameters in force for commands from cycle start on
@@ -139,8 +170,19 @@ module cms_dimm_model
     endfunction
 
     function void restart_refresh(longint now);
-      for (int r = 0; r < 4; r++)
+      for (int r = 0; r < 4; r++) begin
         refresh_base[r] = now;
+        owed[r] = 0;
+        next_interval[r] = now + dram_trefi;
+      end
+    endfunction
+
+    // The DRAM's own refresh interval, which CONFIG follows; a change starts the record afresh
+    function void set_dram_trefi(int value, longint now);
+      if (value == dram_trefi)
+        return;
+      dram_trefi = value;
+      restart_refresh(now);
     endfunction
 
     // Reset of the switch: commands may be stale from e, are NOP from e + 3, frames resume at r + 4
@@ -149,12 +191,18 @@ module cms_dimm_model
       relaxed_to = FOREVER;
       quiet_from = e + 3;
       quiet_to = FOREVER;
+      recovery_check_at = FOREVER;
     endfunction
 
+    // The record of REFs runs on through a reset short enough for the recovery REF to
+    // keep the DRAM's contents, and starts afresh after a longer one
     function void reset_ended(longint r);
       relaxed_to = r + 4;
       quiet_to = r + 4;
-      restart_refresh(r);
+      recovery_from = r;
+      recovery_check_at = r + 600;
+      if (r - relaxed_from > dram_trefi - REFRESH_FORCE_LATENCY - RECOVERY_REF_LATEST)
+        restart_refresh(r);
     endfunction
 
     function bit relaxed(longint t);
@@ -285,11 +333,44 @@ module cms_dimm_model
           need(t - rank_prea[rank], P_TRP, rank_prea[rank], "PREA to REF");
           need(t - rank_ref[rank], P_TRFC, rank_ref[rank], "REF to REF");
           rank_ref[rank] = t;
+          if (owed[rank] > -8)
+            owed[rank]--;
           push_event(EV_REF, t, t, rank, 0, 0, '0);
         end
 
         default: violation($sformatf("row command code %0d", command));
       endcase
+    endfunction
+
+    // A burst on the position's DRAM bus must keep BUS_GAP idle cycles from every burst of the other direction
+    function void bus_burst(int position, longint t, bit write);
+      burst_t burst;
+      string kind;
+      string other_kind;
+      kind = "read";
+      if (write)
+        kind = "write";
+      burst.first = t + (write ? BUS_WRITE_DELAY[position] : BUS_READ_DELAY[position]);
+      burst.last = burst.first + BUS_BURST - 1;
+      burst.command_cycle = t;
+      burst.write = write;
+      while (bursts[position].size() > 0 && bursts[position][0].last + 64 < t)
+        void'(bursts[position].pop_front());
+      foreach (bursts[position][i]) begin
+        burst_t other;
+        other = bursts[position][i];
+        if (other.write == write)
+          continue;
+        other_kind = "read";
+        if (other.write)
+          other_kind = "write";
+        bus_checks++;
+        if (burst.first <= other.last + BUS_GAP && other.first <= burst.last + BUS_GAP)
+          violation($sformatf("DRAM bus of position %0d: %s burst of cycles %0d-%0d (command cycle %0d) meets %s burst of cycles %0d-%0d (command cycle %0d)",
+                              position, kind, burst.first, burst.last, t,
+                              other_kind, other.first, other.last, other.command_cycle));
+      end
+      bursts[position].push_back(burst);
     endfunction
 
     // Column commands; t is the command cycle of the slot
@@ -319,7 +400,11 @@ module cms_dimm_model
             violation($sformatf("RD to closed bank %0d of rank %0d", bank, rank));
           need(t - last_act[rank][bank], P_TRCD, last_act[rank][bank], "ACT to RD");
           need(t - rank_wr[rank], P_TWTR, rank_wr[rank], "WR to RD");
+          need(t - position_wr[rank >> 1], P_TWRRD0 + (rank >> 1), position_wr[rank >> 1],
+               $sformatf("WR to RD, position %0d", rank >> 1));
           need(t - rank_ref[rank], P_TRFC, rank_ref[rank], "REF to RD");
+          bus_burst(rank >> 1, t, 0);
+          position_rd[rank >> 1] = t;
           last_rd[rank][bank] = t;
           addr = column_line(rank, bank, column);
           line = read_memory(addr);
@@ -346,7 +431,11 @@ module cms_dimm_model
           if (!bank_open[rank][bank])
             violation($sformatf("WR to closed bank %0d of rank %0d", bank, rank));
           need(t - last_act[rank][bank], P_TRCD, last_act[rank][bank], "ACT to WR");
+          need(t - position_rd[rank >> 1], P_TRDWR0 + (rank >> 1), position_rd[rank >> 1],
+               $sformatf("RD to WR, position %0d", rank >> 1));
           need(t - rank_ref[rank], P_TRFC, rank_ref[rank], "REF to WR");
+          bus_burst(rank >> 1, t, 1);
+          position_wr[rank >> 1] = t;
           last_wr[rank][bank] = t;
           rank_wr[rank] = t;
           addr = column_line(rank, bank, column);
@@ -425,14 +514,34 @@ module cms_dimm_model
         if (!data_cycle && !relaxed(cycle) && dn_wdata !== '0)
           violation($sformatf("write data %h with no WR in the previous frame", dn_wdata));
 
-        // Refresh interval
+        // Refresh interval and refreshes owed, for the DRAM's tREFI
         for (int r = 0; r < 4; r++) begin
           longint base;
           base = rank_ref[r] > refresh_base[r] ? rank_ref[r] : refresh_base[r];
-          if (!relaxed(cycle) && cycle - base > 9 * longint'(param_now(P_TREFI))) begin
-            violation($sformatf("rank %0d had no REF for %0d cycles", r, cycle - base));
+          if (!relaxed(cycle) && cycle - base > 9 * longint'(dram_trefi)) begin
+            violation($sformatf("rank %0d had no REF for %0d cycles, 9 x tREFI is %0d",
+                                r, cycle - base, 9 * dram_trefi));
             refresh_base[r] = cycle;
           end
+          if (cycle >= next_interval[r]) begin
+            owed[r]++;
+            next_interval[r] += dram_trefi;
+            if (owed[r] > most_owed[r])
+              most_owed[r] = owed[r];
+          end
+          // Two more than eight, for the phase of the switch's own interval counter and
+          // an interval that ends while a forced REF is on its way
+          if (owed[r] > 10) begin
+            violation($sformatf("rank %0d owes %0d refreshes of %0d cycles", r, owed[r], dram_trefi));
+            owed[r] = 8;
+          end
+        end
+
+        // One REF to every rank in the recovery after a reset
+        if (cycle == recovery_check_at) begin
+          for (int r = 0; r < 4; r++)
+            if (rank_ref[r] < recovery_from)
+              violation($sformatf("rank %0d got no REF between R (%0d) and R+600", r, recovery_from));
         end
       end
 
