@@ -12,8 +12,9 @@ proc place_clock_buffer {name master x y} {
   return $inst
 }
 
+# A net may not share its buffer's name in the Verilog netlist
 proc clock_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
+  return [odb::dbNet_create [ord::get_db_block] ${name}_net]
 }
 
 # Sinks

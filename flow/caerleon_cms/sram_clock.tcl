@@ -76,7 +76,7 @@ foreach inst $srams {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock(sram_cell)] clock_sram$index]
   $buffer setLocation [$box xCenter] [$box yCenter]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_sram$index]
+  set net [odb::dbNet_create $block clock_sram${index}_net]
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
   incr index

@@ -16,7 +16,8 @@ detailed_placement
 foreach inst $trunk {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [concat [lmap inst $trunk {$inst getName}] [lmap net $trunk_nets {$net getName}]]
+# The trunk nets stay open, since the SRAM buffers may hang from them.
+set_dont_touch [lmap inst $trunk {$inst getName}]
 
 # Trunk wires at double width and spacing, for less resistance
 set factor *$clock(trunk_width)
