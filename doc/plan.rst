@@ -522,13 +522,20 @@ starting utilization the core is (10,000 + 24,900) / 0.56, about 62,000 um2,
 so about 306 x 204 um at 3:2. The outline is recomputed from the placed
 netlist and fixed at RTL freeze.
 
-The trial synthesis came to about 101,000 cells and 18,800 um2 of cells
-after the scan swap, so the floorplan script sized the core at
-343.44 x 228.96 um (run place-q6). It sums the cell area with each flop at
-its scan twin's size, adds the taps that the rows will need, divides by the
-56% utilization and takes a 3:2 rectangle on the placement grid (2.16 um in
-y for whole rows and M4 and M5 tracks, 0.432 um in x). The logic columns are
-then about 52 um wide instead of 43.
+The floorplan script sums the cell area with each flop at its scan twin's
+size, adds the taps that the rows will need, divides by the 56% utilization
+and takes a 3:2 rectangle on the placement grid (2.16 um in y for whole rows
+and M4 and M5 tracks, 0.432 um in x).
+
+The outline was fixed at RTL freeze from the frozen netlist (102,415 cells,
+28,611 registers). Its cells take 17,755 um2 with every flop at its scan
+twin's size, the SRAMs 24,898 um2 and about 8,430 taps 246 um2, 42,899 um2 in
+all. At 56% that asks for 76,605 um2, so a 3:2 core of about 339.0 x 226.0 um.
+The height is rounded up to 105 rows (226.8 um) and the width to the grid at
+3:2, 340.416 um, which gives 77,206 um2 and 55.6%. With the
+2.16 um margin the die is 344.736 x 231.120 um. The logic columns are about
+52 um wide instead of 43. Placement reached 57.3%, once port buffers and the
+first repair had been added (run final-r1).
 
 Each SRAM column is 33.25 um wide, so the four take 133 um and leave about
 173 um, or 43 um per logic column. The 202.5 um stack fits the 226.8 um core

@@ -2,10 +2,15 @@
 
 set eco(setup_margin) [dict get $::kit_setup_margin drt]
 
-# Hold first, at both corners, then setup at SS with what hold left
-if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin $repair(hold_margin)
-}
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin $eco(setup_margin)
-}
+# Slew and load on the extracted wires first, with a tenth in hand: a
+# repeater that met the slew limit by the estimate missed it by 34 ps when
+# extracted (run full1). The scan enable tree is repaired too, with its case
+# lifted as at placement.
+unset_case_analysis [get_ports $scan(enable)]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports $scan(enable)]
+
+# Hold next, at both corners, then setup at SS with what hold left. Each
+# repair does nothing where its margin is met.
+repair_timing -hold -hold_margin $repair(hold_margin)
+repair_timing -setup -setup_margin $eco(setup_margin)

@@ -56,8 +56,16 @@ set height [expr {max($height, $stack_height + 2 * $floorplan(band_min))}]
 set height [expr {ceil($height / $floorplan(grid_y)) * $floorplan(grid_y)}]
 set width [expr {round($floorplan(aspect) * $height / $floorplan(grid_x)) * $floorplan(grid_x)}]
 set margin $floorplan(margin)
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, about %.0f taps, core %.3f x %.3f um" \
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, about %.0f taps, derived core %.3f x %.3f um" \
   $cell_area $sram_area $tap_count $width $height]
+
+# The outline fixed at RTL freeze stands from then on, whatever the netlist
+# would now derive.
+if {[info exists floorplan(core)]} {
+  lassign $floorplan(core) width height
+  puts [format "floorplan: fixed core %.3f x %.3f um, %.1f%% starting utilization" $width $height \
+    [expr {100.0 * ($cell_area + $sram_area + $tap_count * $tap_area) / ($width * $height)}]]
+}
 
 initialize_floorplan -site $floorplan(site) \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \

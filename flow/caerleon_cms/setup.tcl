@@ -16,6 +16,8 @@ set design(ground) VSS
 # Floorplan
 set floorplan(utilization) 0.56
 set floorplan(aspect) 1.5
+# Core outline, fixed at RTL freeze from the frozen netlist at 56% and 3:2
+set floorplan(core) {340.416 226.800}
 set floorplan(site) asap7sc7p5t
 set floorplan(row_height) 0.270
 # Core edges on a 2.16 um grid in y and 0.432 um in x: whole rows, whole M4
@@ -96,7 +98,11 @@ set clock(gate_pattern) ICG*
 
 # Timing repair
 # Short register-to-register paths of the data buses take many hold buffers,
-# so we let hold repair add up to 40% of the cells.
+# so we let hold repair add up to 40% of the cells. The ECO stage repairs hold
+# again on the extracted wires, with the same margin. With the trunk's wires
+# extracted, sign-off read +4.4 ps of hold at FF on a layout that the flow
+# held at +1 ps (run ch2-timing). A 15 ps margin in the ECO stage took 14,400
+# buffers, and a 20 ps margin from the clock tree on took 26,000.
 set repair(hold_margin) 5
 set repair(hold_buffer_pct) 40
 

@@ -14,8 +14,19 @@ global_placement -timing_driven -routability_driven -density $place(density)
 # Scan chains
 source flow/caerleon_cms/scan_chains.tcl
 
+# Port buffers
+# Each port meets one buffer, so that its load and drive don't follow the
+# logic behind it.
+buffer_ports -inputs -outputs
+
+# Scan enable tree
+# The functional constraints hold scan_en by case analysis, and repair leaves
+# a constant net alone. We lift the case for the repair that builds the
+# enable's buffer tree, since shift mode switches it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan(enable)]
 repair_design
+set_case_analysis 0 [get_ports $scan(enable)]
 detailed_placement
 check_placement
 check_macros
