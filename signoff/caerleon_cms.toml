@@ -1,12 +1,16 @@
 # caerleon_cms, one flat level
-include = "signoff/caerleon_cms.limits.toml"
+include = ["signoff/caerleon_cms.limits.toml", "signoff/caerleon_cms.power.toml"]
 design = "design.json"
 patience = 4
 
+# The layout folder, so that a trial layout can be judged in place
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/caerleon_cms.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Functional mode, scan_en held low
 [[mode]]
