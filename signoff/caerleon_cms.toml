@@ -31,3 +31,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan, so the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["ch0_up_valid", "ch1_up_valid", "ch2_up_valid", "ch3_up_valid"]
+reason = "the switch takes each upstream beat at the cycle its return calendar expects, whatever up_valid is (interface specification, Upstream returns)"
