@@ -26,6 +26,21 @@ module caerleon_cms_tb;
     int gap;
   } request_beat_t;
 
+  // READs and WRITEs that a config_done in cycle done_at must follow
+  typedef struct {
+    int port;
+    int slot;
+    longint header_cycle;
+    longint done_at;
+  } drain_read_t;
+
+  typedef struct {
+    int unsigned addr;
+    logic [511:0] data;
+    longint queue_cycle;
+    longint done_at;
+  } drain_write_t;
+
   // A rank or bank of -1 walks with the stream
   typedef struct {
     int channel;
@@ -255,6 +270,10 @@ module caerleon_cms_tb;
     longint config_cycle = FOREVER;
     longint ready_required_at = FOREVER;
     int config_count = 0;
+    drain_read_t drain_reads [$];
+    drain_write_t drain_writes [$];
+    int drain_checks = 0;
+    int config_window_requests = 0;
 
     // Drivers
     request_beat_t script [PORTS][$];
@@ -407,6 +426,7 @@ module caerleon_cms_tb;
             end
             EV_WRITE_DATA: begin
               bit cut;
+              check_drained_write(ev);
               cut = ev.at >= last_e - 1 && ev.command_cycle < last_r + 4;
               problem = model.link_write(ev.addr, ev.line, ev.command_cycle, cut);
               if (problem != "")
@@ -576,6 +596,54 @@ module caerleon_cms_tb;
       wr_at.delete();
     endfunction
 
+    // A CONFIG takes effect only after every earlier READ has landed and every
+    // earlier WRITE has had its WR. We note them at config_done in cycle X and
+    // allow each READ's report until X+4, the delay from landing to report.
+    function void note_config_drain();
+      for (int p = 0; p < PORTS; p++)
+        for (int s = 0; s < SLOTS; s++)
+          if ((model.slot[p][s].state == SLOT_OUTSTANDING
+               || (model.slot[p][s].state == SLOT_RELEASED && !model.slot[p][s].landed))
+              && model.slot[p][s].header_cycle < cycle)
+            drain_reads.push_back('{p, s, model.slot[p][s].header_cycle, cycle});
+      foreach (model.pending[addr])
+        foreach (model.pending[addr][i])
+          if (model.pending[addr][i].queue_cycle < cycle)
+            drain_writes.push_back('{addr, model.pending[addr][i].data, model.pending[addr][i].queue_cycle, cycle});
+    endfunction
+
+    function void check_drained_reads();
+      for (int i = drain_reads.size() - 1; i >= 0; i--) begin
+        drain_read_t r;
+        r = drain_reads[i];
+        if (cycle < r.done_at + 4)
+          continue;
+        drain_checks++;
+        if (model.slot[r.port][r.slot].header_cycle == r.header_cycle && !model.slot[r.port][r.slot].landed
+            && model.slot[r.port][r.slot].state != SLOT_EMPTY)
+          bench_fail($sformatf("port %0d slot %0d: READ accepted in cycle %0d not reported by cycle %0d, after config_done in cycle %0d",
+                               r.port, r.slot, r.header_cycle, r.done_at + 4, r.done_at));
+        drain_reads.delete(i);
+      end
+      for (int i = drain_writes.size() - 1; i >= 0; i--)
+        if (cycle >= drain_writes[i].done_at + 16) begin
+          bench_fail($sformatf("WRITE of line %h complete in cycle %0d has no WR by cycle %0d, after config_done in cycle %0d",
+                               drain_writes[i].addr, drain_writes[i].queue_cycle, cycle, drain_writes[i].done_at));
+          drain_writes.delete(i);
+        end
+    endfunction
+
+    function void check_drained_write(link_event_t ev);
+      for (int i = drain_writes.size() - 1; i >= 0; i--)
+        if (drain_writes[i].addr == ev.addr && drain_writes[i].data === ev.line) begin
+          drain_checks++;
+          if (ev.command_cycle > drain_writes[i].done_at)
+            bench_fail($sformatf("WRITE of line %h complete in cycle %0d has its WR in cycle %0d, after config_done in cycle %0d",
+                                 ev.addr, drain_writes[i].queue_cycle, ev.command_cycle, drain_writes[i].done_at));
+          drain_writes.delete(i);
+        end
+    endfunction
+
     // Status reports
     function void check_status();
       for (int p = 0; p < PORTS; p++) begin
@@ -605,6 +673,7 @@ module caerleon_cms_tb;
           continue;
         if (p == 0 && got == CODE_CONFIG_DONE && expected == 0 && model.config_pending
             && cycle >= config_cycle + 2) begin
+          note_config_drain();
           model.take_config();
           link_request(LINK_PARAMS, cycle, model.params, 0);
           link_request(LINK_DRAM_TREFI, cycle, model.params, 0);
@@ -1059,6 +1128,9 @@ module caerleon_cms_tb;
         config_cycle = cycle;
         config_taken_at.push_back(cycle);
       end
+      if (model.config_pending && cycle <= config_cycle + 1
+          && (result.read_issued || (result.header && beat_now[p].data[1:0] == CMD_WRITE)))
+        config_window_requests++;
     endfunction
 
     // Reset sequencing
@@ -1096,6 +1168,8 @@ module caerleon_cms_tb;
         end
         config_cycle = FOREVER;
         ready_required_at = FOREVER;
+        drain_reads.delete();
+        drain_writes.delete();
         begin
           cms_params defaults;
           defaults = new();
@@ -1141,6 +1215,7 @@ module caerleon_cms_tb;
         check_frames();
         check_status();
         check_done();
+        check_drained_reads();
         check_responses();
       end
       drive_reset();
@@ -2524,6 +2599,56 @@ module caerleon_cms_tb;
     end
   endtask
 
+  // READs and WRITEs on every port close to a CONFIG on port 0 taken in cycle C.
+  // Those of cycles C and C+1 go through before config_done, which the drain
+  // check follows up. Offsets, channels and the frame phase change every round.
+  task automatic test_config_drain();
+    cms_params params;
+    int checks_before;
+    int window_before;
+    start_phase("config_drain", 40000);
+    params = new();
+    checks_before = bench.drain_checks;
+    window_before = bench.config_window_requests;
+    for (int round = 0; round < 48; round++) begin
+      int config_gap;
+      int slot;
+      config_gap = bench.rng.range(1, 3);
+      wait_cycles(round % 4);
+      params.set_fast(bench.rng.range(8, 40), bench.rng.range(8, 40), 3000);
+      bench.config_mark = bench.config_count;
+      bench.push_config(0, params, config_gap);
+      if (round % 3 == 0)
+        bench.push_header(0, CMD_READ, 0, 1'b0, 0, line_address(round % 4, round % 2, 1, 3, 290, round), 0);
+      slot = 0;
+      for (int p = 1; p < PORTS; p++) begin
+        int gap;
+        int count;
+        gap = config_gap + bench.rng.range(-3, 1);
+        count = bench.rng.range(1, 2);
+        for (int k = 0; k < count; k++) begin
+          int unsigned addr;
+          addr = line_address(bench.rng.range(0, 3), bench.rng.range(0, 1), bench.rng.range(0, 1),
+                              bench.rng.range(0, 7), 300 + 8 * p + k, bench.rng.range(0, 127));
+          if (bench.rng.chance(50)) begin
+            bench.push_header(p, CMD_READ, slot, 1'b0, 0, addr, gap);
+            slot++;
+          end else begin
+            bench.push_write(p, addr, gap);
+          end
+          gap = 0;
+        end
+      end
+      wait_for(WAIT_CONFIG_DONE, 5000, "config_done with requests around the CONFIG");
+      wait_scripts_empty(1000);
+      drain(3000);
+    end
+    $display("%0d READs and WRITEs taken in cycles C and C+1 of a CONFIG, %0d outstanding at its config_done",
+             bench.config_window_requests - window_before, bench.drain_checks - checks_before);
+    if (bench.config_window_requests - window_before < 48)
+      bench.bench_fail("too few READs and WRITEs were taken in cycles C and C+1 of a CONFIG");
+  endtask
+
   // Two CONFIG headers back to back on port 0, the second taken in cycle C+1
   task automatic test_double_config();
     cms_params first;
@@ -2642,7 +2767,7 @@ module caerleon_cms_tb;
       "config": test_config();
       "errors": test_errors();
       "reset": test_reset();
-      "turnaround", "starvation", "claims", "config_write", "double_config", "refresh_reset": ;
+      "turnaround", "starvation", "claims", "config_write", "double_config", "config_drain", "refresh_reset": ;
       default: bench.bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2658,6 +2783,8 @@ module caerleon_cms_tb;
       test_config_write();
     if (test_name == "config" || test_name == "double_config")
       test_double_config();
+    if (test_name == "config" || test_name == "config_drain")
+      test_config_drain();
     if (test_name == "refresh" || test_name == "refresh_reset")
       test_refresh_reset();
     finish_run();
