@@ -61,6 +61,36 @@ run was made from and the record that explains it.
      - 813 router violations
      - 21,607 um2 of cells, 134,507 cells, 60.2%
      - `First route <first_route.rst>`_
+   * - route-ch
+     - 38b53ba
+     - GDS
+     - +83 (flow, extracted)
+     - 0
+     - +13 SS, +1 FF (flow)
+     - 0
+     - 0 router violations
+     - 21,447 um2 of cells, 132,671 cells, 60.0%
+     - `First sign-off <first_signoff.rst>`_
+   * - full1
+     - 38b53ba
+     - sign-off of route-ch, stopped in the constraint audit
+     - met at SS
+     - 0
+     - -10.4 FF
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - as route-ch
+     - `First sign-off <first_signoff.rst>`_
+   * - final-r1
+     - 7158535
+     - GDS
+     - +82 (flow, extracted)
+     - 0
+     - +18 SS, +5 FF (flow)
+     - 0
+     - 0 router violations
+     - 21,895 um2 of cells, 136,576 cells, 60.6%
+     - `First sign-off <first_signoff.rst>`_
 
 Synthesis slacks come with ideal clocks and wires estimated by fan-out, before
 any repair. Placement slack is after placement repair, with ideal clocks.
