@@ -239,10 +239,10 @@ REF waits for at most three other forced ones.
 A reset clears the count of refreshes owed, but the DRAM keeps its own, so
 every rank comes out of reset owing eight. The recovery REF leaves seven, and
 the normal logic pays them back while the rank has no queued hits. We do not
-want a CONFIG after reset to wait for seven refreshes at the reset tRFC, so the
-parameter bus from ``cms_config`` also carries a flag that a CONFIG is
-waiting, and while it is set a rank that owes fewer than eight starts no
-refresh. A forced refresh still goes ahead.
+want a CONFIG after reset to wait for seven refreshes at the reset tRFC, so
+``cms_config`` tells the schedulers when a CONFIG is waiting
+(``config_wait``), and while it does a rank that owes fewer than eight starts
+no refresh. A forced refresh still goes ahead.
 
 The longest REF-to-REF distance is 8 x tREFI + D. From the end of the eighth
 interval, the rank is blocked in the flags two cycles later, an ACT picked in
