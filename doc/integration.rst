@@ -69,6 +69,13 @@ Power feed
 The block's M9 straps are fed at the memory host's landing sites. Sign-off
 models each landing over its footprint, with source points on the M9 straps
 under the landing at no more than a 50 um pitch, and not over whole straps.
+The model in use has 16 um landings every 50 um in x and y for each rail,
+starting a quarter pitch in from the core's lower left corner, with the
+ground landings half a pitch off in both directions, and five points on the
+nearest strap across each landing (``signoff/caerleon_cms.power.toml``,
+written by the review stage). On the 340.4 x 226.8 um core that gives 35
+supply and 28 ground landings, and the top edge lies 14 um from the last row
+of supply landings and 39 um from the last row of ground landings.
 The block's static drop is held within 2% of the supply on VDD and on VSS with
 3 mW in each SRAM. The memory host's own drop from its bumps to the landings
 comes on top of this, so the two levels must share the chip's budget.
