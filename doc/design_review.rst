@@ -147,23 +147,27 @@ Findings of the plan review
        database.
      - Static-drop estimate on the first placed database with the grid,
        footprint sources and 3 mW per SRAM. Sign-off IR in the full run.
-     - Open. The estimate on the trial placement reads 2.54% on VDD and
-       2.83% on VSS, over the limit.
+     - Open. Sign-off's drop on the final layout is 2.69% on VDD and 3.11%
+       on VSS (run full2). The SRAM columns stay under 11.5 mV; the worst
+       drop lies along the top edge, past the last rows of landings.
    * - R12
      - minor
      - Only M6 crosses the SRAM columns east to west. About 1,100 to 1,300
        nets use some 60% of M6 over each column pair.
      - M6 straps kept sparse over the columns.
      - Global-route overflow per layer, M6 over the SRAM columns apart.
-     - No overflow at global route on any layer, with M6 over the columns
-       62% used (trial placement). Detailed routing of run route-q6 left 813
-       violations, most on M6 over the SRAM columns, so the finding is open.
+     - Detailed routing of run route-q6 left 813 violations at the pin
+       edges of the east pair, where the crossbars' nets crossed within 20 um
+       of height. A 15.12 um channel between the write and read buffers of
+       each stack gives them M2 to M7. The review's global route of the
+       final placement uses 52% of M6 over the columns, and the layout routes
+       with no violation (runs final-r1, full2).
    * - R13
      - minor
      - Clock root at the west edge gives about 390 to 450 ps of insertion.
      - Clock pin at the middle of the south edge.
      - Largest insertion at SS after the tree, by the project's own script.
-     - Open. 453 ps at SS on the first clock tree (run route-q6), against the
+     - Open. 420 ps at SS on the final layout (run final-r1), against the
        300 ps aimed at.
    * - R14
      - minor
@@ -178,9 +182,9 @@ Findings of the plan review
        leaves little hold at the SRAM inputs.
      - The advance is defined at FF.
      - Hold at the SRAM inputs at FF in the first full timing run.
-     - Open. The least advance at FF is 46.2 ps against the 60 ps aimed at
-       (run route-q6). Hold repair met hold at FF (+5 ps) at the clock-tree
-       stage. No sign-off timing run yet.
+     - Hold at FF is met at sign-off, +6.1 ps at worst over the whole block
+       (run full2). The least advance at FF is 30.6 ps, for read buffer 3,
+       against the 60 ps aimed at (run final-r1), so the aim stays open.
 
 Findings since
 --------------
