@@ -81,6 +81,26 @@ run was made from and the record that explains it.
      - 0 (sign-off drc and routing pass)
      - as route-ch
      - `First sign-off <first_signoff.rst>`_
+   * - ch2-timing
+     - 38b53ba, trunk nets renamed
+     - sign-off slack of route-ch rerouted from the tree, stopped
+     - met at SS
+     - 0
+     - +4.4 FF
+     - 0
+     - not run
+     - as route-ch
+     - `First sign-off <first_signoff.rst>`_
+   * - r5-timing
+     - e620909, ECO hold margin 15 ps (not kept)
+     - sign-off parasitics, slack and electrical of a GDS
+     - met at SS
+     - 0
+     - met at SS and FF
+     - 0
+     - not run
+     - 22,815 um2 of cells, 149,277 cells, 61.8%
+     - `First sign-off <first_signoff.rst>`_
    * - final-r1
      - 7158535
      - GDS
@@ -91,6 +111,18 @@ run was made from and the record that explains it.
      - 0 router violations
      - 21,895 um2 of cells, 136,576 cells, 60.6%
      - `First sign-off <first_signoff.rst>`_
+   * - full2
+     - 7158535
+     - full sign-off of final-r1, both modes
+     - +94.2 at SS
+     - 0
+     - +18.6 SS, +6.1 FF
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - as final-r1
+     - `First sign-off <first_signoff.rst>`_
 
 Synthesis slacks come with ideal clocks and wires estimated by fan-out, before
 any repair. Placement slack is after placement repair, with ideal clocks.
+Figures marked flow come from the layout's own timing on extracted wires;
+the sign-off runs time each mode and corner on their own.

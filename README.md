@@ -12,8 +12,13 @@ link. The block is built on ASAP7 at 900 MHz with sixteen 64x256 SRAMs.
 The RTL is frozen at commit e620909, and a later RTL change needs a reason
 from a report, a review or a failing test. The design is routed, filled and merged
 to GDS (run final-r1, layout from commit 7158535), and one full sign-off run
-of that layout in both modes has been made (run full2). It is not signed
-off: @VERDICT@
+of that layout in both modes, every corner, has completed (run full2, 2 h 58
+min). It is not signed off: the run ended in SIGNOFF FAIL with 25 checks
+passed and four failed. The static IR drop (2.69% VDD, 3.11% VSS against 2%)
+and the mutants (25 of 30 against 26) stand open in `signoff/pending`, the
+record of figures lacks a full recorded run, and the structure check failed
+on the unread `up_valid` inputs, which the configuration now lists (it passes
+alone, run structure-check).
 
 The core outline is fixed at 340.416 x 226.800 um (die 344.736 x 231.120 um),
 3:2 from 56% starting utilization of the frozen netlist, as derived in
@@ -40,8 +45,9 @@ doc/plan.rst (Floorplan, Sizes).
 | Global-route overflow | 0 | 0 on every layer | final-r1, 7158535 |
 | Router violations and DRC | 0 | 0: sign-off's routing and DRC checks pass | full2, 7158535 |
 | Equivalence, LVS | pass | pass | full2, 7158535 |
+| Power at TT, workload activity | recorded | 138.6 mW | full2, 7158535 |
 | Static IR drop | within 2% per rail | 2.69% VDD, 3.11% VSS (open) | full2, 7158535 |
-| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | @CLOCKS@; 40.5 ps at SS by our report | full2 and final-r1, 7158535 |
+| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | sign-off's clocks check passes at every corner; 40.5 ps at SS by our report | full2 and final-r1, 7158535 |
 | Clock insertion at SS | aim under 300 ps | 420 ps | final-r1, 7158535 |
 | Wire R and C of M2 to M7 against OpenRCX | within 5% | R within 0.1%, C off by 4% to 34% | final-r1, 7158535 |
 | Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | 999 within, one lost 45.2 ps | final-r1, 7158535 |
@@ -57,7 +63,8 @@ figures. The commit named is the one the run was made from.
   mutants (25 of 30 against 26), the cell count, the clock aims, the RC
   correlation and the slack correlation, and sign-off's static
   drop (2.69% VDD and 3.11% VSS against 2%, worst at the top edge, past the
-  last rows of landings).
+  last rows of landings), and the record of figures, which holds only a
+  partial recorded run.
 - The cell count is twice the planned 50,000. Most of it is wide data
   registers, the inverter that each ASAP7 flip-flop needs, and hold buffers.
 - The flow's wire C comes from the kit's fit on other designs and is low
