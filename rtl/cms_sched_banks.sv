@@ -39,7 +39,7 @@ module cms_sched_banks
   output logic [NUM_BANKS-1:0]  bank_open
 );
 
-  // The read latencies, tRCD, tREFI and the CONFIG wait are used elsewhere
+  // The read latencies, tRCD and tREFI are used elsewhere
   logic params_unused;
 
   assign params_unused = ^{params.trefi, params.trcd, params.rl1, params.rl0};

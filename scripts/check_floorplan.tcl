@@ -277,7 +277,7 @@ if {$ok} {
   close $handle
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
-  set repeated [llength [dict filter $listed value {[2-9]*}]]
+  set repeated [llength [lmap {name count} $listed {expr {$count > 1 ? $name : [continue]}}]]
   set detail "$scan(chains) chains of $shortest to $longest, [dict size $listed] flops listed"
   if {$longest - $shortest > 1 || $repeated > 0 || [dict size $listed] != $scan_flops} {
     set ok 0
