@@ -8,7 +8,8 @@ LAYOUT_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
-             KIT_TCL=$(KIT_DIR)/kit.tcl LAYOUT_THREADS=$(THREADS) IR_ACTIVITY=$(ACTIVITY_TABLE)
+             KIT_TCL=$(KIT_DIR)/kit.tcl LAYOUT_THREADS=$(THREADS) IR_ACTIVITY=$(ACTIVITY_TABLE) \
+             OPENROAD=$(OPENROAD)
 LAYOUT_INPUTS = flow/caerleon_cms/setup.tcl flow/lib/kit.tcl flow/lib/macros.tcl $(KIT_DIR)/kit.tcl \
                 $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
 

@@ -6,7 +6,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 STA ?= sta
 
-VIEWS_INPUTS = flow/stages/views.tcl flow/caerleon_cms/setup.tcl flow/lib/kit.tcl $(KIT_DIR)/kit.tcl \
+VIEWS_INPUTS = flow/stages/views.tcl flow/caerleon_cms/setup.tcl flow/lib/kit.tcl $(KIT_DIR)/kit.tcl $(LAYOUT_DIR)/final.def \
                $(LAYOUT_DIR)/6_final.odb
 
 # A step of the views script in a session of its own, with its log under the

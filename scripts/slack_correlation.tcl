@@ -89,14 +89,13 @@ if {$step eq "cts"} {
     $endpoint_count $cts_db [lindex $ranked 1] [lindex $ranked end]]
 
 } elseif {$step eq "routed"} {
-  # Routed database on extracted wires
-  # Connection faults are kept: open or shorted nets are the router's report,
-  # and the slack of the other nets is still what we compare.
+  # Routed database on extracted wires, from the DEF saved beside it, as the
+  # stages and sign-off extract them
   set routed_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$design(out)/6_final.odb"}]
   load_database $routed_db
+  extract_def [file rootname $routed_db].def $out_dir/slack_routed.spef
+  read_spef $out_dir/slack_routed.spef
   read_constraints
-  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules -allow_connection_faults
-  write_spef $out_dir/slack_routed.spef
   read_spef $out_dir/slack_routed.spef
 
   # Margin from the clock tree to the end

@@ -101,12 +101,13 @@ set clock(gate_pattern) ICG*
 # Timing repair
 # Short register-to-register paths of the data buses take many hold buffers,
 # so we let hold repair add up to 40% of the cells. The ECO stage repairs hold
-# again on the extracted wires, with the same margin. The margin is the 6 ps
-# of hold that the block keeps for a top that times it flat. Sign-off has
-# read hold no worse than the flow so far: +4.4 ps at FF where the flow
-# held +1 ps (run ch2-timing), and +6.1 ps where it held +5 ps (run full2). A
-# 15 ps margin in the ECO stage took 14,400 buffers, and a 20 ps margin from
-# the clock tree on took 26,000.
+# again on the extracted wires, with a guard on top. The margin is the 6 ps
+# of hold that the block keeps for a top that times it flat. The extracted
+# wires are sign-off's extraction (extract_def in the flow library): the
+# router's own extraction read +7.1 ps of hold at FF on close-r2, where
+# sign-off read +1.4 ps, since it timed the clock trunk to tap 0 8 ps faster.
+# A 15 ps margin in the ECO stage took 14,400 buffers, and a 20 ps margin
+# from the clock tree on took 26,000.
 set repair(hold_margin) 6
 set repair(hold_buffer_pct) 40
 

@@ -2,15 +2,22 @@
 
 set kit(platform) $::env(FLOW_HOME)/platforms/asap7
 
-proc read_kit_lefs {} {
+# The kit's LEF files: technology, the cell flavours in use and the SRAM
+proc kit_lefs {} {
   global kit design
   set tags {RVT R LVT L SLVT SL}
-
-  read_lef $kit(platform)/lef/asap7_tech_1x_201209.lef
+  set lefs [list $kit(platform)/lef/asap7_tech_1x_201209.lef]
   foreach vt $design(vts) {
-    read_lef $kit(platform)/lef/asap7sc7p5t_28_[dict get $tags $vt]_1x_220121a.lef
+    lappend lefs $kit(platform)/lef/asap7sc7p5t_28_[dict get $tags $vt]_1x_220121a.lef
   }
-  read_lef $kit(platform)/lef/$design(sram).lef
+  lappend lefs $kit(platform)/lef/$design(sram).lef
+  return $lefs
+}
+
+proc read_kit_lefs {} {
+  foreach lef [kit_lefs] {
+    read_lef $lef
+  }
 }
 
 proc read_kit_libs {} {
@@ -94,10 +101,60 @@ proc save_stage {name} {
 # Read on estimated wires only, the pick can miss the routed mean, and hold
 # misses at input ports go unseen.
 proc read_extracted {name} {
-  global design kit
-  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-  write_spef $design(out)/$name.spef
+  global design
+  extract_def $design(out)/$name.def $design(out)/$name.spef
   read_spef $design(out)/$name.spef
   read_constraints
   read_spef $design(out)/$name.spef
+}
+
+# Extraction of a stage's DEF with the kit's rules, in OpenROAD's own
+# extractor in a session of its own (OPENROAD in the environment names it).
+# The router's extraction of the same wires splits long nets into finer
+# pieces, and on close-r2 it timed the clock trunk to tap 0 8 ps faster at FF
+# than this one did, which sign-off's parasitics equal. The ECO then met the
+# hold margin by its own figure and missed it at sign-off. Each cut layer
+# takes the resistance that the kit settings gave it in this session.
+proc extract_def {def spef} {
+  global kit
+  set cuts {}
+  # Cuts between layers that the block uses need a value; those above them
+  # (V9 to the pad layer) carry nothing.
+  set used [concat $::kit_signal_layers $::kit_power_layers]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "CUT"} continue
+    set below [$layer getLowerLayer]
+    set above [$layer getUpperLayer]
+    if {$below eq "NULL" || $above eq "NULL" || [$below getName] ni $used || [$above getName] ni $used} continue
+    if {[$layer getResistance] <= 0} {
+      error "extract_def: cut layer [$layer getName] has no resistance; load the kit settings first"
+    }
+    lappend cuts [$layer getName] [$layer getResistance]
+  }
+  if {![file exists $def]} {
+    error "extract_def: $def not found"
+  }
+  set base [file rootname $spef]_extract
+  set script [open $base.tcl w]
+  puts $script "# Written by extract_def in flow/lib/kit.tcl"
+  foreach lef [kit_lefs] {
+    puts $script [list read_lef $lef]
+  }
+  puts $script [list read_def $def]
+  foreach {cut ohms} $cuts {
+    puts $script "\[\[ord::get_db_tech\] findLayer $cut\] setResistance [format %.6g $ohms]"
+  }
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script [list extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules]
+  puts $script [list write_spef $spef]
+  close $script
+  set tool [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  file delete -force $spef
+  if {[catch {exec $tool -exit $base.tcl > $base.log 2>@1} message]} {
+    error "extract_def: extraction of $def failed ($message); see $base.log"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "extract_def: no parasitics written for $def; see $base.log"
+  }
+  puts "extract_def: $spef from $def"
 }

@@ -84,8 +84,8 @@ switch -glob -- $views(step) {
 
     # Parasitics
     # The kit has one set of extraction rules, so one SPEF serves every corner.
-    extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-    write_spef $views(spef)
+    # It is extracted from the final DEF as the stages' timing is.
+    extract_def $design(out)/final.def $views(spef)
 
     # Supply straps as pins
     # The grid makes pins of the M9 straps only. The M8 straps join them
