@@ -3,8 +3,17 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 TOP := caerleon_cms
+BLOCK_DIR := flow/$(TOP)
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Names of this block in the flow's fault checks
+IR_FAULT_UNIT ?= u_sched0
+FLOORPLAN_FAULT = tests/cases/check_floorplan_moved_pin.tcl
+FLOORPLAN_FAULT_PIN = rst_n
+VIEWS_FAULT_PIN = rp0_req_valid
+VIEWS_FAULT_GROUP = requester
+VIEWS_PORT_GROUPS = requester|channel|config|reset|scan|clock
 
 include tools/tools.mk
 include flow/flow.mk

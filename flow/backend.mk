@@ -11,7 +11,7 @@ run_backend = mkdir -p $(LAYOUT_DIR) && $(LAYOUT_ENV) LAYOUT_THREADS=$(3) $(PNR)
 
 # Stages
 $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.def $(LAYOUT_DIR)/reports/4_cts.rpt $(LAYOUT_DIR)/scan_chains.txt &: \
-    flow/stages/cts.tcl flow/caerleon_cms/scan_chains.tcl flow/caerleon_cms/clock.tcl flow/caerleon_cms/sram_clock.tcl flow/lib/macros.tcl \
+    flow/stages/cts.tcl $(BLOCK_DIR)/scan_chains.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/sram_clock.tcl flow/lib/macros.tcl \
     $(LAYOUT_DIR)/3_place.odb $(BACKEND_INPUTS)
 	$(call run_backend,cts,4_cts,$(THREADS))
 	grep -E "^(clock|scan|sram_clock):" $(LAYOUT_DIR)/4_cts.log
@@ -28,7 +28,7 @@ $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_DIR)/5_2_route.def $(LAYOUT_DIR)/reports/5_
 	cat $(LAYOUT_DIR)/reports/5_2_route.rpt
 
 $(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_DIR)/5_3_eco.def $(LAYOUT_DIR)/reports/5_3_eco.rpt &: flow/stages/eco.tcl \
-    flow/caerleon_cms/eco.tcl $(LAYOUT_DIR)/5_2_route.odb $(BACKEND_INPUTS)
+    $(BLOCK_DIR)/eco.tcl $(LAYOUT_DIR)/5_2_route.odb $(BACKEND_INPUTS)
 	$(call run_backend,eco,5_3_eco,$(ROUTE_THREADS))
 	grep "^eco:" $(LAYOUT_DIR)/5_3_eco.log
 	cat $(LAYOUT_DIR)/reports/5_3_eco.rpt

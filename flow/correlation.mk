@@ -10,7 +10,7 @@ CORRELATION_ENV = $(LAYOUT_ENV) CTS_DB=$(CTS_DB) ROUTED_DB=$(ROUTED_DB)
 # The databases are read as they stand. Make does not rebuild them from here,
 # because that would route the block again, and the scripts stop when one is
 # missing.
-CORRELATION_INPUTS = flow/caerleon_cms/setup.tcl flow/lib/kit.tcl $(KIT_DIR)/kit.tcl $(LAYOUT_SDC)
+CORRELATION_INPUTS = $(BLOCK_DIR)/setup.tcl flow/lib/kit.tcl $(KIT_DIR)/kit.tcl $(LAYOUT_SDC)
 
 # Per-layer R and C, and the same with one layer's flow values scaled
 run_rc = rm -f $(1)/rc_correlation.rpt && mkdir -p $(1) && \

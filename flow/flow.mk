@@ -1,16 +1,21 @@
-# Layout of caerleon_cms up to placement, with its review, picture and checks
+# Layout up to placement, with its review, picture and checks
+# The top Makefile names the block (TOP) and the folder of its settings and
+# hooks (BLOCK_DIR).
+
+$(if $(TOP),,$(error the top Makefile sets no TOP))
+$(if $(BLOCK_DIR),,$(error the top Makefile sets no BLOCK_DIR))
 
 include flow/kit.mk
 
 LAYOUT_DIR ?= $(BUILD_DIR)/layout
-LAYOUT_NETLIST ?= $(SYNTH_DIR)/caerleon_cms.v
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 LAYOUT_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
+LAYOUT_ENV = BLOCK_DIR=$(BLOCK_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
              KIT_TCL=$(KIT_DIR)/kit.tcl LAYOUT_THREADS=$(THREADS) IR_ACTIVITY=$(ACTIVITY_TABLE) \
              OPENROAD=$(OPENROAD)
-LAYOUT_INPUTS = flow/caerleon_cms/setup.tcl flow/lib/kit.tcl flow/lib/macros.tcl $(KIT_DIR)/kit.tcl \
+LAYOUT_INPUTS = $(BLOCK_DIR)/setup.tcl flow/lib/kit.tcl flow/lib/macros.tcl $(KIT_DIR)/kit.tcl \
                 $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
 
 include tools/activity.mk
@@ -21,7 +26,7 @@ run_stage = mkdir -p $(LAYOUT_DIR) && $(LAYOUT_ENV) $(PNR) -exit flow/stages/$(1
 
 # Stages
 $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/1_floorplan.def &: flow/stages/floorplan.tcl \
-    flow/caerleon_cms/floorplan.tcl flow/caerleon_cms/pdn.tcl $(LAYOUT_NETLIST) $(LAYOUT_INPUTS)
+    $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pdn.tcl $(LAYOUT_NETLIST) $(LAYOUT_INPUTS)
 	$(call run_stage,floorplan,1_floorplan)
 	grep "^floorplan:" $(LAYOUT_DIR)/1_floorplan.log
 
@@ -31,7 +36,7 @@ $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_DIR)/2_scan.def &: flow/stages/scan.tcl \
 	grep "^scan:" $(LAYOUT_DIR)/2_scan.log
 
 $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/reports/3_place.rpt $(LAYOUT_DIR)/scan_chains_place.txt &: \
-    flow/stages/place.tcl flow/caerleon_cms/scan_chains.tcl flow/lib/report.tcl flow/lib/checks.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_INPUTS)
+    flow/stages/place.tcl $(BLOCK_DIR)/scan_chains.tcl flow/lib/report.tcl flow/lib/checks.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_INPUTS)
 	$(call run_stage,place,3_place)
 	grep "^scan:" $(LAYOUT_DIR)/3_place.log
 	cat $(LAYOUT_DIR)/reports/3_place.rpt
@@ -50,7 +55,7 @@ $(LAYOUT_DIR)/3_place.png: flow/stages/picture.tcl $(LAYOUT_DIR)/3_place.def
 # Sign-off's supply sources, from the review of the placed grid
 .PHONY: power-sources
 power-sources: $(LAYOUT_DIR)/reports/review.rpt
-	cp $(LAYOUT_DIR)/reports/power_sources.toml signoff/caerleon_cms.power.toml
+	cp $(LAYOUT_DIR)/reports/power_sources.toml signoff/$(TOP).power.toml
 
 # Static IR drop estimate of any stage database, by default the final one,
 # without building it. IR_POWER_TABLE=FILE has the grid take the instance
@@ -64,10 +69,8 @@ ir-estimate: $(ACTIVITY_TABLE) scripts/ir_estimate.tcl $(KIT_DIR)/kit.tcl
 	    || (tail -20 $(LAYOUT_DIR)/ir_$(IR_STAGE).log; exit 1)
 	cat $(LAYOUT_DIR)/reports/ir_$(IR_STAGE).rpt
 
-# The estimate on a toggle table without the registers of one scheduler,
-# which it must refuse
-IR_FAULT_UNIT ?= u_sched0
-
+# The estimate on a toggle table without the registers of one unit
+# (IR_FAULT_UNIT, from the top Makefile), which it must refuse
 .PHONY: ir-estimate-fault
 ir-estimate-fault: $(ACTIVITY_TABLE) scripts/ir_estimate.tcl $(KIT_DIR)/kit.tcl
 	@test -f $(LAYOUT_DIR)/3_place.odb || { echo "ir_estimate: $(LAYOUT_DIR)/3_place.odb not found"; exit 1; }
@@ -89,8 +92,8 @@ picture: $(LAYOUT_DIR)/3_place.png
 
 # Floorplan check, and the same check on a placement with one pin moved, and
 # on one with too many SLVT cells and a chain count that the list doesn't
-# match, which it must fail
-FLOORPLAN_FAULT = tests/cases/check_floorplan_moved_pin.tcl
+# match, which it must fail. The top Makefile gives the case that moves the
+# pin (FLOORPLAN_FAULT) and the pin's name (FLOORPLAN_FAULT_PIN).
 FLOORPLAN_FAULT_SLVT = tests/cases/check_floorplan_slvt_chains.tcl
 
 .PHONY: check-floorplan check-floorplan-fault
@@ -103,7 +106,7 @@ check-floorplan-fault: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl $(F
 	$(LAYOUT_ENV) CHECK_CASE=$(FLOORPLAN_FAULT) $(PNR) -exit scripts/check_floorplan.tcl \
 	    > $(LAYOUT_DIR)/check_floorplan_fault.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|check_floorplan)" $(LAYOUT_DIR)/check_floorplan_fault.log; \
-	    if [ $$status -eq 1 ] && grep -q "^FAIL  pin_sides: .*rst_n" $(LAYOUT_DIR)/check_floorplan_fault.log; then \
+	    if [ $$status -eq 1 ] && grep -q "^FAIL  pin_sides: .*$(FLOORPLAN_FAULT_PIN)" $(LAYOUT_DIR)/check_floorplan_fault.log; then \
 	        echo "check_floorplan failed on the moved pin, as it should"; \
 	    else \
 	        echo "check_floorplan did not catch the moved pin (exit $$status)"; exit 1; \

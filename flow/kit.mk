@@ -1,8 +1,8 @@
 # Kit-derived settings, rebuilt when the kit script, the limits or the block's track usage change
 
 KIT_DIR ?= build/kit
-LIMITS_FILE ?= signoff/caerleon_cms.limits.toml
-TRACK_USAGE ?= flow/caerleon_cms/track_usage.tcl
+LIMITS_FILE ?= signoff/$(TOP).limits.toml
+TRACK_USAGE ?= $(BLOCK_DIR)/track_usage.tcl
 
 # Wire C comes from reference wires that the router's extraction prices.
 $(KIT_DIR)/kit.tcl $(KIT_DIR)/kit.mk &: flow/kit_setup.tcl $(LIMITS_FILE) $(TRACK_USAGE)

@@ -1,7 +1,7 @@
 # Kit-derived cell lists, layers, wire RC and stage margins, written to build/kit
 #
 # tclsh flow/kit_setup.tcl OUT_DIR LIMITS_FILE TRACK_USAGE_FILE, with the
-# router's command in PNR
+# router's command in PNR. The track usage file is the block's own.
 
 set out_dir [lindex $argv 0]
 set limits_file [lindex $argv 1]
@@ -242,9 +242,6 @@ dict for {cell data} $lvt_cells {
 }
 set synth_dont_use [lsort -unique $synth_dont_use]
 
-# SLVT share of all cells, from the Caerleon-CMS plan
-set slvt_cap_pct 25
-
 # Routing and power layers
 set routing_layers {}
 set layer_direction {}
@@ -314,8 +311,12 @@ foreach line [split [read_text [file join $platform_dir setRC.tcl]] \n] {
 # So we extract reference wires with the kit's rules, one for each neighbour
 # distance and for each nearest layer with metal below and above, and weight
 # their C by how often the block's wires meet each case. The extraction looks
-# five layers up and down, its default context depth.
+# five layers up and down, its default context depth. The same file gives the
+# block's cap on the SLVT share of all cells.
 source $usage_file
+if {![info exists slvt_cap_pct]} {
+    error "$usage_file sets no slvt_cap_pct"
+}
 
 # Layers above the top supply layer carry no metal
 proc usage_of {figure layer} {

@@ -6,7 +6,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 STA ?= sta
 
-VIEWS_INPUTS = flow/stages/views.tcl flow/caerleon_cms/setup.tcl flow/lib/kit.tcl $(KIT_DIR)/kit.tcl $(LAYOUT_DIR)/final.def \
+VIEWS_INPUTS = flow/stages/views.tcl $(BLOCK_DIR)/setup.tcl flow/lib/kit.tcl $(KIT_DIR)/kit.tcl $(LAYOUT_DIR)/final.def \
                $(LAYOUT_DIR)/6_final.odb
 
 # A step of the views script in a session of its own, with its log under the
@@ -15,28 +15,28 @@ run_view = mkdir -p $(VIEWS_DIR) && $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_S
            > $(VIEWS_DIR)/$(1).log 2>&1 || (tail -20 $(VIEWS_DIR)/$(1).log; exit 1)
 
 # Abstract, netlists and parasitics
-$(VIEWS_DIR)/caerleon_cms.lef $(VIEWS_DIR)/caerleon_cms.v $(VIEWS_DIR)/caerleon_cms_lvs.v $(VIEWS_DIR)/caerleon_cms.spef &: \
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_lvs.v $(VIEWS_DIR)/$(TOP).spef &: \
     $(VIEWS_INPUTS)
 	$(call run_view,physical)
 	grep "^views:" $(VIEWS_DIR)/physical.log
 
 # Constraints of each mode, and those of the timing models
-$(VIEWS_DIR)/caerleon_cms_func.sdc $(VIEWS_DIR)/caerleon_cms_model.sdc &: $(VIEWS_INPUTS) $(VIEWS_DIR)/caerleon_cms.spef \
+$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_model.sdc &: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(TOP).spef \
     constraints/func.sdc constraints/ports.tcl
 	$(call run_view,sdc_func)
 
-$(VIEWS_DIR)/caerleon_cms_shift.sdc: $(VIEWS_INPUTS) $(VIEWS_DIR)/caerleon_cms.spef constraints/shift.sdc constraints/ports.tcl
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(TOP).spef constraints/shift.sdc constraints/ports.tcl
 	$(call run_view,sdc_shift)
 
 # Timing models, one corner a session
-$(VIEWS_DIR)/caerleon_cms_%.lib: $(VIEWS_INPUTS) $(VIEWS_DIR)/caerleon_cms.spef $(VIEWS_DIR)/caerleon_cms_model.sdc
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_INPUTS) $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_model.sdc
 	$(call run_view,model_$*)
 
-$(VIEWS_DIR)/caerleon_cms.gds: $(LAYOUT_DIR)/final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/caerleon_cms,.gds .lef .v _lvs.v .spef \
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _lvs.v .spef \
              $(addsuffix .lib,$(addprefix _,$(VIEW_CORNERS))) $(addsuffix .sdc,$(addprefix _,$(VIEW_MODES))))
 
 .PHONY: views views-commit
@@ -46,35 +46,35 @@ views: $(VIEW_FILES)
 # The abstract and the models are committed, and sign-off's rebuilt check
 # compares them with the ones built here.
 views-commit: views
-	cp $(VIEWS_DIR)/caerleon_cms.lef $(addprefix $(VIEWS_DIR)/caerleon_cms_,$(addsuffix .lib,$(VIEW_CORNERS))) views/
+	cp $(VIEWS_DIR)/$(TOP).lef $(addprefix $(VIEWS_DIR)/$(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) views/
 
 # Check of the views: read back, pins against the netlist, and the models'
 # port timing against flat timing at SS and FF
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
 VIEW_CHECK_CORNERS := ss ff
-VIEWS_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_CHECK_ENV = BLOCK_DIR=$(BLOCK_DIR) VIEWS_DIR=$(VIEWS_DIR)
 
 time_view = mkdir -p $(dir $(3)) && $(VIEWS_CHECK_ENV) VIEWS_SIDE=$(1) VIEWS_CORNER=$(2) VIEWS_TABLE=$(3) $(4) \
             $(STA) -no_init -exit scripts/views_timing.tcl > $(basename $(3)).log 2>&1 \
             || (tail -20 $(basename $(3)).log; exit 1)
 
-$(VIEWS_CHECK_DIR)/flat_%.txt: scripts/views_timing.tcl $(VIEWS_DIR)/caerleon_cms.v $(VIEWS_DIR)/caerleon_cms.spef \
-    $(VIEWS_DIR)/caerleon_cms_model.sdc
+$(VIEWS_CHECK_DIR)/flat_%.txt: scripts/views_timing.tcl $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
+    $(VIEWS_DIR)/$(TOP)_model.sdc
 	$(call time_view,flat,$(shell echo $* | tr a-z A-Z),$@)
 
-$(VIEWS_CHECK_DIR)/model_%.txt: scripts/views_timing.tcl $(VIEWS_DIR)/caerleon_cms_%.lib $(VIEWS_DIR)/caerleon_cms.v \
-    $(VIEWS_DIR)/caerleon_cms_model.sdc
+$(VIEWS_CHECK_DIR)/model_%.txt: scripts/views_timing.tcl $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP).v \
+    $(VIEWS_DIR)/$(TOP)_model.sdc
 	$(call time_view,model,$(shell echo $* | tr a-z A-Z),$@)
 
 # Each hand-off SDC read back in OpenROAD on the final netlist, at SS
-$(VIEWS_CHECK_DIR)/sdc_%.txt: scripts/views_sdc.tcl $(VIEWS_DIR)/caerleon_cms_%.sdc $(VIEWS_DIR)/caerleon_cms.v \
-    $(VIEWS_DIR)/caerleon_cms.spef
+$(VIEWS_CHECK_DIR)/sdc_%.txt: scripts/views_sdc.tcl $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/$(TOP).v \
+    $(VIEWS_DIR)/$(TOP).spef
 	mkdir -p $(VIEWS_CHECK_DIR)
 	$(VIEWS_CHECK_ENV) VIEWS_MODE=$* VIEWS_CORNER=SS VIEWS_TABLE=$@ $(OPENROAD) -no_init -threads 1 -exit scripts/views_sdc.tcl \
 	    > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
 
-VIEWS_CHECK_INPUTS = scripts/check_views.py $(VIEWS_DIR)/caerleon_cms.lef $(VIEWS_DIR)/caerleon_cms.v \
-                     $(addprefix $(VIEWS_DIR)/caerleon_cms_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+VIEWS_CHECK_INPUTS = scripts/check_views.py $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+                     $(addprefix $(VIEWS_DIR)/$(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
                      $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).txt) \
                      $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECK_DIR)/sdc_$(mode).txt)
 check_views = python3 scripts/check_views.py check --views $(VIEWS_DIR) --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -85,20 +85,21 @@ check-views: $(VIEWS_CHECK_INPUTS) $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW
 	$(call check_views,--check-dir $(VIEWS_CHECK_DIR)) | tee $(VIEWS_CHECK_DIR)/check_views.rpt; exit $${PIPESTATUS[0]}
 
 # The same check with the setup of one input of the SS model 10 ps short,
-# which it must fail on that input alone
+# which it must fail on that input alone. The top Makefile names the input
+# (VIEWS_FAULT_PIN), its port group in the report (VIEWS_FAULT_GROUP) and
+# every port group (VIEWS_PORT_GROUPS).
 VIEWS_FAULT_DIR = $(VIEWS_CHECK_DIR)/fault
-VIEWS_FAULT_PIN = rp0_req_valid
 check-views-fault: $(VIEWS_CHECK_INPUTS) $(VIEWS_CHECK_DIR)/model_ff.txt
 	mkdir -p $(VIEWS_FAULT_DIR)
-	python3 scripts/check_views.py edit $(VIEWS_DIR)/caerleon_cms_ss.lib $(VIEWS_FAULT_DIR)/caerleon_cms_ss.lib \
+	python3 scripts/check_views.py edit $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_FAULT_DIR)/$(TOP)_ss.lib \
 	    --pin $(VIEWS_FAULT_PIN) --timing-type setup_rising --add -10
-	$(call time_view,model,SS,$(VIEWS_FAULT_DIR)/model_ss.txt,VIEWS_MODEL=$(VIEWS_FAULT_DIR)/caerleon_cms_ss.lib)
+	$(call time_view,model,SS,$(VIEWS_FAULT_DIR)/model_ss.txt,VIEWS_MODEL=$(VIEWS_FAULT_DIR)/$(TOP)_ss.lib)
 	cp $(VIEWS_CHECK_DIR)/model_ff.txt $(VIEWS_FAULT_DIR)/
-	$(call check_views,--check-dir $(VIEWS_FAULT_DIR) --model ss=$(VIEWS_FAULT_DIR)/caerleon_cms_ss.lib) \
+	$(call check_views,--check-dir $(VIEWS_FAULT_DIR) --model ss=$(VIEWS_FAULT_DIR)/$(TOP)_ss.lib) \
 	    > $(VIEWS_FAULT_DIR)/check_views.rpt; status=$$?; \
 	    grep -E "FAIL|^check_views" $(VIEWS_FAULT_DIR)/check_views.rpt; \
-	    failed=$$(grep -cE "^(requester|channel|config|reset|scan|clock) .* FAIL$$" $(VIEWS_FAULT_DIR)/check_views.rpt); \
-	    if [ $$status -eq 1 ] && [ $$failed -eq 1 ] && grep -q "^requester *$(VIEWS_FAULT_PIN) *setup *rise .* FAIL$$" $(VIEWS_FAULT_DIR)/check_views.rpt; then \
+	    failed=$$(grep -cE "^($(VIEWS_PORT_GROUPS)) .* FAIL$$" $(VIEWS_FAULT_DIR)/check_views.rpt); \
+	    if [ $$status -eq 1 ] && [ $$failed -eq 1 ] && grep -q "^$(VIEWS_FAULT_GROUP) *$(VIEWS_FAULT_PIN) *setup *rise .* FAIL$$" $(VIEWS_FAULT_DIR)/check_views.rpt; then \
 	        echo "check_views failed on the edited setup of $(VIEWS_FAULT_PIN), as it should"; \
 	    else \
 	        echo "check_views did not single out the edited setup of $(VIEWS_FAULT_PIN) (exit $$status)"; exit 1; \

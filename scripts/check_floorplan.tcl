@@ -1,6 +1,6 @@
 # Holds the placed caerleon_cms to its floorplan, pin and scan targets
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place"}]
 read_db $design(out)/$stage.odb

@@ -1,7 +1,7 @@
 # Clock arrivals of a stage in one mode, at SS and FF: port registers against
 # their mean, the largest insertion delay, and each SRAM's advance
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]

@@ -3,7 +3,7 @@
 # The review stage sources this script with its database loaded and ir_stage
 # set. On its own the script loads the stage that IR_STAGE names.
 if {![info exists ir_stage]} {
-  source flow/caerleon_cms/setup.tcl
+  source $::env(BLOCK_DIR)/setup.tcl
   source flow/lib/kit.tcl
   set ir_stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "3_place"}]
   set design(corner) $review(corner)

@@ -1,7 +1,7 @@
 # Clock arrival at the port registers, counted from the clk_core pin, on the
 # hand-off views at one corner
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 
 set corner $::env(VIEWS_CORNER)

@@ -1,6 +1,6 @@
 # Wire R and C per layer of the routed block against the values the flow estimates with
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 
 set routed_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$design(out)/6_final.odb"}]

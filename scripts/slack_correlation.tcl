@@ -1,6 +1,6 @@
 # Setup slack at SS after the clock tree against the routed and extracted slack
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 
 set step [expr {[info exists ::env(SLACK_STEP)] ? $::env(SLACK_STEP) : ""}]

@@ -1,7 +1,7 @@
 # A mode's hand-off SDC on the final netlist and its parasitics, read as the
 # top will read it, and the worst slack it gives, for scripts/check_views.py
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 
 set mode $::env(VIEWS_MODE)

@@ -1,7 +1,7 @@
 # Port checks, clock-to-output times and clock latency of the block, timed
 # flat or through its timing model, for scripts/check_views.py
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 
 set side $::env(VIEWS_SIDE)

@@ -75,6 +75,8 @@ set review(supply) 0.70
 set review(bump_pitch) 50
 set review(bump_size) 16
 set review(sram_mw) 3.0
+# Routing demand of M6 over the SRAM pairs, apart from the rest of M6
+set review(sram_layer) M6
 
 # Clock tree
 # Times in ps. Setup closes at SS, hold at SS and FF. The SRAM advance is
@@ -121,3 +123,15 @@ foreach vt {L SL} {
   }
 }
 set final(physical_cells) {TAPCELL_ASAP7_75t_L DECAP* FILLER*}
+
+# Hand-off views
+# The grid makes pins of the M9 straps only. The views add the M8 straps, so
+# that the top can land on either layer.
+set views(supply_layers) {M8 M9}
+
+# Pictures
+# Highlight group of each unit's instances. Only registers keep their unit's
+# name in the flat netlist, so the colours mark registers and the SRAMs alone.
+set picture(units) {
+  0 u_req_port* 0 u_rsp_port* 1 u_sched* 2 u_req_xbar* 2 u_ret_xbar* 3 u_checker* 4 u_rdbuf* 4 u_wrbuf*
+}

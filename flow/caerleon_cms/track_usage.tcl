@@ -1,5 +1,10 @@
-# caerleon_cms track usage, which kit setup prices wire C at
-#
+# caerleon_cms figures for kit setup: the SLVT cap and the track usage that
+# wire C is priced at
+
+# SLVT share of all cells, from the Caerleon-CMS plan
+set slvt_cap_pct 25
+
+# Track usage
 # From the track usage table of make rc-correlation on layout final-r1. The
 # Caerleon-CMS plan derives the wire C from them (Wire R and C).
 

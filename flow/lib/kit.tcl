@@ -110,11 +110,10 @@ proc read_extracted {name} {
 
 # Extraction of a stage's DEF with the kit's rules, in OpenROAD's own
 # extractor in a session of its own (OPENROAD in the environment names it).
-# The router's extraction of the same wires splits long nets into finer
-# pieces, and on close-r2 it timed the clock trunk to tap 0 8 ps faster at FF
-# than this one did, which sign-off's parasitics equal. The ECO then met the
-# hold margin by its own figure and missed it at sign-off. Each cut layer
-# takes the resistance that the kit settings gave it in this session.
+# We use it in place of the router's extraction, which splits long nets into
+# finer pieces and can time a clock trunk faster than sign-off does. This
+# extraction gives sign-off's parasitics. Each cut layer takes the resistance
+# that the kit settings gave it in this session.
 proc extract_def {def spef} {
   global kit
   set cuts {}

@@ -1,6 +1,6 @@
 # Clock tree and timing repair behind it
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/macros.tcl
 source flow/lib/report.tcl
@@ -11,7 +11,7 @@ set_routing_layers -signal $place(min_layer)-$place(max_layer) \
 set_wire_rc -clock -layer $clock(wire_layer)
 
 # Trunk
-source flow/caerleon_cms/clock.tcl
+source $::env(BLOCK_DIR)/clock.tcl
 detailed_placement
 foreach inst $trunk {
   $inst setPlacementStatus FIRM
@@ -19,9 +19,10 @@ foreach inst $trunk {
 # The trunk nets stay open for the tap delays and SRAM buffers to come.
 set_dont_touch [lmap inst $trunk {$inst getName}]
 
-# Trunk wires at double width and spacing, for less resistance
+# Trunk wires widened and spaced by clock(trunk_width), for less resistance
 set factor *$clock(trunk_width)
-create_ndr -name clock_trunk -width [list M4:M7 $factor] -spacing [list M4:M7 $factor]
+set trunk_layers $place(clock_min_layer):$place(max_layer)
+create_ndr -name clock_trunk -width [list $trunk_layers $factor] -spacing [list $trunk_layers $factor]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -55,11 +56,11 @@ set_dont_touch [lmap inst $delays {$inst getName}]
 # Scan chains again, leaf by leaf
 set scan(by_leaf) 1
 set scan(order_file) scan_chains.txt
-source flow/caerleon_cms/scan_chains.tcl
+source $::env(BLOCK_DIR)/scan_chains.tcl
 
 # SRAM clocks
 read_constraints
-source flow/caerleon_cms/sram_clock.tcl
+source $::env(BLOCK_DIR)/sram_clock.tcl
 
 # Repair
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 # ECO on the routed database: repair on extracted wires, then reroute what changed
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 load_stage 5_2_route $design(corners)
@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 # Edits
 # The cells that stand keep their places. Only new and resized cells move.
 global_route -start_incremental
-source flow/caerleon_cms/eco.tcl
+source $::env(BLOCK_DIR)/eco.tcl
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

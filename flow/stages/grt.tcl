@@ -1,6 +1,6 @@
 # Global route and timing repair on its wires
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 load_stage 4_cts $design(corners)

@@ -1,6 +1,6 @@
 # Placement
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/checks.tcl
@@ -12,7 +12,7 @@ set_routing_layers -signal $place(min_layer)-$place(max_layer) \
 global_placement -timing_driven -routability_driven -density $place(density)
 
 # Scan chains
-source flow/caerleon_cms/scan_chains.tcl
+source $::env(BLOCK_DIR)/scan_chains.tcl
 
 # Port buffers
 # Each port meets one buffer, so that its load and drive don't follow the
@@ -20,8 +20,8 @@ source flow/caerleon_cms/scan_chains.tcl
 buffer_ports -inputs -outputs
 
 # Scan enable tree
-# The functional constraints hold scan_en by case analysis, and repair leaves
-# a constant net alone. We lift the case for the repair that builds the
+# The functional constraints hold the scan enable by case analysis, and repair
+# leaves a constant net alone. We lift the case for the repair that builds the
 # enable's buffer tree, since shift mode switches it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan(enable)]

@@ -1,6 +1,6 @@
 # Review of the placed design: routing demand by layer and static IR drop
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/macros.tcl
 set design(corner) $review(corner)
@@ -18,8 +18,8 @@ set_routing_layers -signal $place(min_layer)-$place(max_layer) \
 global_route -allow_congestion
 
 # Usage by layer
-# We add up capacity, usage and overflow over every gcell, and count M6 over
-# the SRAM pairs apart from the rest of M6.
+# We add up capacity, usage and overflow over every gcell, and count the layer
+# review(sram_layer) over the SRAM pairs apart from the rest of that layer.
 set grid [$block getGCellGrid]
 set xs [$grid getGridX]
 set ys [$grid getGridY]
@@ -38,8 +38,11 @@ set stack_y1 [lindex [dict get $pairs 0] 3]
 
 puts $out "Global route by gcell; usage counts wires and the tracks that blockages and the grid take"
 puts $out [format "%-12s %10s %10s %8s %9s %7s" layer capacity usage usage% overflow gcells]
-for {set level 2} {$level <= 7} {incr level} {
-  set layer [$tech findLayer M$level]
+set first [lsearch -exact $::kit_signal_layers $place(min_layer)]
+set last [lsearch -exact $::kit_signal_layers $place(max_layer)]
+foreach layer_name [lrange $::kit_signal_layers $first $last] {
+  set layer [$tech findLayer $layer_name]
+  set apart [expr {$layer_name eq $review(sram_layer)}]
   set totals {all {0 0 0 0} over_srams {0 0 0 0}}
   for {set j 0} {$j < [llength $ys]} {incr j} {
     set y [expr {[lindex $ys $j] + [lindex $ys 1] / 2}]
@@ -48,7 +51,7 @@ for {set level 2} {$level <= 7} {incr level} {
       set capacity [$grid getCapacity $layer $i $j]
       set usage [$grid getUsage $layer $i $j]
       set over [expr {max(0, $usage - $capacity)}]
-      set group [expr {$level == 6 && $in_stack && [lindex $columns $i] ? "over_srams" : "all"}]
+      set group [expr {$apart && $in_stack && [lindex $columns $i] ? "over_srams" : "all"}]
       lassign [dict get $totals $group] c u o n
       dict set totals $group [list [expr {$c + $capacity}] [expr {$u + $usage}] \
         [expr {$o + $over}] [expr {$n + ($over > 0)}]]
@@ -57,8 +60,8 @@ for {set level 2} {$level <= 7} {incr level} {
   foreach group {all over_srams} {
     lassign [dict get $totals $group] c u o n
     if {$c == 0} continue
-    set name [expr {$group eq "all" ? "M$level" : "M$level/srams"}]
-    if {$level == 6 && $group eq "all"} { set name "M6/rest" }
+    set name [expr {$group eq "all" ? $layer_name : "$layer_name/srams"}]
+    if {$apart && $group eq "all"} { set name "$layer_name/rest" }
     puts $out [format "%-12s %10.0f %10.0f %7.1f%% %9.0f %7d" $name $c $u [expr {100.0 * $u / $c}] $o $n]
   }
 }

@@ -1,6 +1,6 @@
 # Detailed route
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 load_stage 5_1_grt $design(corners)

@@ -1,6 +1,6 @@
 # Scan flop swap
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 load_stage 1_floorplan
 

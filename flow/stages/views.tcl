@@ -1,6 +1,6 @@
 # Hand-off views of the final database, one step of VIEWS_STEP a session
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 
 set views(dir) [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$design(out)/views"}]
@@ -10,7 +10,6 @@ set views(spef) $views(dir)/$design(top).spef
 set views(model_sdc) $views(dir)/$design(top)_model.sdc
 # Detail of the abstract near the die edge, in um
 set views(edge_detail) 2.0
-set views(supply_layers) {M8 M9}
 file mkdir $views(dir)
 
 # The written file with our own first line, and notes, in place of the
@@ -88,8 +87,9 @@ switch -glob -- $views(step) {
     extract_def $design(out)/final.def $views(spef)
 
     # Supply straps as pins
-    # The grid makes pins of the M9 straps only. The M8 straps join them
-    # here, in this session alone, so that the top can land on either layer.
+    # The straps of every layer in views(supply_layers) join the grid's own
+    # pins here, in this session alone, so that the top can land on any of
+    # those layers.
     foreach net_name [list $design(power) $design(ground)] {
       set net [$block findNet $net_name]
       set bpin [lindex [[$block findBTerm $net_name] getBPins] 0]
@@ -232,8 +232,8 @@ switch -glob -- $views(step) {
     # Constraints of the timing models
     # The models are measured from the ports, so the port delays go, and so
     # do the drivers, which the models would count into every arc. Case
-    # analysis goes too: one model a corner serves both modes, and scan_en
-    # keeps its arcs. The derates stay: the model writer puts them into the
+    # analysis goes too: one model a corner serves both modes, and the scan
+    # enable keeps its arcs. The derates stay: the model writer puts them into the
     # port checks and leaves the delay arcs to the top's own derates.
     if {$mode eq "func"} {
       set in [open $path]

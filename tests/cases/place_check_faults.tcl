@@ -2,7 +2,7 @@
 # with its VDD pin off the net, and an SRAM moved onto its neighbour. Each
 # check must stop with an error.
 
-source flow/caerleon_cms/setup.tcl
+source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/checks.tcl
 load_stage 3_place
