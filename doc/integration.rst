@@ -318,16 +318,16 @@ them (Caerleon-CMS plan, Clocking and Clock tree).
      - 251.1
 
 These figures are timed on the views of close-r2, one corner a run, by
-``VIEWS_DIR=build/layout/views VIEWS_CORNER=SS sta -no_init -exit
-scripts/port_clock.tcl``. They count from the pin with no driver and no
-derates, over the 3,957 port registers. The window is the larger distance of a
-port register from the mean. The insertion agrees within 0.1 ps with the
-models' ``max_clock_tree_path`` at 0 ps of input slew, which at 20 ps reads
-378.3, 299.0 and 255.4 ps. The clock report of the layout (``make
-clock-report``) drives the pin through the ``BUFx4_ASAP7_75t_L`` of the port
-budgets and applies the derates. It reads a mean of 352.4 and 222.7 ps, a
-window of 22.8 and 13.8 ps and an insertion of 400.6 and 268.4 ps at SS and
-FF. The window is within the plan's aim of 30 ps, and the insertion stays
+``BLOCK_DIR=flow/caerleon_cms VIEWS_DIR=build/layout/views VIEWS_CORNER=SS
+sta -no_init -exit scripts/port_clock.tcl``. They count from the pin with no
+driver and no derates, over the 3,957 port registers. The window is the
+larger distance of a port register from the mean. The insertion agrees within
+0.1 ps with the models' ``max_clock_tree_path`` at 0 ps of input slew, which
+at 20 ps reads 378.3, 299.0 and 255.4 ps. The clock report of the layout
+(``make clock-report``) drives the pin through the ``BUFx4_ASAP7_75t_L`` of
+the port budgets and applies the derates. It reads a mean of 352.4 and 222.7
+ps, a window of 22.8 and 13.8 ps and an insertion of 400.6 and 268.4 ps at SS
+and FF. The window is within the plan's aim of 30 ps, and the insertion stays
 above its aim of 300 ps at SS.
 
 The port budgets count from the mean arrival at the port registers, not from
@@ -687,15 +687,41 @@ in the project's pending list.
 Flow library
 ------------
 
-The layout flow is built to serve the chip's next tiles as well. Its generic
-part is ``flow/stages``, one script for each stage (floorplan, scan, place,
-review, cts, grt, route, eco, final, picture and views), and ``flow/lib``,
-the procedures that the stages share: kit views and stage databases
-(``kit.tcl``), stage reports (``report.tcl``), placement checks
-(``checks.tcl``) and macro queries (``macros.tcl``). Kit setup
-(``flow/kit_setup.tcl``) derives the kit settings from the ASAP7 platform, the
-limits and a block's track usage. Everything that belongs to this block
-stands in ``flow/caerleon_cms/``.
+The layout flow serves the chip's next tiles as well as this block. Its
+generic part is ``flow/stages``, one script for each stage (floorplan, scan,
+place, review, cts, grt, route, eco, final, picture and views), ``flow/lib``,
+the procedures that the stages share (kit views and stage databases, stage
+reports, placement checks and macro queries), kit setup
+(``flow/kit_setup.tcl``) and the make includes ``flow/flow.mk``,
+``flow/backend.mk``, ``flow/views.mk``, ``flow/correlation.mk`` and
+``flow/kit.mk``. A tile keeps its settings and hooks in a folder of its own,
+as this block does in ``flow/caerleon_cms/``, and uses the rest of ``flow/``
+unchanged.
+
+The tile's top Makefile sets two variables, and the make includes take every
+file name from them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Variable
+     - This block
+     - Used for
+   * - ``TOP``
+     - ``caerleon_cms``
+     - The synthesized netlist (``$(SYNTH_DIR)/$(TOP).v``), the view files,
+       the limits that kit setup reads (``signoff/$(TOP).limits.toml``) and
+       the supply sources that ``make power-sources`` writes
+       (``signoff/$(TOP).power.toml``)
+   * - ``BLOCK_DIR``
+     - ``flow/$(TOP)``
+     - The folder of settings and hooks. Make passes it in the environment
+       to every stage and project script, and each of them sources
+       ``setup.tcl`` and its hooks from that folder.
+
+The folder holds the files below. A tile brings all of them, because the
+stages source every hook without condition.
 
 .. list-table::
    :header-rows: 1
@@ -707,7 +733,8 @@ stands in ``flow/caerleon_cms/``.
    * - ``setup.tcl``
      - every stage
      - Settings by stage, in the arrays ``design``, ``floorplan``, ``taps``,
-       ``scan``, ``place``, ``review``, ``clock``, ``repair`` and ``final``
+       ``scan``, ``place``, ``review``, ``clock``, ``repair``, ``final``,
+       ``views`` and ``picture``
    * - ``floorplan.tcl``
      - floorplan
      - Die, rows, SRAM columns, blockages and pins, and
@@ -731,22 +758,78 @@ stands in ``flow/caerleon_cms/``.
      - Repairs on the routed database
    * - ``track_usage.tcl``
      - kit setup
-     - Track usage that prices the wire C
+     - The SLVT cap, and the track usage that prices the wire C
 
-A next tile brings the same files in a folder of its own, ``flow/<tile>/``,
-with its own constraints and sign-off configuration, and runs the same stages
-on its own netlist and build folder through ``LAYOUT_DIR``,
-``LAYOUT_NETLIST``, ``LAYOUT_SDC`` and ``KIT_TCL``.
+The top Makefile also names what the fault checks break, because those
+names are the block's own. They are the unit whose registers ``make
+ir-estimate-fault`` drops from the toggle table (``IR_FAULT_UNIT``), the case
+and pin of ``make check-floorplan-fault`` (``FLOORPLAN_FAULT`` and
+``FLOORPLAN_FAULT_PIN``), and the model input and port groups of ``make
+check-views-fault`` (``VIEWS_FAULT_PIN``, ``VIEWS_FAULT_GROUP`` and
+``VIEWS_PORT_GROUPS``). A tile then calls the same targets as this block:
+``make layout`` for the stages, the GDS, the picture and the clock report,
+``make views`` for the hand-off views, and ``make check-floorplan``, ``make
+check-final`` and ``make check-views`` for the checks. ``LAYOUT_DIR``,
+``KIT_DIR``, ``LAYOUT_NETLIST`` and ``LAYOUT_SDC`` move its build folder and
+inputs.
 
-We searched ``flow/stages`` and ``flow/lib`` with grep for the block's name,
-the instance names of its units (``u_req_port`` and the like), its port
-names, and its sizes and figures (core and die outline, utilization, SRAM
-column, channel and stack sizes, clock period, chain count, hold margin,
-clock aims and SRAM power). No size or figure of the block turned up, and
-``flow/lib`` names none of the rest either. The stages name the block in two
-ways. Every stage sources its settings and hooks from ``flow/caerleon_cms/``
-by that path, and the picture stage colours this block's units by their
-instance names. Beside them, the make files in ``flow/`` name the block's
-files and folder, and kit setup keeps the plan's SLVT cap of 25%. At this
-commit a next tile must therefore change those lines, so ``flow/`` cannot yet
-be used unchanged.
+The generic stages and ``flow/lib`` name no unit, size or figure of this
+block, and no run of it. Where a stage needs a value of the block, it reads
+the block's settings: the picture's unit colours (``picture(units)``), the
+supply layers that the abstract makes pins of (``views(supply_layers)``),
+the layer whose routing demand the review reports over the SRAM pairs
+(``review(sram_layer)``) and the layers of the clock trunk's wide-wire rule
+(``place(clock_min_layer)`` to ``place(max_layer)``). Kit setup takes the
+SLVT cap from the block's ``track_usage.tcl``. The reasons for this block's
+values stay in its own files and in the Caerleon-CMS plan.
+
+The project scripts that the make includes call take the block's folder
+from ``BLOCK_DIR`` too, but several are still written for this block.
+``scripts/merge_gds.py`` names the top cell and the SRAM,
+``scripts/check_views.py`` the top and the port groups,
+``scripts/check_floorplan.tcl`` the pins, the chain count and the SLVT cap,
+and ``scripts/ir_estimate.tcl``, which the review stage sources, the supply
+layers of the bumps. A tile with another top or other pins needs its own
+versions of these.
+
+We checked the change (commit bb23e1a) by building the layout again from kit
+setup to GDS at the Makefile's thread counts and comparing every output with
+the reference layout made before it. The ECO stage in rounds (commit
+895d379) came in while the change was made. So the stages from the ECO on
+were built a second time from the same routed database, with that stage
+script and its hooks sourced from ``BLOCK_DIR``. Nothing needed stripping
+except the date fields of the GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Output
+     - Against the reference
+   * - Kit settings (``kit.tcl``, ``kit.mk``) and synthesized netlist
+     - Byte-identical
+   * - ``1_floorplan.def`` to ``5_2_route.def``, ``scan_chains.txt``, and the
+       reports of placement, clock tree and global route
+     - Byte-identical
+   * - ``5_3_eco.def`` with the ECO of bb23e1a (one round)
+     - Byte-identical to the first round of the reference
+   * - ``5_3_eco.def``, ``6_final.def``, ``final.def``, ``final.v`` and the
+       ECO and final reports, with the ECO in rounds
+     - Byte-identical
+   * - Clock report (``clock_6_final.rpt``) and ``final.png``, with the ECO
+       in rounds
+     - Byte-identical
+   * - ``final.gds``, with the ECO in rounds
+     - Identical once the date fields of its library and cell records are
+       zeroed
+   * - ``review.rpt``, ``power_sources.toml`` and ``ir_3_place.rpt`` of
+       ``make review``
+     - Byte-identical to the review of the same placement before the change
+
+The final database, GDS, picture and clock report after the one-round ECO have
+no reference and were not compared. ``make check-floorplan``, ``make
+check-final``, ``make check-floorplan-fault`` and ``make check-place-faults``
+passed on the build of bb23e1a. The two route reports differ in their timing
+only, because the reference ones were written before the routed stages moved
+to ``extract_def``. The views, their check, the correlation checks, ``make
+ir-estimate-fault`` and sign-off were not run on this build.

@@ -76,9 +76,10 @@ behind these figures. The commit named is the one the run was made from.
   differs from close-r1 only in the ECO stage (run close-r2), and its bench
   in the new phases for the mutants.
 - Release 1.0 is not made yet: it waits for a whole run with no open item.
-- The flow library is not yet usable unchanged by a next tile: the stages
-  source `flow/caerleon_cms/` by that path, and the picture stage names this
-  block's units (doc/integration.rst, Flow library).
+- The flow library takes a block's folder from `BLOCK_DIR` and its file
+  names from `TOP`, but some project scripts that it calls are still written
+  for this block, so a next tile needs its own versions of those
+  (doc/integration.rst, Flow library).
 - The flow's static drop estimate reads a fifth low on the placed design,
   which lacks the clock tree and the hold buffers, so a grid is judged after
   the clock tree.
@@ -153,7 +154,7 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `tb/`, `model/` | Testbench, DIMM model and reference model |
 | `protocol/` | Murphi models of the protocol and the scheduler pipeline |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | Kit setup and the layout flow, by stage |
+| `flow/` | Kit setup and the layout flow by stage, with this block's settings and hooks in `flow/caerleon_cms/` |
 | `scripts/` | The project's own checks and reports |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Plan, interface specification, review table, protocol models, integration notes |
