@@ -413,3 +413,17 @@ fix.
      - Bench trials of the ``hold_order`` traffic with those latencies; the
        bench run ``cascade`` tests RL1 = RL0 + 4, where the hold engages.
      - Open. Within the specification's bounds, not the plan's pick order.
+   * - R32
+     - major
+     - The flow timed routed wires on the router's own extraction, which
+       splits long nets more finely than sign-off's and timed the clock
+       trunk to tap 0 8 ps faster at FF. The ECO met the 6 ps hold margin by
+       its figure (+7.1 ps) while sign-off read +1.4 ps (run close-r2).
+     - The routed stages, the views' SPEF and the slack correlation take
+       OpenROAD's extraction of each stage's DEF, with the kit's via
+       resistance. The ECO repairs to 7 ps and runs in rounds until the new
+       wires keep the margin.
+     - The extraction of close-r2 compared with sign-off's SPEF, byte for
+       byte; sign-off parasitics and slack checks on close-r3.
+     - Same SPEF as sign-off's. Hold +7.6 ps at FF on close-r3 (run
+       r3-slack), after two ECO rounds.

@@ -501,14 +501,19 @@ whose balance buffer sits at the end of a long trunk wire, which sign-off's
 extraction makes 8 ps slower at FF than the flow's, and they are clocked
 about 40 ps after the mean arrival that the port budgets count from. Sign-off
 read -6.7 ps at FF there (run full3), and +1.4 ps once the ECO stage timed
-the ports from the mean arrival on extracted wires (run close-r2). So the
-6 ps margin is not yet met at sign-off. On close-r2 the ECO stage still timed
-the routed wires on the router's own extraction, which splits long nets into
-finer pieces and timed the trunk to tap 0 8 ps faster at FF than sign-off's.
-The ECO therefore met the hold margin by its own figure and missed it at
-sign-off. The routed stages now time their wires on OpenROAD's extraction of
-each stage's DEF (``extract_def`` in the flow library), which gives
-sign-off's parasitics.
+the ports from the mean arrival on extracted wires (run close-r2). On
+close-r2 the ECO stage still timed the routed wires on the router's own
+extraction, which splits long nets into finer pieces and timed the trunk to
+tap 0 8 ps faster at FF than sign-off's. The ECO therefore met the hold
+margin by its own figure (+7.1 ps) and missed it at sign-off. The routed
+stages now time their wires on OpenROAD's extraction of each stage's DEF
+(``extract_def`` in the flow library), which wrote a SPEF equal to
+sign-off's on close-r2. The ECO repairs hold to 7 ps, 1 ps over the margin
+for the nets it adds, which are timed on estimates until the next
+extraction. It runs in rounds until the new wires keep the margin, since
+the first round on close-r3 ended at 4.0 ps at FF and the second at 7.1 ps.
+Sign-off reads +7.6 ps at FF on close-r3 (run r3-slack), so the margin is
+met.
 
 Data that crosses an SRAM pair now goes from one tree to another, and the
 clock paths of the two ends part at the centre buffer, so the 5% derates

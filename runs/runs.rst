@@ -214,6 +214,26 @@ run was made from and the record that explains it.
      - 0 router violations
      - 139,380 cells; route of close-r1
      - `Closure <closure.rst>`_
+   * - close-r3
+     - 895d379
+     - GDS, stages timed on sign-off's extraction, ECO in two rounds
+     - +84 (flow, extracted)
+     - 0
+     - +17 SS, +7 FF (flow)
+     - 0
+     - 0 router violations
+     - 22,326 um2 of cells, 141,782 cells, 61.2%; route of close-r1
+     - `Hold margin <hold_margin.rst>`_
+   * - r3-slack
+     - 895d379
+     - sign-off parasitics and slack of close-r3, both modes
+     - +89.5 (sign-off)
+     - 0
+     - +17.8 SS, +11.8 TT, +7.6 FF (sign-off)
+     - 0
+     - not run
+     - as close-r3
+     - `Hold margin <hold_margin.rst>`_
 
 Synthesis slacks come with ideal clocks and wires estimated by fan-out, before
 any repair. Placement slack is after placement repair, with ideal clocks.
