@@ -9,14 +9,16 @@ M7, and its supply mesh on M8 and M9 is open for the host to land on. These
 notes give what the top needs beyond the Caerleon-CMS interface
 specification, which defines every port and its behaviour.
 
-The layout figures below come from the layout of run close-r2 and its views,
-unless a row names another source. That run is close-r1 taken again through
-the ECO stage, which now times the ports from the mean clock arrival on the
-extracted wires, so the two layouts differ only in the ECO's repairs (139,380
-cells against 138,992, ``reports/6_final.rpt``). Two read-only scripts print
-them from that layout's files: ``scripts/integration_tables.py`` the pins,
-supply straps, scan chains and model latencies, and ``scripts/port_clock.tcl``
-the clock arrivals.
+The layout figures below come from the layout of run close-r3 and its views,
+unless a row names another source. That run is the routed database of
+close-r2 taken again through the ECO and final stages. Those stages now time
+their wires on OpenROAD's extraction of each stage's DEF, and the ECO runs in
+rounds. The two layouts are identical up to the route (``5_2_route.def``) and
+differ only in the ECO's repairs (141,782 cells against 139,380,
+``reports/6_final.rpt``). Two read-only scripts print the figures from that
+layout's files: ``scripts/integration_tables.py`` the pins, supply straps,
+scan chains and model latencies, and ``scripts/port_clock.tcl`` the clock
+arrivals.
 
 
 Views
@@ -56,8 +58,10 @@ in a session of its own, with its log beside the views.
        with every cell and its supply pins, for LVS.
    * - Parasitics
      - ``caerleon_cms.spef``
-     - One extraction with the kit's rules. The kit has one set of
-       extraction rules, so the same SPEF serves every corner.
+     - OpenROAD's extraction of the final DEF with the kit's rules. The kit
+       has one set of extraction rules, so the same SPEF serves every
+       corner. On close-r3 it equals sign-off's SPEF except for the date
+       line.
    * - Constraints
      - ``caerleon_cms_func.sdc``, ``caerleon_cms_shift.sdc``
      - Each mode written out in full, with nothing sourced. Port delays are
@@ -78,8 +82,9 @@ clock-to-output arcs.
 
 The abstract and the three models are the views the top reads from a
 checkout. ``make views-commit`` copies them into ``views/``, which is
-committed, and sign-off's ``rebuilt`` check compares the committed files with
-the ones built in the same ``make signoff`` run, Liberty figures within 1%.
+committed and holds those of close-r3. Sign-off's ``rebuilt`` check compares
+the committed files with the ones built in the same ``make signoff`` run,
+Liberty figures within 1%.
 The GDS, netlists, SPEF and SDC are rebuilt from the commit with
 ``make views``. ``make check-views`` reads every view back, compares the
 pins of the abstract and the models with the netlist, and times the models
@@ -95,7 +100,7 @@ each group under or over its own slice of the block, p0 and c0 in the west.
 between ports 1 and 2. The scan inputs and ``scan_en`` are on the west edge
 and the scan outputs on the east edge.
 
-.. list-table:: Signal pins of run close-r2 (``final.def``)
+.. list-table:: Signal pins of run close-r3 (``final.def``)
    :header-rows: 1
    :widths: 16 9 8 15 26 26
 
@@ -188,7 +193,7 @@ Positions are pin centres from the die's lower left corner, in x on the south
 and north edges and in y on the west and east edges. The 3,939 signal pins
 stand 0.144 um apart within every group, and ``clk_core`` and ``rst_n``
 0.48 um apart. The table is the output of
-``python3 scripts/integration_tables.py pins build/layout/final.def``.
+``python3 scripts/integration_tables.py pins build/layout_r3/final.def``.
 
 Within a group the pins follow the order of the port table of the interface
 specification, and each bus runs from bit 0 upward. Along the south and north
@@ -203,7 +208,7 @@ neighbouring pins.
 The abstract makes pins of the supply straps on M8 and M9, so the host can
 land on either layer.
 
-.. list-table:: Supply pins of run close-r2 (``views/caerleon_cms.lef``)
+.. list-table:: Supply pins of run close-r3 (``views/caerleon_cms.lef``)
    :header-rows: 1
    :widths: 8 8 13 9 26 36
 
@@ -292,7 +297,7 @@ feeds four register taps and one SRAM tap for each SRAM column. The register
 taps are balanced on the mean arrival of the port registers under each of
 them (Caerleon-CMS plan, Clocking and Clock tree).
 
-.. list-table:: Clock arrival after the ``clk_core`` pin, run close-r2 (ps)
+.. list-table:: Clock arrival after the ``clk_core`` pin, run close-r3 (ps)
    :header-rows: 1
    :widths: 10 18 24 14 34
 
@@ -302,33 +307,39 @@ them (Caerleon-CMS plan, Clocking and Clock tree).
      - Window
      - Latest register or SRAM (insertion)
    * - SS
-     - 343.6
-     - 320.9, 357.5
-     - 22.7
-     - 372.4
+     - 353.0
+     - 325.2, 370.5
+     - 27.8
+     - 395.4
    * - TT
-     - 263.3
-     - 250.2, 276.1
-     - 13.1
-     - 293.9
+     - 272.6
+     - 255.3, 288.3
+     - 17.3
+     - 316.1
    * - FF
-     - 218.3
-     - 207.6, 232.0
-     - 13.8
-     - 251.1
+     - 227.1
+     - 211.0, 242.8
+     - 16.1
+     - 272.4
 
-These figures are timed on the views of close-r2, one corner a run, by
-``BLOCK_DIR=flow/caerleon_cms VIEWS_DIR=build/layout/views VIEWS_CORNER=SS
+These figures are timed on the views of close-r3, one corner a run, by
+``BLOCK_DIR=flow/caerleon_cms VIEWS_DIR=build/layout_r3/views VIEWS_CORNER=SS
 sta -no_init -exit scripts/port_clock.tcl``. They count from the pin with no
 driver and no derates, over the 3,957 port registers. The window is the
 larger distance of a port register from the mean. The insertion agrees within
 0.1 ps with the models' ``max_clock_tree_path`` at 0 ps of input slew, which
-at 20 ps reads 378.3, 299.0 and 255.4 ps. The clock report of the layout
+at 20 ps reads 401.3, 321.2 and 276.7 ps. The clock report of the layout
 (``make clock-report``) drives the pin through the ``BUFx4_ASAP7_75t_L`` of
-the port budgets and applies the derates. It reads a mean of 352.4 and 222.7
-ps, a window of 22.8 and 13.8 ps and an insertion of 400.6 and 268.4 ps at SS
-and FF. The window is within the plan's aim of 30 ps, and the insertion stays
-above its aim of 300 ps at SS.
+the port budgets and applies the derates. On close-r3 it reads a mean of
+361.8 and 231.6 ps, a window of 27.9 and 16.1 ps and an insertion of 424.8
+and 290.8 ps at SS and FF, the same in both modes. The window is within the
+plan's aim of 30 ps, and the insertion stays above its aim of 300 ps at SS.
+The least SRAM advance is 62.8 ps at FF, against an aim of at least 60 ps.
+
+The clock tree of close-r3 is that of close-r2, whose clock report read an
+insertion of 400.6 ps and a window of 22.8 ps at SS. The figures of close-r2
+were timed on the router's own extraction, and those of close-r3 on
+OpenROAD's, which matches sign-off's and reads the clock wires slower.
 
 The port budgets count from the mean arrival at the port registers, not from
 the latest register. The top must therefore clock the registers that face
@@ -342,21 +353,50 @@ Hold margin
 
 The plan gives the block 6 ps of hold margin at every corner, as sign-off
 reads it, because a top that times the block flat reads hold inside a block
-4 to 6 ps worse than the block alone (Caerleon-CMS plan, Clock tree). The flow
-repairs hold to that margin at the clock tree, after global routing and in
-the ECO, and on close-r2 its final report reads +18 ps at SS and +6 ps at FF
+4 to 6 ps worse than the block alone (Caerleon-CMS plan, Clock tree). On
+close-r3 the margin is met. Sign-off's slack check passes with +17.8 ps of
+hold at SS, +11.8 ps at TT and +7.6 ps at FF, and with +89.5 ps of setup at
+SS (Runs, row r3-slack). The worst hold path at FF runs from
+``rp0_req_data[151]`` to its pin register.
+
+The flow repairs hold to the margin at the clock tree, after global routing
+and in the ECO. On close-r2 it met the margin by its own figure and missed it
+at sign-off (+7.1 ps against +1.4 ps at FF), because the router's own
+extraction timed the clock trunk to tap 0 8 ps faster than sign-off's. The
+routed stages and the views now time their wires on OpenROAD's extraction of
+each stage's DEF, which gives the same SPEF as sign-off. The ECO repairs hold
+with a 1 ps guard over the margin, because the nets that it adds are timed on
+estimates until they are extracted. It then runs in rounds, each repairing on
+the last extraction and routing again what it changed, until hold keeps the
+margin at every corner, with three rounds at most. Run close-r3 took two.
+
+.. list-table:: ECO rounds of run close-r3 (``5_3_eco.log``)
+   :header-rows: 1
+   :widths: 12 30 22 36
+
+   * - Round
+     - Cells added, moved or resized
+     - Nets routed again
+     - Worst hold at FF once extracted
+   * - 1
+     - 4,239
+     - 6,302
+     - 4.0 ps
+   * - 2
+     - 481
+     - 826
+     - 7.1 ps
+
+The final report of close-r3 reads +17 ps at SS and +7 ps at FF
 (``reports/6_final.rpt``). The hand-off SDC read on the final database with
-its SPEF gives +17.7 ps at SS, +12.5 ps at TT and +6.1 ps at FF (the
+its SPEF gives +16.7 ps at SS, +11.9 ps at TT and +7.0 ps at FF (the
 ``sdc_func`` step of ``make views``, in its log).
 
-Sign-off reads less. On close-r2 its slack check passes with +12.3 ps at SS
-and +1.4 ps at FF, and the worst path runs from ``rp1_req_data[14]`` to its
-pin register (Runs, row close-r2). The margin is therefore not yet met at the
-inputs of requester port 1, whose registers hang below a tap whose balance
-buffer sits at the end of a long trunk wire (Caerleon-CMS plan, Clock tree).
-Until it is, a top that times the block flat can read hold misses of a few
-picoseconds at those inputs. A top that times on the models sees none of the
-paths inside the block.
+A top that times the block flat reads hold inside it a few picoseconds
+worse than sign-off does. By the plan's figure that leaves about 1.6 to
+3.6 ps of hold at FF on the worst path. Flat timing of the block inside a
+top has not been run. A top that times on the models sees none of the paths
+inside the block.
 
 
 Reset
@@ -411,7 +451,7 @@ Every flip-flop of the block is on one of 16 chains, from ``scan_in[i]`` to
 by leaf after the clock tree, so their order comes from the layout and is
 listed in ``scan_chains.txt`` of the layout folder.
 
-.. list-table:: Scan chains of run close-r2 (``scan_chains.txt``)
+.. list-table:: Scan chains of run close-r3 (``scan_chains.txt``)
    :header-rows: 1
    :widths: 14 20 36 30
 
@@ -472,6 +512,10 @@ and 39 um past the last row of ``VSS`` landings. The grid carries the edge
 band's current down to M6 with a strap pair 1.0 um inside the north edge of
 the core, and by the estimate below that band no longer sets the block's drop.
 
+Sign-off's drop and power have not been run on close-r3. Its floorplan and
+grid are those of close-r1 and close-r2, and its ECO adds 2,402 cells to
+close-r2's, so the table gives the figures of those runs.
+
 .. list-table:: Static drop of the block
    :header-rows: 1
    :widths: 34 22 22 22
@@ -480,14 +524,14 @@ the core, and by the estimate below that band no longer sets the block's drop.
      - ``VDD``
      - ``VSS``
      - Power at TT
-   * - Sign-off, close-r2
-     - see the README's targets table
-     - see the README's targets table
-     - see the README's targets table
+   * - Sign-off, close-r3
+     - not run
+     - not run
+     - not run
    * - Sign-off, close-r1 (run full3), the same grid
      - 1.23% (8.6 mV)
      - 1.38% (9.7 mV)
-     -
+     - 139.5 mW
    * - Flow estimate on close-r2 (``make ir-estimate``), an estimate
      - 1.42% (9.9 mV)
      - 1.39% (9.7 mV)
@@ -500,9 +544,10 @@ points as sign-off. Its worst node is an SRAM clock buffer at (220.6,
 ``VSS``.
 
 The host's own drop, from its bumps to the landings, comes on top of the
-block's, and the two share the 2%. By sign-off's figure on close-r1 the block
-leaves the host 0.77% (5.4 mV) on ``VDD`` and 0.62% (4.3 mV) on ``VSS``. By
-the estimate on close-r2 it leaves 0.58% (4.1 mV) and 0.61% (4.3 mV).
+block's, and the two share the 2%. By sign-off's figure on close-r1 (run
+full3) the block leaves the host 0.77% (5.4 mV) on ``VDD`` and 0.62% (4.3 mV)
+on ``VSS``. By the estimate on close-r2 it leaves 0.58% (4.1 mV) and 0.61%
+(4.3 mV).
 
 SRAM view
 ~~~~~~~~~
@@ -537,14 +582,17 @@ Model against flat timing
 ``make check-views`` times each model against flat timing of the final
 netlist with its SPEF, at SS and FF, for a sample of ports of every
 interface (94 rows a corner). The table below gives some of them from that
-run on the layout of close-r2. Setup and hold are the model's constraint
-and the flat path's equivalent, late and early are output delays, and the
-clock rows are the insertion. All but two rows agree within 1 ps. The setup
-at ``rp3_rsp_ready`` reads up to 13.0 ps higher in the model, because the
-router's timer, which writes the model, gives one OA332x1 on that path more
-delay than OpenSTA does (seen on final-r1). The model is pessimistic there,
-and the check's limit of 11.1 ps on that side fails on it, which stands open
-in the project's pending list.
+run on the layout of close-r3 (``views/check/check_views.rpt``). Setup and
+hold are the model's constraint and the flat path's equivalent, late and
+early are output delays, and the clock rows are the insertion. Every row with
+a value agrees within 1 ps, except the four of ``rp3_rsp_ready``, which read
+3.8 to 12.9 ps higher in the model at SS. The router's timer, which writes
+the model, gives one OA332x1 on that path more delay than OpenSTA does (seen
+on final-r1). The model is pessimistic there, and the check's limit of
+11.1 ps on that side fails on the setup at the falling edge at SS, which
+stands open in the project's pending list. The same four rows read within
+0.1 ps of these differences on close-r2, so the new extraction did not
+cause them.
 
 .. list-table:: Model against flat timing
    :header-rows: 1
@@ -558,130 +606,136 @@ in the project's pending list.
      - FF flat (ps)
    * - ``ch0_up_data[5]``
      - setup rise
-     - -131.4
-     - -131.4
-     - -102.8
-     - -102.8
+     - -130.4
+     - -130.4
+     - -107.1
+     - -107.1
    * - ``ch0_up_data[5]``
      - hold rise
-     - 217.7
-     - 217.7
-     - 153.3
-     - 153.3
+     - 220.0
+     - 220.0
+     - 159.8
+     - 159.7
    * - ``ch2_up_data[250]``
      - hold fall
-     - 266.2
-     - 266.3
-     - 176.6
-     - 176.6
+     - 246.4
+     - 246.4
+     - 172.1
+     - 172.1
    * - ``ch1_dn_row[3]``
      - late rise
-     - 582.8
-     - 582.2
-     - 345.6
-     - 345.4
+     - 588.9
+     - 588.3
+     - 355.4
+     - 355.1
    * - ``clk_core``
      - latency_max rise
-     - 372.4
-     - 372.4
-     - 251.1
-     - 251.1
+     - 395.5
+     - 395.4
+     - 272.4
+     - 272.4
    * - ``clk_core``
      - latency_min rise
-     - 170.5
-     - 170.5
-     - 107.5
-     - 107.5
+     - 173.0
+     - 173.1
+     - 111.0
+     - 111.0
    * - ``rp0_req_data[48]``
      - setup fall
-     - -145.3
-     - -145.3
-     - -116.8
-     - -116.9
+     - -107.4
+     - -107.4
+     - -102.1
+     - -102.1
    * - ``rp0_req_valid``
      - setup rise
-     - -141.8
-     - -141.8
-     - -103.5
-     - -103.6
+     - -130.0
+     - -130.1
+     - -100.2
+     - -100.2
    * - ``rp0_req_valid``
      - hold rise
-     - 225.8
-     - 225.8
-     - 153.4
-     - 153.4
+     - 218.1
+     - 218.1
+     - 152.7
+     - 152.7
    * - ``rp2_req_data[77]``
      - setup fall
-     - -161.0
-     - -161.0
-     - -121.5
-     - -121.5
+     - -164.1
+     - -164.1
+     - -125.4
+     - -125.4
    * - ``rp2_req_data[77]``
      - hold fall
-     - 250.9
-     - 251.0
-     - 176.6
-     - 176.6
+     - 254.3
+     - 254.3
+     - 181.1
+     - 181.0
    * - ``rp3_rsp_ready``
      - setup fall
-     - 38.5
-     - 25.5
-     - 8.3
-     - -0.5
+     - 66.7
+     - 53.8
+     - 18.6
+     - 9.8
    * - ``rp3_rsp_ready``
      - setup rise
-     - 43.0
-     - 33.1
-     - 11.8
-     - 6.5
+     - 66.5
+     - 56.6
+     - 21.3
+     - 16.1
+   * - ``rp3_rsp_ready``
+     - hold fall
+     - 241.9
+     - 235.5
+     - 168.2
+     - 164.4
    * - ``rp0_req_ready``
      - late rise
-     - 700.7
-     - 700.0
-     - 411.8
-     - 411.4
+     - 705.3
+     - 704.7
+     - 420.3
+     - 419.9
    * - ``rp0_req_ready``
      - early rise
-     - 607.2
-     - 607.4
-     - 358.0
-     - 358.2
+     - 611.0
+     - 611.2
+     - 365.6
+     - 365.6
    * - ``rst_n``
      - setup fall
-     - -18.4
-     - -18.9
-     - -9.9
-     - -10.1
+     - -38.0
+     - -38.5
+     - -25.8
+     - -26.1
    * - ``rst_n``
      - hold fall
-     - 244.1
-     - 244.2
-     - 163.4
-     - 163.4
+     - 284.0
+     - 284.2
+     - 186.1
+     - 186.0
    * - ``scan_en``
      - setup rise
-     - 1861.2
-     - 1860.8
-     - 1043.3
-     - 1042.9
+     - 1819.4
+     - 1819.2
+     - 1029.8
+     - 1029.3
    * - ``scan_en``
      - hold rise
-     - 347.5
-     - 347.6
-     - 219.4
-     - 219.4
+     - 361.6
+     - 361.6
+     - 231.6
+     - 231.6
    * - ``scan_in[0]``
      - hold fall
-     - 251.2
-     - 251.2
-     - 167.7
-     - 167.7
+     - 245.9
+     - 246.0
+     - 169.5
+     - 169.5
    * - ``scan_out[3]``
      - late rise
-     - 532.0
-     - 531.5
-     - 329.2
-     - 329.0
+     - 549.6
+     - 549.1
+     - 344.0
+     - 343.7
 
 
 Flow library
