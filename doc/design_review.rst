@@ -427,3 +427,14 @@ fix.
        byte; sign-off parasitics and slack checks on close-r3.
      - Same SPEF as sign-off's. Hold +7.6 ps at FF on close-r3 (run
        r3-slack), after two ECO rounds.
+   * - R33
+     - major
+     - Kit setup prices the reference wires of the wire C with the router's
+       extraction. Sign-off's extraction of the block reads C 5% to 12% lower
+       on M2, M4 and M5 (run close-r3), so the wire check passed against the
+       wrong reference.
+     - The wire check extracts as sign-off does. Pricing the reference wires
+       with the same extractor is not done yet, because it changes every
+       stage from placement on.
+     - ``make rc-correlation`` on close-r3.
+     - Open. C/flow 0.884 on M2, 0.947 on M4, 0.941 on M5; R within 0.1%.

@@ -133,3 +133,28 @@ The higher C made placement read -97 ps (ideal clocks) where grid-trial read
 -10 ps on the same grid. close-r1 has 138,992 cells against 131,905 in
 grid-trial, with 4,016 more repair buffers and 2,797 more hold buffers. It
 also has the new clock tree, so these runs don't separate the two causes.
+
+Against sign-off's extraction
+-----------------------------
+
+The wire check above compared the flow's values with the router's own
+extraction, on which kit setup also priced the reference wires. Since
+close-r3 the routed stages time on OpenROAD's extraction of the DEF, which
+equals sign-off's (Hold margin), and the check now extracts the same way.
+On close-r3 the flow's C is then high on three layers::
+
+    layer     wire_um    R_flow    R_extr   ratio    C_flow    C_extr   ratio  verdict
+    M2         229608     29.71     29.71   1.000    0.2146    0.1897   0.884  FAIL C
+    M3         345588     31.29     31.28   1.000    0.1704    0.1623   0.953  ok
+    M4         374252     18.04     18.03   1.000    0.2106    0.1995   0.947  FAIL C
+    M5         363625     18.99     18.99   1.000    0.2052    0.1931   0.941  FAIL C
+    M6         438225     11.88     11.88   1.000    0.2158    0.2061   0.955  ok
+    M7         254791     12.51     12.50   1.000    0.2000    0.1994   0.997  ok
+    Whole block: extracted C of these nets 385.7 pF, 0.947 times the flow's layer values
+
+The same layout read C within 4% by the router's extraction. The two
+extractors share the rules but not the result: over the whole block the
+router's reads 425.3 pF and OpenROAD's 397.2 pF (close-r2). A flow C that is
+high makes estimates before routing pessimistic for setup. The fix is to
+price the reference wires with the same extractor in kit setup, which
+changes every stage from placement on, so it was not made in this round.

@@ -19,12 +19,9 @@ read_db $routed_db
 read_sdc $design(sdc)
 apply_kit_settings
 
-# Extraction as the routed stages run it
-# Connection faults are kept: the router reports them, and the wires of the
-# other nets still give their R and C.
-extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules -allow_connection_faults
-write_spef $out_dir/rc_routed.spef
+# Extraction as the routed stages and sign-off run it
 write_def $out_dir/rc_routed.def
+extract_def $out_dir/rc_routed.def $out_dir/rc_routed.spef
 
 # Flow values
 # RC_FAULT (a layer and a factor, such as "M5 1.1") scales that layer's R
@@ -72,8 +69,7 @@ foreach layer $layers {
     puts $out $line
   }
   close $out
-  extract_parasitics -ext_model_file $path -allow_connection_faults
-  write_spef $out_dir/rc_$layer.spef
+  extract_def $out_dir/rc_routed.def $out_dir/rc_$layer.spef $path
   lappend layer_spefs $layer=$out_dir/rc_$layer.spef
 }
 

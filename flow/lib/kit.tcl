@@ -114,7 +114,7 @@ proc read_extracted {name} {
 # finer pieces and can time a clock trunk faster than sign-off does. This
 # extraction gives sign-off's parasitics. Each cut layer takes the resistance
 # that the kit settings gave it in this session.
-proc extract_def {def spef} {
+proc extract_def {def spef {rules ""}} {
   global kit
   set cuts {}
   # Cuts between layers that the block uses need a value; those above them
@@ -144,7 +144,10 @@ proc extract_def {def spef} {
     puts $script "\[\[ord::get_db_tech\] findLayer $cut\] setResistance [format %.6g $ohms]"
   }
   puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script [list extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules]
+  if {$rules eq ""} {
+    set rules $kit(platform)/rcx_patterns.rules
+  }
+  puts $script [list extract_parasitics -ext_model_file $rules]
   puts $script [list write_spef $spef]
   close $script
   set tool [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
