@@ -586,9 +586,11 @@ run on the layout of close-r3 (``views/check/check_views.rpt``). Setup and
 hold are the model's constraint and the flat path's equivalent, late and
 early are output delays, and the clock rows are the insertion. Every row with
 a value agrees within 1 ps, except the four of ``rp3_rsp_ready``, which read
-3.8 to 12.9 ps higher in the model at SS. The router's timer, which writes
-the model, gives one OA332x1 on that path more delay than OpenSTA does (seen
-on final-r1). The model is pessimistic there, and the check's limit of
+3.8 to 12.9 ps higher in the model at SS. The model itself is exact: the
+router's timer, which writes it, reads the same values flat. The two timers
+differ on that port's path of 16 stages, which the router times 374.4 ps
+long and OpenSTA 358.7 ps, with every stage 3% to 15% slower in the router.
+The model is pessimistic there, and the check's limit of
 11.1 ps on that side fails on the setup at the falling edge at SS, which
 stands open in the project's pending list. The same four rows read within
 0.1 ps of these differences on close-r2, so the new extraction did not
