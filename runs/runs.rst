@@ -234,6 +234,16 @@ run was made from and the record that explains it.
      - not run
      - as close-r3
      - `Hold margin <hold_margin.rst>`_
+   * - wirec2-trial
+     - bf66e84
+     - GDS, wire C priced by OpenROAD's extractor
+     - +92 (flow, extracted)
+     - 0
+     - +21 SS, +8 FF (flow)
+     - 0
+     - 0 router violations
+     - 21,838 um2 of cells, 136,343 cells, 60.5%; placed -7 ps with ideal clocks; SRAM advance 53.7 ps at FF
+     - `Wire C priced by sign-off's extractor <wire_rc2.rst>`_
 
 Synthesis slacks come with ideal clocks and wires estimated by fan-out, before
 any repair. Placement slack is after placement repair, with ideal clocks.
