@@ -438,3 +438,6 @@ fix.
        stage from placement on.
      - ``make rc-correlation`` on close-r3.
      - Open. C/flow 0.884 on M2, 0.947 on M4, 0.941 on M5; R within 0.1%.
+       With the reference wires priced by the same extractor (run
+       wirec2-trial, not in the flow) 0.980 to 1.033, and the least SRAM
+       advance 53.7 ps at FF against its 60 ps aim.

@@ -235,7 +235,7 @@ run was made from and the record that explains it.
      - as close-r3
      - `Hold margin <hold_margin.rst>`_
    * - wirec2-trial
-     - bf66e84
+     - 9ab1d37 and trials/wirec2_kit.patch
      - GDS, wire C priced by OpenROAD's extractor
      - +92 (flow, extracted)
      - 0

@@ -158,3 +158,6 @@ router's reads 425.3 pF and OpenROAD's 397.2 pF (close-r2). A flow C that is
 high makes estimates before routing pessimistic for setup. The fix is to
 price the reference wires with the same extractor in kit setup, which
 changes every stage from placement on, so it was not made in this round.
+It was tried as run wirec2-trial (Wire C priced by sign-off's extractor):
+the wire check then passes on every layer, and the least SRAM clock advance
+falls to 53.7 ps at FF, under its 60 ps aim.

@@ -11,8 +11,9 @@ from the same rules, so on close-r3 the wire check found the flow's C high by
 The change
 ----------
 
-Kit setup now runs OpenROAD's extractor on the reference wires, in a session
-of its own, as the stages' extraction does (commit bf66e84). The make
+In the trial, kit setup runs OpenROAD's extractor on the reference wires, in a session
+of its own, as the stages' extraction does. The change is kept aside in
+``runs/trials/wirec2_kit.patch`` (on commit 9ab1d37), not in the flow. The make
 variable ``OPENROAD`` names it. The reference wires, their positions and the
 weighting are the same as before.
 
