@@ -512,9 +512,8 @@ and 39 um past the last row of ``VSS`` landings. The grid carries the edge
 band's current down to M6 with a strap pair 1.0 um inside the north edge of
 the core, and by the estimate below that band no longer sets the block's drop.
 
-Sign-off's drop and power have not been run on close-r3. Its floorplan and
-grid are those of close-r1 and close-r2, and its ECO adds 2,402 cells to
-close-r2's, so the table gives the figures of those runs.
+Sign-off's drop and power on the released layout come from run
+release-1.0, which is the layout of close-r3.
 
 .. list-table:: Static drop of the block
    :header-rows: 1
@@ -524,10 +523,10 @@ close-r2's, so the table gives the figures of those runs.
      - ``VDD``
      - ``VSS``
      - Power at TT
-   * - Sign-off, close-r3
-     - not run
-     - not run
-     - not run
+   * - Sign-off, release 1.0 (run release-1.0, close-r3's layout)
+     - 1.23% (8.6 mV)
+     - 1.41% (9.9 mV)
+     - 140.1 mW
    * - Sign-off, close-r1 (run full3), the same grid
      - 1.23% (8.6 mV)
      - 1.38% (9.7 mV)
@@ -544,9 +543,9 @@ points as sign-off. Its worst node is an SRAM clock buffer at (220.6,
 ``VSS``.
 
 The host's own drop, from its bumps to the landings, comes on top of the
-block's, and the two share the 2%. By sign-off's figure on close-r1 (run
-full3) the block leaves the host 0.77% (5.4 mV) on ``VDD`` and 0.62% (4.3 mV)
-on ``VSS``. By the estimate on close-r2 it leaves 0.58% (4.1 mV) and 0.61%
+block's, and the two share the 2%. By sign-off's figure on release 1.0 (run
+release-1.0) the block leaves the host 0.77% (5.4 mV) on ``VDD`` and 0.59%
+(4.1 mV) on ``VSS``. By the estimate on close-r2 it leaves 0.58% (4.1 mV) and 0.61%
 (4.3 mV).
 
 SRAM view

@@ -234,6 +234,26 @@ run was made from and the record that explains it.
      - not run
      - as close-r3
      - `Hold margin <hold_margin.rst>`_
+   * - release-make
+     - bbc24e0
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - routing check killed for memory
+     - layout and views equal to close-r3; 21 checks passed before the run was killed; own checks fail clock-aims and check-views
+     - `Release 1.0 <release_1_0.rst>`_
+   * - release-1.0
+     - bbc24e0
+     - ``signoff run --release`` on that checkout: SIGNOFF PASS
+     - +89.5 (sign-off)
+     - 0
+     - +17.8 SS, +11.8 TT, +7.6 FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - as close-r3; drop 1.23% VDD, 1.41% VSS; 140.1 mW
+     - `Release 1.0 <release_1_0.rst>`_
    * - wirec2-trial
      - 9ab1d37 and trials/wirec2_kit.patch
      - GDS, wire C priced by OpenROAD's extractor
