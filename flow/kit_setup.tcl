@@ -1,7 +1,7 @@
 # Kit-derived cell lists, layers, wire RC and stage margins, written to build/kit
 #
-# tclsh flow/kit_setup.tcl OUT_DIR LIMITS_FILE TRACK_USAGE_FILE, with the
-# router's command in PNR. The track usage file is the block's own.
+# tclsh flow/kit_setup.tcl OUT_DIR LIMITS_FILE TRACK_USAGE_FILE, with
+# OpenROAD's command in OPENROAD. The track usage file is the block's own.
 
 set out_dir [lindex $argv 0]
 set limits_file [lindex $argv 1]
@@ -214,20 +214,30 @@ dict for {cell data} $lvt_cells {
     }
 }
 
-# Clock buffers and inverters: LVT, at least four times the smallest inverter's drive
+# Clock buffers and inverters of LVT and of SLVT, each at least four times the
+# smallest LVT inverter's drive. LVT is the base; a block may build its clock
+# tree of the SLVT ones for speed.
 set unit_cap [dict get $lvt_cells INVx1_ASAP7_75t_L max_cap Y]
-set clock_buffers {}
-set clock_inverters {}
-dict for {cell data} $lvt_cells {
-    if {$cell in $dont_use || [dict size [dict get $data outputs]] != 1} continue
-    set function [lindex [dict values [dict get $data outputs]] 0]
-    set cap [lindex [dict values [dict get $data max_cap]] 0]
-    if {$cap eq "" || $cap < 4 * $unit_cap} continue
-    if {$function eq "A"} {
-        lappend clock_buffers $cell
-    } elseif {$function eq "!A" || $function eq "(!A)"} {
-        lappend clock_inverters $cell
+foreach tag {L SL} {
+    set buffers {}
+    set inverters {}
+    dict for {cell data} [dict get $cells_by_flavour $tag] {
+        if {$cell in $dont_use || [dict size [dict get $data outputs]] != 1} continue
+        set function [lindex [dict values [dict get $data outputs]] 0]
+        set cap [lindex [dict values [dict get $data max_cap]] 0]
+        if {$cap eq "" || $cap < 4 * $unit_cap} continue
+        if {$function eq "A"} {
+            lappend buffers $cell
+        } elseif {$function eq "!A" || $function eq "(!A)"} {
+            lappend inverters $cell
+        }
     }
+    dict set clock_cells $tag [list $buffers $inverters]
+}
+lassign [dict get $clock_cells L] clock_buffers clock_inverters
+lassign [dict get $clock_cells SL] slvt_clock_buffers slvt_clock_inverters
+if {[llength $slvt_clock_buffers] == 0} {
+    error "the kit has no SLVT clock buffers"
 }
 
 # Synthesis maps to LVT alone and leaves scan flops to the scan swap.
@@ -310,9 +320,10 @@ foreach line [split [read_text [file join $platform_dir setRC.tcl]] \n] {
 # beside a neighbour and under a plane takes a fifth more than its row says.
 # So we extract reference wires with the kit's rules, one for each neighbour
 # distance and for each nearest layer with metal below and above, and weight
-# their C by how often the block's wires meet each case. The extraction looks
-# five layers up and down, its default context depth. The same file gives the
-# block's cap on the SLVT share of all cells.
+# their C by how often the block's wires meet each case. The references reach
+# five layers up and down, though OpenROAD's extraction sees metal only four
+# layers away, so a plane five layers off prices as no plane. The same file
+# gives the block's cap on the SLVT share of all cells.
 source $usage_file
 if {![info exists slvt_cap_pct]} {
     error "$usage_file sets no slvt_cap_pct"
@@ -445,16 +456,19 @@ puts $def "END NETS\nEND DESIGN"
 close $def
 
 # Extraction of the reference wires
+# OpenROAD's extractor prices them, as it does the routed stages and sign-off,
+# because the router's own extraction reads C several percent higher.
 set pattern_spef [file join $out_dir wire_references.spef]
 set script [open [file join $out_dir wire_references.tcl] w]
 puts $script "# Written by flow/kit_setup.tcl\nread_lef $tech_lef\nread_def $pattern_def"
+puts $script "define_process_corner -ext_model_index 0 X"
 puts $script "extract_parasitics -ext_model_file $rcx_rules\nwrite_spef $pattern_spef"
 close $script
 file delete $pattern_spef
-if {![info exists env(PNR)]} {
-    error "kit setup extracts its reference wires with the router, which PNR must name"
+if {![info exists env(OPENROAD)]} {
+    error "kit setup extracts its reference wires with OpenROAD, which OPENROAD must name"
 }
-exec {*}$env(PNR) -exit [file join $out_dir wire_references.tcl] > [file join $out_dir wire_references.log] 2>@1
+exec {*}$env(OPENROAD) -exit [file join $out_dir wire_references.tcl] > [file join $out_dir wire_references.log] 2>@1
 if {![file exists $pattern_spef]} {
     error "the extraction of the reference wires wrote no SPEF"
 }
@@ -500,7 +514,12 @@ foreach reference $references {
         set bare [dict get $side [list $level 0 0 0]]
         set plane [dict get $side [expr {$other < $level ? [list $level $other 0 0] : [list $level 0 $other 0]}]]
         set metal [expr {$reference_length + [dict get $layer_width [lindex $routing_layers $level-1]]}]
-        dict set span [list $level $other] [expr {([dict get $total w$number] - 2 * $bare * $metal) / (2 * ($plane - $bare))}]
+        if {abs($plane - $bare) < 1e-6 * $bare} {
+            # Out of the extraction's sight: the crossing wire adds nothing.
+            dict set span [list $level $other] 0.0
+        } else {
+            dict set span [list $level $other] [expr {([dict get $total w$number] - 2 * $bare * $metal) / (2 * ($plane - $bare))}]
+        }
     }
     incr number
 }
@@ -603,6 +622,7 @@ puts $tcl "set kit_synth_dont_use [list $synth_dont_use]"
 puts $tcl "set kit_clock_gate $clock_gate"
 puts $tcl "set kit_clock_buffers [list [lsort $clock_buffers]]"
 puts $tcl "set kit_clock_inverters [list [lsort $clock_inverters]]"
+puts $tcl "set kit_slvt_clock_buffers [list [lsort $slvt_clock_buffers]]"
 puts $tcl "set kit_slvt_cap_pct $slvt_cap_pct"
 puts $tcl "set kit_signal_layers [list $signal_layers]"
 puts $tcl "set kit_power_layers [list $power_layers]"
@@ -655,7 +675,7 @@ foreach reason $reasons {
     puts "dont-use: $reason"
 }
 puts "dont-use: [llength $dont_use] cells in the flow, [llength $synth_dont_use] in synthesis"
-puts "clock gate $clock_gate, buffers [llength $clock_buffers], inverters [llength $clock_inverters]"
+puts "clock gate $clock_gate, buffers [llength $clock_buffers], inverters [llength $clock_inverters], SLVT buffers [llength $slvt_clock_buffers]"
 puts "signal layers $signal_layers from $min_routing_layer, power layers $power_layers"
 puts "wire C at the track usage of $usage_file, fF/um: $wire_c"
 puts "[llength $references] reference wires, reach of a crossing wire over its width:"
