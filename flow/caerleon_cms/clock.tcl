@@ -71,22 +71,35 @@ set centre [$core xCenter]
 set middle_y [$core yCenter]
 lassign [clock_stage clock_root $clock(trunk_cell) $centre [expr {[$core yMin] + 2 * $dbu}] $port_net] \
   root root_net
-lassign [clock_stage clock_middle $clock(trunk_cell) $centre $middle_y $root_net] middle middle_net
-set trunk [list $root $middle]
-set trunk_nets [list $root_net $middle_net]
+set trunk [list $root]
+set trunk_nets [list $root_net]
+
+# Two buffers side by side at the centre drive the west and east taps, each
+# half of the load that one buffer for all eight taps had.
+set middle_nets {}
+foreach side {west east} offset {-1 1} {
+  lassign [clock_stage clock_middle_$side $clock(trunk_cell) [expr {$centre + $offset * $dbu}] $middle_y \
+    $root_net] middle net
+  lappend trunk $middle
+  lappend trunk_nets $net
+  dict set middle_nets $side $net
+}
+proc middle_net {x} {
+  return [dict get $::middle_nets [expr {$x < $::centre ? "west" : "east"}]]
+}
 
 set register_taps {}
 set tap_points {}
 set column 0
 foreach x $columns {
-  lassign [clock_stage clock_tap$column $clock(tap_cell) $x $middle_y $middle_net] tap net
+  lassign [clock_stage clock_tap$column $clock(tap_cell) $x $middle_y [middle_net $x]] tap net
   lappend register_taps $tap
   lappend tap_points [list $net $x $middle_y]
   incr column
 }
 
 # SRAM taps
-# Each SRAM column gets a tap of its own, fed from the middle like the
+# Each SRAM column gets a tap of its own, fed from the centre like the
 # register taps and placed halfway up the column's pin edge. The SRAM buffers
 # then load no net of the register trees, and the registers that drive an
 # SRAM are clocked a whole tree later than the SRAM.
@@ -97,7 +110,7 @@ foreach inst $srams {
 set sram_taps {}
 set column 0
 foreach x [lsort -integer [dict keys $pin_columns]] {
-  lassign [clock_stage clock_sram_tap$column $clock(tap_cell) $x $middle_y $middle_net] tap net
+  lassign [clock_stage clock_sram_tap$column $clock(tap_cell) $x $middle_y [middle_net $x]] tap net
   lappend trunk_nets $net
   foreach inst [dict get $pin_columns $x] {
     dict set sram_taps [$inst getName] $net
@@ -216,7 +229,7 @@ proc remove_delay {tap buffer} {
 proc size_tap {tap names aim} {
   set db [ord::get_db]
   set best ""
-  foreach cell $::kit_clock_buffers {
+  foreach cell $::clock_buffers {
     $tap swapMaster [$db findMaster $cell]
     estimate_parasitics -placement
     set mean [mean_arrival $names SS]

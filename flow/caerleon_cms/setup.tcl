@@ -83,10 +83,13 @@ set review(sram_layer) M6
 # what the SRAM's clock leads its driving registers by at FF.
 set design(corners) {SS FF}
 set clock(wire_layer) M5
-set clock(trunk_cell) BUFx16f_ASAP7_75t_L
-set clock(tap_cell) BUFx12f_ASAP7_75t_L
+# The tree is built of SLVT buffers, trunk, taps and SRAM buffers included,
+# for the insertion aim (doc/plan.rst, Clock tree).
+set clock(flavour) SLVT
+set clock(trunk_cell) BUFx16f_ASAP7_75t_SL
+set clock(tap_cell) BUFx12f_ASAP7_75t_SL
 # Tap balance: the delay buffer, and the least shortfall worth mending
-set clock(delay_cell) BUFx4_ASAP7_75t_L
+set clock(delay_cell) BUFx4_ASAP7_75t_SL
 set clock(tap_step) 5
 # Tap columns as shares of the west, centre and east logic columns
 set clock(tap_columns) {{0.5} {0.25 0.75} {0.5}}
@@ -97,7 +100,7 @@ set clock(sram_advance) 60
 set clock(port_window) 30
 set clock(insertion_aim) 300
 set clock(sram_pin) clk
-set clock(sram_cell) BUFx12f_ASAP7_75t_L
+set clock(sram_cell) BUFx12f_ASAP7_75t_SL
 set clock(gate_pattern) ICG*
 
 # Timing repair

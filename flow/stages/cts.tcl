@@ -10,6 +10,11 @@ set_routing_layers -signal $place(min_layer)-$place(max_layer) \
   -clock $place(clock_min_layer)-$place(max_layer)
 set_wire_rc -clock -layer $clock(wire_layer)
 
+# Cells of the tree: the kit's clock buffers of the flavour that the block
+# names in clock(flavour), LVT unless it names SLVT
+set ::clock_buffers [expr {[info exists clock(flavour)] && $clock(flavour) eq "SLVT" ? \
+  $::kit_slvt_clock_buffers : $::kit_clock_buffers}]
+
 # Trunk
 source $::env(BLOCK_DIR)/clock.tcl
 detailed_placement
@@ -41,9 +46,9 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -clk_nets $gated -max_skew $clock(max_skew) -max_slew $clock(max_slew) \
-  -buf_list $::kit_clock_buffers
+  -buf_list $::clock_buffers
 clock_tree_synthesis -clk_nets $tap_nets -max_skew $clock(max_skew) -max_slew $clock(max_slew) \
-  -buf_list $::kit_clock_buffers
+  -buf_list $::clock_buffers
 
 # Tap balance
 set delays [balance_taps $register_taps]
