@@ -172,7 +172,8 @@ Findings of the plan review
      - Open. 420 ps at SS on final-r1, 400.6 ps with a tap for each logic
        column (run close-r1), and 333 ps at global route with gate copies
        and an SLVT trunk, which cost the SRAM advance (run ins-trial),
-       against the 300 ps aimed at.
+       against the 300 ps aimed at. 424.8 ps on close-r3, and 341.2 ps on
+       close-r4 with an SLVT tree and a split centre (runs/clock_taps.rst).
    * - R14
      - minor
      - No bare RELEASE, so the last line of a burst cannot be released
@@ -187,8 +188,12 @@ Findings of the plan review
      - The advance is defined at FF.
      - Hold at the SRAM inputs at FF in the first full timing run.
      - The least advance at FF was 30.6 ps on final-r1. With an SRAM tap for
-       each column it is 72.0 ps at FF on close-r1, against the 60 ps aimed
-       at, and sign-off's hold passes at the SRAM inputs (run full3).
+       each column it was 72.0 ps at FF on close-r1 and 62.8 ps on close-r3,
+       against the 60 ps aimed at, and sign-off's hold passes at the SRAM
+       inputs (runs full3 and release-1.0). Open again: on close-r4, with the
+       new wire C and the SLVT tree, the two SRAMs of write buffer 3 lead by
+       46.0 and 50.2 ps, every other SRAM by 69.5 ps or more
+       (runs/clock_taps.rst, Routed).
 
 Findings since
 --------------
@@ -433,11 +438,10 @@ fix.
        extraction. Sign-off's extraction of the block reads C 5% to 12% lower
        on M2, M4 and M5 (run close-r3), so the wire check passed against the
        wrong reference.
-     - The wire check extracts as sign-off does. Pricing the reference wires
-       with the same extractor is not done yet, because it changes every
-       stage from placement on.
-     - ``make rc-correlation`` on close-r3.
-     - Open. C/flow 0.884 on M2, 0.947 on M4, 0.941 on M5; R within 0.1%.
-       With the reference wires priced by the same extractor (run
-       wirec2-trial, not in the flow) 0.980 to 1.033, and the least SRAM
-       advance 53.7 ps at FF against its 60 ps aim.
+     - The wire check extracts as sign-off does, and kit setup prices the
+       reference wires with the same extractor (commit 6f77739).
+     - ``make rc-correlation`` on close-r3, wirec2-trial and close-r4.
+     - Closed. C extracted/flow 0.884 on M2, 0.947 on M4, 0.941 on M5 on
+       close-r3; 0.980 to 1.033 on wirec2-trial and 0.981 to 1.031 on
+       close-r4, R within 0.1%. The new wire C moved the least SRAM advance
+       (R15), which close-r4 misses at 46.0 ps.

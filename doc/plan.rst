@@ -461,14 +461,23 @@ smallest (design review finding R15).
 Clock tree
 ~~~~~~~~~~
 
-The trunk runs from the pin up the middle of the core to a buffer at its
-centre, which lies in the routing channel between the write and read
-buffers. That buffer feeds four register taps at the same height: one in the
-west logic column, two in the centre column and one in the east column. The
-wires to the outer taps cross the SRAM pairs in the channel. Every register
+The trunk runs from the pin up the middle of the core to two buffers side
+by side at its centre, which lies in the routing channel between the write
+and read buffers. One feeds the taps west of the centre, the other those
+east of it: four register taps at the same height, one in the west logic
+column, two in the centre column and one in the east column. The wires to
+the outer taps cross the SRAM pairs in the channel. Every register
 and clock gate hangs from the nearest tap, which is always in its own logic
 column, and the tree builder builds the tree below each tap, so no tree
 crosses an SRAM pair. Trunk wires are routed at double width and spacing.
+The whole tree, trunk, taps, SRAM buffers and the tree builder's cells, is
+built of SLVT buffers. In the kit's flavours LVT is the base and SLVT is for
+repair, but the tree's latency counts against the insertion aim. SLVT took
+32 ps off it at the clock tree stage, and the split centre another 7 ps (run
+tree-trials). On the routed layout of run close-r4 the insertion at SS is
+341.2 ps, against 379.3 ps for the LVT tree on the same netlist
+(runs/clock_taps.rst). The tree holds 2,122 cells, 1.5% of the block,
+against the 25% cap on SLVT.
 
 The four trees end at different times, because each is as deep as its
 deepest gated branch and the outer taps sit at the end of longer wires. Once
@@ -480,13 +489,21 @@ buffer that comes closest. In run clock-taps the four means ended within
 from their mean arrival.
 
 Each SRAM column has an SRAM tap of its own, also fed from the centre buffer
-and placed halfway up the column's pin edge, with a buffer at each SRAM's
+of its side and placed halfway up the column's pin edge, with a buffer at each SRAM's
 clock pin. The SRAM buffers then load no net of the register trees, and the
 registers that drive an SRAM are clocked a whole tree later than the SRAM.
 In run final-r1 the SRAM buffers hung from trunk nets at the end of wires up
 to 120 um long. Repair at global routing and in the ECO split those wires
 with small slew buffers, and the least advance fell from 55 ps at the clock
 tree to 31 ps on the final layout.
+
+On close-r4 every SRAM leads its driving registers by at least 69.5 ps at
+FF except the two of write buffer 3, which lead by 46.0 and 50.2 ps. Their
+clock pins face logic column 3, at the far end of the east SRAM tap's wire,
+while the registers that drive them are those of lane 3 of the request
+crossbar in the centre region, which hung on a shallow branch of tap 2 at
+the clock tree stage. That advance
+misses its aim, where close-r3's tree met it at 62.8 ps.
 
 The block keeps at least 6 ps of hold slack at every corner, as read by
 sign-off. A top that times the block flat reads hold inside a block 4 to

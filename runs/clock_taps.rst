@@ -143,3 +143,171 @@ larger SRAM buffers met the advance at 60.2 ps but put the insertion back at
 356 ps. The gate copies also change the netlist, which would need
 equivalence and the scan checks again. The attempt was not taken into the
 flow, and the insertion stays open in signoff/pending.
+
+SLVT tree and split centre
+--------------------------
+
+Once the kit priced its reference wires with OpenROAD's extractor
+(runs/wire_rc2.rst), the tree of close-r3 kept its window but not its SRAM
+advance: the least advance fell to 53.7 ps at FF on the routed layout of run
+wirec2-trial. On that layout the far SRAM taps came 35 to 41 ps after the
+centre buffer at FF, on the one trunk net that fed all eight taps, and the
+earliest driving register of u_wrbuf3's SRAMs hung on a shallow branch of
+tap 2.
+
+Run tree-trials tried one change at a time, each through the clock tree
+stage and the project's clock report at that stage, on one placement: the
+netlist of close-r3 placed with the new kit (commit 00d1818 with the kit of
+6f77739). Figures in ps; the advance is the least at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion SS, FF
+     - Window SS
+     - SRAM advance
+   * - as close-r3 (LVT), the base
+     - 385.9, 263.4
+     - 11.4
+     - 63.9
+   * - a buffer for each half between the centre and its taps, LVT
+     - 444.5, 290.7
+     - 14.0
+     - 79.0
+   * - the same, SLVT
+     - 401.5, 283.0
+     - 11.7
+     - 91.6
+   * - SRAM taps on a root of their own beside the register root, LVT
+     - not reported
+     - not reported
+     - 35.8 before repair, 57.1 after
+   * - a feed buffer for each SRAM pair between the centre and its SRAM taps, LVT
+     - 385.7, 247.0
+     - 15.3
+     - 42.7
+   * - SLVT buffers throughout the tree
+     - 353.9, 242.6
+     - 13.6
+     - 75.9
+   * - SLVT, SRAM pair feeds
+     - 352.0, 242.0
+     - 13.0
+     - 56.0
+   * - SLVT, leaf clusters of up to 64 sinks within 100 um
+     - 371.9, 248.9
+     - 15.9
+     - 79.8
+   * - SLVT, gate copies for each logic column (as ins-trial)
+     - 320.1, 217.6
+     - 13.1
+     - 55.1
+   * - SLVT, two centre buffers side by side for the west and east taps
+     - 346.5, 240.8
+     - 13.5
+     - 76.2
+   * - SLVT, split centre, gate copies
+     - 317.7, 214.9
+     - 16.5
+     - 55.5
+   * - SLVT, split centre, BUFx24 SRAM taps
+     - 346.5, 241.3
+     - 13.1
+     - 70.6
+   * - trees of taps and gates in one call of the tree builder, LVT
+     - 620.5, 376.6
+     - 210.4
+     - 38.4
+
+A further buffer stage in front of any group of taps costs more than the
+shorter wire saves, and the SRAM root on the port's own net loaded the long
+way from the pin to the centre onto one buffer. The tree builder's own gate
+copies (``-clone_clock_gates``) made no copy in either call order. One call for
+taps and gates leaves the gated branches unbalanced, as the sign-off
+documentation warns (section Closing, Clock gates, trunks and fences).
+
+The flow takes the SLVT tree with the split centre (``clock(flavour)``,
+``clock_middle_west`` and ``clock_middle_east``, commit ef12c11). Gate copies
+take another 29 ps of insertion, but the SRAMs then lead their registers by
+55 ps at the tree stage, and they change the netlist, so they stay out.
+
+Routed
+------
+
+Run close-r4 is ``make layout`` of commit ef12c11 from an empty build
+folder. Synthesis read the new kit's wire C and wrote the netlist of run
+wirec2-trial again, byte for byte. The other runs in the table are trials on
+that netlist, each with one change to close-r4's tree; the last two are on
+close-r3's netlist, as in the tree-trials table. Figures come from the
+project's clock report on the final layout, on sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Insertion SS (ps)
+     - Window SS, FF (ps)
+     - Least SRAM advance FF (ps)
+   * - close-r3
+     - LVT, one centre buffer, old kit
+     - 424.8
+     - 27.9, 16.1
+     - 62.8
+   * - wirec2-trial
+     - as close-r3, new kit
+     - 379.3
+     - 12.3, 17.0
+     - 53.7
+   * - close-r4
+     - SLVT, split centre
+     - 341.2
+     - 13.9, 20.7
+     - 46.0
+   * - feeds-trial
+     - close-r4, with the SRAM taps on two feed buffers of their own, fed from the root
+     - 353.8
+     - 19.5, 25.7
+     - 51.7
+   * - layers-trial
+     - feeds-trial, with the trunk nets held to M6 and M7
+     - 363.5
+     - 21.8, 25.4
+     - 48.1
+   * - split-trial
+     - as close-r4, on close-r3's netlist
+     - 352.4
+     - 11.8, 10.0
+     - 67.3
+   * - copies-trial
+     - split-trial with gate copies, on close-r3's netlist
+     - 316.9
+     - 12.0, 22.2
+     - 41.9
+
+Against the tree stage, routing changed the insertion by -1 to +33 ps and
+took 9 to 26 ps of advance (close-r4: 336.8 ps and 55.0 ps at the tree stage;
+feeds-trial 340.5 and 64.4; layers-trial 330.9 and 74.4). Holding the trunk
+to M6 and M7 changed the estimate more than the layout, because the router
+had put the trunk nets on M6 and M7 anyway (in close-r4's routed DEF each
+trunk net has at least 111 um of wire there and at most 34 um below).
+
+On every layout of the new netlist the least advance falls at u_wrbuf3's two
+SRAMs, in the east SRAM column farthest from the centre (pins at about
+x = 284 um). Their earliest driving registers belong to lane 3 of the
+request crossbar in the centre region, whose clock gate hung on a shallow
+branch of tap 2 at the clock tree stage of close-r4. Every other SRAM leads
+its registers by at least 69.5 ps at FF on close-r4.
+
+Three more trees were tried at the tree stage on close-r4's placement, each
+on top of feeds-trial. A further trunk stage for the registers alone (a
+register root ahead of the centre buffers) gave 109.1 ps of advance, but the
+tap balance then added five delay buffers and the insertion rose to
+398.1 ps. One feed buffer for each SRAM column gave 100.6 ps and 393.5 ps,
+also with five delay buffers, and BUFx24 feed buffers 60.4 ps and 340.4 ps.
+
+The flow keeps close-r4's tree. Against close-r3 it takes 84 ps off the
+insertion, keeps the window within its aim and lets the wire check pass, but
+the least SRAM advance misses its aim by 14 ps, where close-r3 met it. The
+insertion and the advance stand open in signoff/pending.

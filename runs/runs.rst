@@ -255,7 +255,7 @@ run was made from and the record that explains it.
      - as close-r3; drop 1.23% VDD, 1.41% VSS; 140.1 mW
      - `Release 1.0 <release_1_0.rst>`_
    * - wirec2-trial
-     - 9ab1d37 and trials/wirec2_kit.patch
+     - 9ab1d37 with the kit change of 6f77739
      - GDS, wire C priced by OpenROAD's extractor
      - +92 (flow, extracted)
      - 0
@@ -264,6 +264,66 @@ run was made from and the record that explains it.
      - 0 router violations
      - 21,838 um2 of cells, 136,343 cells, 60.5%; placed -7 ps with ideal clocks; SRAM advance 53.7 ps at FF
      - `Wire C priced by sign-off's extractor <wire_rc2.rst>`_
+   * - tree-trials
+     - 00d1818 with the kit of 6f77739
+     - clock tree, one change to the tree at a time
+     - +2 to +87 (flow, estimated)
+     - 0
+     - +6 FF (flow)
+     - not run
+     - not run
+     - close-r3's netlist; insertion 317.7 to 620.5 ps at SS, SRAM advance 38.4 to 91.6 ps at FF
+     - `Clock taps <clock_taps.rst>`_
+   * - split-trial
+     - as tree-trials, with ef12c11's tree
+     - GDS
+     - +80 (flow, extracted)
+     - 0
+     - +23 SS, +8 FF (flow)
+     - 0
+     - 0 router violations
+     - close-r3's netlist, 135,996 cells, 60.4%; insertion 352.4 ps, SRAM advance 67.3 ps
+     - `Clock taps <clock_taps.rst>`_
+   * - copies-trial
+     - split-trial with gate copies
+     - GDS
+     - +67 (flow, extracted)
+     - 0
+     - +24 SS, +7 FF (flow)
+     - 0
+     - 0 router violations
+     - close-r3's netlist, 134,288 cells, 60.3%; insertion 316.9 ps, SRAM advance 41.9 ps
+     - `Clock taps <clock_taps.rst>`_
+   * - close-r4
+     - ef12c11
+     - GDS, from synthesis
+     - +93 (flow, extracted)
+     - 0
+     - +20 SS, +7 FF (flow)
+     - 0
+     - 0 router violations
+     - 21,947 um2 of cells, 137,815 cells, 60.7%; placed -7 ps; insertion 341.2 ps, SRAM advance 46.0 ps
+     - `Clock taps <clock_taps.rst>`_
+   * - feeds-trial
+     - ef12c11 with SRAM feed buffers
+     - GDS
+     - +99 (flow, extracted)
+     - 0
+     - +19 SS, +7 FF (flow)
+     - 0
+     - 0 router violations
+     - 21,767 um2 of cells, 136,414 cells, 60.4%; insertion 353.8 ps, SRAM advance 51.7 ps
+     - `Clock taps <clock_taps.rst>`_
+   * - layers-trial
+     - feeds-trial with the trunk held to M6 and M7
+     - GDS
+     - +115 (flow, extracted)
+     - 0
+     - +22 SS, +7 FF (flow)
+     - 0
+     - 0 router violations
+     - 22,096 um2 of cells, 138,560 cells, 60.9%; insertion 363.5 ps, SRAM advance 48.1 ps
+     - `Clock taps <clock_taps.rst>`_
 
 Synthesis slacks come with ideal clocks and wires estimated by fan-out, before
 any repair. Placement slack is after placement repair, with ideal clocks.

@@ -12,9 +12,10 @@ The change
 ----------
 
 In the trial, kit setup runs OpenROAD's extractor on the reference wires, in a session
-of its own, as the stages' extraction does. The change is kept aside in
-``runs/trials/wirec2_kit.patch`` (on commit 9ab1d37), not in the flow. The make
-variable ``OPENROAD`` names it. The reference wires, their positions and the
+of its own, as the stages' extraction does. The trial ran it as a patch on
+commit 9ab1d37; the flow takes it from commit 6f77739 on, together with a
+new clock tree that keeps the SRAM advance (runs/clock_taps.rst, SLVT tree
+and split centre). The make variable ``OPENROAD`` names the extractor. The reference wires, their positions and the
 weighting are the same as before.
 
 OpenROAD's extraction does not see metal five layers away from a wire. A
@@ -231,3 +232,29 @@ check are open, and the clock report above shows that the clock aims check
 would fail on the SRAM advance. Equivalence was not run on the new netlist.
 The fault cases of the wire and slack checks were not run again. The route
 ran at 4 threads, and close-r3's at 8.
+
+In the flow: close-r4
+---------------------
+
+Run close-r4 (commit ef12c11, runs/clock_taps.rst) is the first layout of
+the flow with the new wire C, from an empty build folder. Synthesis wrote
+the netlist of wirec2-trial again, byte for byte, and the tree is the new
+SLVT tree. The wire check passes on it too, so the derived C now holds on
+two layouts::
+
+    layer     wire_um    R_flow    R_extr   ratio    C_flow    C_extr   ratio  verdict
+    M2         229093     29.71     29.71   1.000    0.1937    0.1908   0.985  ok
+    M3         339463     31.29     31.28   1.000    0.1572    0.1621   1.031  ok
+    M4         357849     18.04     18.03   1.000    0.1965    0.2019   1.027  ok
+    M5         354610     18.99     18.99   1.000    0.1971    0.1933   0.981  ok
+    M6         412400     11.88     11.88   1.000    0.2077    0.2037   0.981  ok
+    M7         242129     12.51     12.51   1.000    0.2006    0.1986   0.990  ok
+    Whole block: extracted C of these nets 371.6 pF, 0.998 times the flow's layer values over their routed lengths
+    rc_correlation: M2 M3 M4 M5 M6 M7 within 5% of the flow's values
+
+The extracted C per layer moved by 0.2% at most from wirec2-trial's.
+``make slack-correlation`` passes with a worst loss of 20.6 ps against the
+40 ps margin (mean gain 41.7 ps), and ``make check-final``, ``make
+scan-shift``, ``make reset-x`` and ``make check-views`` pass on close-r4.
+The clock aims check fails on the insertion (341.2 ps) and on the least SRAM
+advance (46.0 ps at FF), as runs/clock_taps.rst explains.
