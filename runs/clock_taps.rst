@@ -306,6 +306,10 @@ register root ahead of the centre buffers) gave 109.1 ps of advance, but the
 tap balance then added five delay buffers and the insertion rose to
 398.1 ps. One feed buffer for each SRAM column gave 100.6 ps and 393.5 ps,
 also with five delay buffers, and BUFx24 feed buffers 60.4 ps and 340.4 ps.
+On close-r4's own tree, a delay buffer behind each clock gate whose
+registers led an SRAM by less than 75 ps (two gates of the request
+crossbar) gave 65.4 ps and 350.8 ps, since a delayed gate's tree then held
+the latest register.
 
 The flow keeps close-r4's tree. Against close-r3 it takes 84 ps off the
 insertion, keeps the window within its aim and lets the wire check pass, but
