@@ -9,16 +9,18 @@ M7, and its supply mesh on M8 and M9 is open for the host to land on. These
 notes give what the top needs beyond the Caerleon-CMS interface
 specification, which defines every port and its behaviour.
 
-The layout figures below come from the layout of run close-r3 and its views,
-unless a row names another source. That run is the routed database of
-close-r2 taken again through the ECO and final stages. Those stages now time
-their wires on OpenROAD's extraction of each stage's DEF, and the ECO runs in
-rounds. The two layouts are identical up to the route (``5_2_route.def``) and
-differ only in the ECO's repairs (141,782 cells against 139,380,
-``reports/6_final.rpt``). Two read-only scripts print the figures from that
-layout's files: ``scripts/integration_tables.py`` the pins, supply straps,
-scan chains and model latencies, and ``scripts/port_clock.tcl`` the clock
-arrivals.
+The layout figures below come from the layout of run close-r4 and its views,
+unless a row names another source. That run is ``make layout`` of commit
+ef12c11 from an empty build folder. Against close-r3, the layout of release
+1.0, its kit prices the reference wires with OpenROAD's extractor, synthesis
+wrote a new netlist from that kit, and the clock tree is built of SLVT
+buffers with two centre buffers, one for the west taps and one for the east
+taps. The final layout has 137,815 cells against close-r3's 141,782
+(``reports/6_final.rpt``). Sign-off has not been run on close-r4, so every
+sign-off figure below is that of release 1.0 on close-r3's layout, and says
+so. Two read-only scripts print the figures from the layout's files:
+``scripts/integration_tables.py`` the pins, supply straps, scan chains and
+model latencies, and ``scripts/port_clock.tcl`` the clock arrivals.
 
 
 Views
@@ -82,9 +84,9 @@ clock-to-output arcs.
 
 The abstract and the three models are the views the top reads from a
 checkout. ``make views-commit`` copies them into ``views/``, which is
-committed and holds those of close-r3. Sign-off's ``rebuilt`` check compares
-the committed files with the ones built in the same ``make signoff`` run,
-Liberty figures within 1%.
+committed and holds those of close-r4 (commit 4ba0e83). Sign-off's
+``rebuilt`` check compares the committed files with the ones built in the
+same ``make signoff`` run, Liberty figures within 1%.
 The GDS, netlists, SPEF and SDC are rebuilt from the commit with
 ``make views``. ``make check-views`` reads every view back, compares the
 pins of the abstract and the models with the netlist, and times the models
@@ -100,7 +102,7 @@ each group under or over its own slice of the block, p0 and c0 in the west.
 between ports 1 and 2. The scan inputs and ``scan_en`` are on the west edge
 and the scan outputs on the east edge.
 
-.. list-table:: Signal pins of run close-r3 (``final.def``)
+.. list-table:: Signal pins of run close-r4 (``final.def``)
    :header-rows: 1
    :widths: 16 9 8 15 26 26
 
@@ -114,7 +116,7 @@ and the scan outputs on the east edge.
      - south
      - M5
      - 538 (259, 279)
-     - 1.596, 78.924
+     - 3.468, 80.796
      - ``rp0_req_valid``, ``rp0_stat_code[5]``
    * - Requester 1
      - south
@@ -150,13 +152,13 @@ and the scan outputs on the east edge.
      - north
      - M5
      - 438 (257, 181)
-     - 24.204, 87.132
+     - 20.172, 83.100
      - ``ch0_dn_frame``, ``ch0_up_data[255]``
    * - Channel 1
      - north
      - M5
      - 438 (257, 181)
-     - 108.300, 171.228
+     - 105.420, 168.348
      - ``ch1_dn_frame``, ``ch1_up_data[255]``
    * - Channel 2
      - north
@@ -168,32 +170,33 @@ and the scan outputs on the east edge.
      - north
      - M5
      - 438 (257, 181)
-     - 264.828, 327.756
+     - 263.100, 326.028
      - ``ch3_dn_frame``, ``ch3_up_data[255]``
    * - Scan inputs
      - west
      - M4
      - 16 (16, 0)
-     - 135.660, 137.820
+     - 132.636, 134.796
      - ``scan_in[0]``, ``scan_in[15]``
    * - Scan enable
      - west
      - M4
      - 1 (1, 0)
-     - 137.964
+     - 134.940
      - ``scan_en``
    * - Scan outputs
      - east
      - M4
      - 16 (0, 16)
-     - 114.060, 116.220
+     - 114.348, 116.508
      - ``scan_out[0]``, ``scan_out[15]``
 
 Positions are pin centres from the die's lower left corner, in x on the south
 and north edges and in y on the west and east edges. The 3,939 signal pins
 stand 0.144 um apart within every group, and ``clk_core`` and ``rst_n``
 0.48 um apart. The table is the output of
-``python3 scripts/integration_tables.py pins build/layout_r3/final.def``.
+``python3 scripts/integration_tables.py pins build/layout/final.def`` on
+close-r4's build folder.
 
 Within a group the pins follow the order of the port table of the interface
 specification, and each bus runs from bit 0 upward. Along the south and north
@@ -208,7 +211,7 @@ neighbouring pins.
 The abstract makes pins of the supply straps on M8 and M9, so the host can
 land on either layer.
 
-.. list-table:: Supply pins of run close-r3 (``views/caerleon_cms.lef``)
+.. list-table:: Supply pins of run close-r4 (``views/caerleon_cms.lef``)
    :header-rows: 1
    :widths: 8 8 13 9 26 36
 
@@ -292,12 +295,14 @@ Clock
 
 ``clk_core`` is the only clock pin. It runs at 900 MHz in operation and at
 100 MHz in scan shift (clock ``clk_shift`` of mode ``shift``). Inside, a
-trunk runs from the pin up the middle of the core to a centre buffer, which
-feeds four register taps and one SRAM tap for each SRAM column. The register
-taps are balanced on the mean arrival of the port registers under each of
-them (Caerleon-CMS plan, Clocking and Clock tree).
+trunk runs from the pin up the middle of the core to two centre buffers side
+by side, one for the taps west of the centre and one for those east of it.
+Together they feed four register taps and one SRAM tap for each SRAM column,
+and the whole tree is built of SLVT buffers. The register taps are balanced
+on the mean arrival of the port registers under each of them (Caerleon-CMS
+plan, Clocking and Clock tree).
 
-.. list-table:: Clock arrival after the ``clk_core`` pin, run close-r3 (ps)
+.. list-table:: Clock arrival after the ``clk_core`` pin, run close-r4 (ps)
    :header-rows: 1
    :widths: 10 18 24 14 34
 
@@ -307,39 +312,40 @@ them (Caerleon-CMS plan, Clocking and Clock tree).
      - Window
      - Latest register or SRAM (insertion)
    * - SS
-     - 353.0
-     - 325.2, 370.5
-     - 27.8
-     - 395.4
+     - 283.7
+     - 272.9, 297.7
+     - 14.0
+     - 316.8
    * - TT
-     - 272.6
-     - 255.3, 288.3
-     - 17.3
-     - 316.1
+     - 228.2
+     - 214.8, 245.9
+     - 17.7
+     - 259.6
    * - FF
-     - 227.1
-     - 211.0, 242.8
-     - 16.1
-     - 272.4
+     - 199.1
+     - 182.4, 219.7
+     - 20.7
+     - 233.8
 
-These figures are timed on the views of close-r3, one corner a run, by
-``BLOCK_DIR=flow/caerleon_cms VIEWS_DIR=build/layout_r3/views VIEWS_CORNER=SS
+These figures are timed on the views of close-r4, one corner a run, by
+``BLOCK_DIR=flow/caerleon_cms VIEWS_DIR=build/layout/views VIEWS_CORNER=SS
 sta -no_init -exit scripts/port_clock.tcl``. They count from the pin with no
-driver and no derates, over the 3,957 port registers. The window is the
-larger distance of a port register from the mean. The insertion agrees within
-0.1 ps with the models' ``max_clock_tree_path`` at 0 ps of input slew, which
-at 20 ps reads 401.3, 321.2 and 276.7 ps. The clock report of the layout
+driver and no derates, over the 3,954 port registers. The window is the
+larger distance of a port register from the mean. The insertion equals the
+models' ``max_clock_tree_path`` at 0 ps of input slew, which at 20 ps reads
+321.5, 263.5 and 237.1 ps. The clock report of the layout
 (``make clock-report``) drives the pin through the ``BUFx4_ASAP7_75t_L`` of
-the port budgets and applies the derates. On close-r3 it reads a mean of
-361.8 and 231.6 ps, a window of 27.9 and 16.1 ps and an insertion of 424.8
-and 290.8 ps at SS and FF, the same in both modes. The window is within the
+the port budgets and applies the derates. On close-r4 it reads a mean of
+291.6 and 203.1 ps, a window of 13.9 and 20.7 ps and an insertion of 341.2
+and 249.8 ps at SS and FF, the same in both modes. The window is within the
 plan's aim of 30 ps, and the insertion stays above its aim of 300 ps at SS.
-The least SRAM advance is 62.8 ps at FF, against an aim of at least 60 ps.
+The least SRAM advance is 46.0 ps at FF, at an SRAM of write buffer 3,
+which misses the aim of at least 60 ps.
 
-The clock tree of close-r3 is that of close-r2, whose clock report read an
-insertion of 400.6 ps and a window of 22.8 ps at SS. The figures of close-r2
-were timed on the router's own extraction, and those of close-r3 on
-OpenROAD's, which matches sign-off's and reads the clock wires slower.
+Against close-r3, whose LVT tree had a single centre buffer, the tree of
+close-r4 takes 84 ps off the insertion at SS and keeps the window within its
+aim, but the least SRAM advance falls from 62.8 to 46.0 ps (Clock taps for
+each logic column, sections SLVT tree and split centre and Routed).
 
 The port budgets count from the mean arrival at the port registers, not from
 the latest register. The top must therefore clock the registers that face
@@ -353,10 +359,11 @@ Hold margin
 
 The plan gives the block 6 ps of hold margin at every corner, as sign-off
 reads it, because a top that times the block flat reads hold inside a block
-4 to 6 ps worse than the block alone (Caerleon-CMS plan, Clock tree). On
-close-r3 the margin is met. Sign-off's slack check passes with +17.8 ps of
-hold at SS, +11.8 ps at TT and +7.6 ps at FF, and with +89.5 ps of setup at
-SS (Runs, row r3-slack). The worst hold path at FF runs from
+4 to 6 ps worse than the block alone (Caerleon-CMS plan, Clock tree).
+Sign-off has not been run on close-r4. On close-r3, the layout of release
+1.0, sign-off's slack check passes with +17.8 ps of hold at SS, +11.8 ps at
+TT and +7.6 ps at FF, and with +89.5 ps of setup at SS (Runs, row
+release-1.0). The worst hold path at FF there runs from
 ``rp0_req_data[151]`` to its pin register.
 
 The flow repairs hold to the margin at the clock tree, after global routing
@@ -368,9 +375,9 @@ each stage's DEF, which gives the same SPEF as sign-off. The ECO repairs hold
 with a 1 ps guard over the margin, because the nets that it adds are timed on
 estimates until they are extracted. It then runs in rounds, each repairing on
 the last extraction and routing again what it changed, until hold keeps the
-margin at every corner, with three rounds at most. Run close-r3 took two.
+margin at every corner, with three rounds at most. Run close-r4 took one.
 
-.. list-table:: ECO rounds of run close-r3 (``5_3_eco.log``)
+.. list-table:: ECO rounds of run close-r4 (``5_3_eco.log``)
    :header-rows: 1
    :widths: 12 30 22 36
 
@@ -379,24 +386,26 @@ margin at every corner, with three rounds at most. Run close-r3 took two.
      - Nets routed again
      - Worst hold at FF once extracted
    * - 1
-     - 4,239
-     - 6,302
-     - 4.0 ps
-   * - 2
-     - 481
-     - 826
-     - 7.1 ps
+     - 2,788
+     - 4,402
+     - 7.2 ps
 
-The final report of close-r3 reads +17 ps at SS and +7 ps at FF
-(``reports/6_final.rpt``). The hand-off SDC read on the final database with
-its SPEF gives +16.7 ps at SS, +11.9 ps at TT and +7.0 ps at FF (the
-``sdc_func`` step of ``make views``, in its log).
+The final report of close-r4 reads +20 ps of hold at SS and +7 ps at FF,
+with +93 ps of setup at SS (``reports/6_final.rpt``). The hand-off SDC read
+on the final database with its SPEF gives +20.5 ps at SS, +13.2 ps at TT and
++7.2 ps at FF (the ``sdc_func`` step of ``make views``, in its log). OpenSTA
+reading the same SDC with the final netlist and SPEF of the views, which on
+close-r3 came within 1.2 ps of sign-off, reads +20.4 ps at SS but +4.2 ps at
+FF on close-r4, 3 ps under the router's figure. Its worst path at FF runs
+from ``u_sched2.u_banks.row_q[359]`` to the scan input of
+``u_ret_xbar.up_data_q[947]``. Whether close-r4 keeps the margin at FF
+stays open until sign-off is run on it.
 
 A top that times the block flat reads hold inside it a few picoseconds
 worse than sign-off does. By the plan's figure that leaves about 1.6 to
-3.6 ps of hold at FF on the worst path. Flat timing of the block inside a
-top has not been run. A top that times on the models sees none of the paths
-inside the block.
+3.6 ps of hold at FF on close-r3's worst path. Flat timing of the block
+inside a top has not been run. A top that times on the models sees none of
+the paths inside the block.
 
 
 Reset
@@ -451,7 +460,7 @@ Every flip-flop of the block is on one of 16 chains, from ``scan_in[i]`` to
 by leaf after the clock tree, so their order comes from the layout and is
 listed in ``scan_chains.txt`` of the layout folder.
 
-.. list-table:: Scan chains of run close-r3 (``scan_chains.txt``)
+.. list-table:: Scan chains of run close-r4 (``scan_chains.txt``)
    :header-rows: 1
    :widths: 14 20 36 30
 
@@ -512,8 +521,8 @@ and 39 um past the last row of ``VSS`` landings. The grid carries the edge
 band's current down to M6 with a strap pair 1.0 um inside the north edge of
 the core, and by the estimate below that band no longer sets the block's drop.
 
-Sign-off's drop and power on the released layout come from run
-release-1.0, which is the layout of close-r3.
+Sign-off has not been run on close-r4, so the drop and power below are
+those of release 1.0 (run release-1.0) on close-r3's layout, not close-r4's.
 
 .. list-table:: Static drop of the block
    :header-rows: 1
@@ -538,9 +547,9 @@ release-1.0, which is the layout of close-r3.
 
 The estimate takes the workload's activity, the kit's correlated resistance
 on M1 to M7 and the extraction rules' on M8 and M9, and the same source
-points as sign-off. Its worst node is an SRAM clock buffer at (220.6,
-107.7) um on ``VDD`` and an SRAM of read buffer 3 at (274.2, 37.4) um on
-``VSS``.
+points as sign-off. On close-r2 its worst node is an SRAM clock buffer at
+(220.6, 107.7) um on ``VDD`` and an SRAM of read buffer 3 at (274.2,
+37.4) um on ``VSS``.
 
 The host's own drop, from its bumps to the landings, comes on top of the
 block's, and the two share the 2%. By sign-off's figure on release 1.0 (run
@@ -581,19 +590,17 @@ Model against flat timing
 ``make check-views`` times each model against flat timing of the final
 netlist with its SPEF, at SS and FF, for a sample of ports of every
 interface (94 rows a corner). The table below gives some of them from that
-run on the layout of close-r3 (``views/check/check_views.rpt``). Setup and
-hold are the model's constraint and the flat path's equivalent, late and
-early are output delays, and the clock rows are the insertion. Every row with
-a value agrees within 1 ps, except the four of ``rp3_rsp_ready``, which read
-3.8 to 12.9 ps higher in the model at SS. The model itself is exact: the
-router's timer, which writes it, reads the same values flat. The two timers
-differ on that port's path of 16 stages, which the router times 374.4 ps
-long and OpenSTA 358.7 ps, with every stage 3% to 15% slower in the router.
-The model is pessimistic there, and the check's limit of
-11.1 ps on that side fails on the setup at the falling edge at SS, which
-stands open in the project's pending list. The same four rows read within
-0.1 ps of these differences on close-r2, so the new extraction did not
-cause them.
+run on the layout of close-r4 (``views/check/check_views.rpt``), which
+passes. Setup and hold are the model's constraint and the flat path's
+equivalent, late and early are output delays, and the clock rows are the
+insertion. Every row with a value agrees within 1 ps, except the four of
+``rp3_rsp_ready``, which read 5.6 to 9.5 ps higher in the model at SS and
+3.6 to 11.1 ps higher at FF. On close-r3 these rows were traced to the two
+timers, not to the model. The router's timer, which writes the model, read
+the same values flat there, and timed that port's path of 16 stages
+374.4 ps long where OpenSTA timed it 358.7 ps. The model is pessimistic on
+that port. On close-r4 the setup at the falling edge at FF is 11.09 ps
+pessimistic, just inside the check's limit of 11.1 ps on that side.
 
 .. list-table:: Model against flat timing
    :header-rows: 1
@@ -607,136 +614,136 @@ cause them.
      - FF flat (ps)
    * - ``ch0_up_data[5]``
      - setup rise
-     - -130.4
-     - -130.4
-     - -107.1
-     - -107.1
+     - -114.1
+     - -114.1
+     - -103.8
+     - -103.8
    * - ``ch0_up_data[5]``
      - hold rise
-     - 220.0
-     - 220.0
-     - 159.8
-     - 159.7
+     - 186.1
+     - 186.2
+     - 148.5
+     - 148.5
    * - ``ch2_up_data[250]``
      - hold fall
-     - 246.4
-     - 246.4
-     - 172.1
-     - 172.1
+     - 235.0
+     - 235.0
+     - 162.1
+     - 162.1
    * - ``ch1_dn_row[3]``
      - late rise
-     - 588.9
-     - 588.3
-     - 355.4
-     - 355.1
+     - 538.7
+     - 538.6
+     - 335.6
+     - 335.4
    * - ``clk_core``
      - latency_max rise
-     - 395.5
-     - 395.4
-     - 272.4
-     - 272.4
+     - 316.8
+     - 316.8
+     - 233.8
+     - 233.8
    * - ``clk_core``
      - latency_min rise
-     - 173.0
-     - 173.1
-     - 111.0
-     - 111.0
+     - 139.1
+     - 139.1
+     - 99.7
+     - 99.7
    * - ``rp0_req_data[48]``
      - setup fall
-     - -107.4
-     - -107.4
-     - -102.1
-     - -102.1
+     - -108.0
+     - -108.0
+     - -107.9
+     - -107.9
    * - ``rp0_req_valid``
      - setup rise
-     - -130.0
-     - -130.1
-     - -100.2
-     - -100.2
+     - -88.5
+     - -88.5
+     - -85.6
+     - -85.6
    * - ``rp0_req_valid``
      - hold rise
-     - 218.1
-     - 218.1
-     - 152.7
-     - 152.7
+     - 168.3
+     - 168.4
+     - 133.9
+     - 133.9
    * - ``rp2_req_data[77]``
      - setup fall
-     - -164.1
-     - -164.1
-     - -125.4
-     - -125.4
+     - -111.4
+     - -111.5
+     - -106.5
+     - -106.6
    * - ``rp2_req_data[77]``
      - hold fall
-     - 254.3
-     - 254.3
-     - 181.1
-     - 181.0
+     - 193.5
+     - 193.6
+     - 159.7
+     - 159.7
    * - ``rp3_rsp_ready``
      - setup fall
-     - 66.7
-     - 53.8
-     - 18.6
-     - 9.8
+     - 139.8
+     - 134.2
+     - 52.2
+     - 41.1
    * - ``rp3_rsp_ready``
      - setup rise
-     - 66.5
-     - 56.6
-     - 21.3
-     - 16.1
+     - 136.4
+     - 127.0
+     - 53.5
+     - 48.5
    * - ``rp3_rsp_ready``
      - hold fall
-     - 241.9
-     - 235.5
-     - 168.2
-     - 164.4
+     - 156.6
+     - 149.1
+     - 138.6
+     - 135.0
    * - ``rp0_req_ready``
      - late rise
-     - 705.3
-     - 704.7
-     - 420.3
-     - 419.9
+     - 648.3
+     - 647.7
+     - 380.0
+     - 379.6
    * - ``rp0_req_ready``
      - early rise
-     - 611.0
-     - 611.2
-     - 365.6
-     - 365.6
+     - 557.6
+     - 558.2
+     - 327.9
+     - 328.1
    * - ``rst_n``
      - setup fall
-     - -38.0
-     - -38.5
-     - -25.8
-     - -26.1
+     - 4.9
+     - 4.7
+     - -31.2
+     - -31.4
    * - ``rst_n``
      - hold fall
-     - 284.0
-     - 284.2
-     - 186.1
-     - 186.0
+     - 212.7
+     - 212.7
+     - 155.3
+     - 155.3
    * - ``scan_en``
      - setup rise
-     - 1819.4
-     - 1819.2
-     - 1029.8
-     - 1029.3
+     - 1957.0
+     - 1956.6
+     - 1094.0
+     - 1093.9
    * - ``scan_en``
      - hold rise
-     - 361.6
-     - 361.6
-     - 231.6
-     - 231.6
+     - 275.2
+     - 275.3
+     - 198.9
+     - 198.9
    * - ``scan_in[0]``
      - hold fall
-     - 245.9
-     - 246.0
-     - 169.5
-     - 169.5
+     - 230.1
+     - 230.2
+     - 163.9
+     - 163.9
    * - ``scan_out[3]``
      - late rise
-     - 549.6
-     - 549.1
-     - 344.0
-     - 343.7
+     - 454.8
+     - 454.7
+     - 300.9
+     - 300.5
 
 
 Flow library
