@@ -16,9 +16,9 @@ ef12c11 from an empty build folder. Against close-r3, the layout of release
 wrote a new netlist from that kit, and the clock tree is built of SLVT
 buffers with two centre buffers, one for the west taps and one for the east
 taps. The final layout has 137,815 cells against close-r3's 141,782
-(``reports/6_final.rpt``). Sign-off has not been run on close-r4, so every
-sign-off figure below is that of release 1.0 on close-r3's layout, and says
-so. Two read-only scripts print the figures from the layout's files:
+(``reports/6_final.rpt``). Sign-off's figures of close-r4 come from run
+r4-release, which passed every check but the record (Runs, row r4-release).
+Two read-only scripts print the figures from the layout's files:
 ``scripts/integration_tables.py`` the pins, supply straps, scan chains and
 model latencies, and ``scripts/port_clock.tcl`` the clock arrivals.
 
@@ -360,11 +360,11 @@ Hold margin
 The plan gives the block 6 ps of hold margin at every corner, as sign-off
 reads it, because a top that times the block flat reads hold inside a block
 4 to 6 ps worse than the block alone (Caerleon-CMS plan, Clock tree).
-Sign-off has not been run on close-r4. On close-r3, the layout of release
-1.0, sign-off's slack check passes with +17.8 ps of hold at SS, +11.8 ps at
-TT and +7.6 ps at FF, and with +89.5 ps of setup at SS (Runs, row
-release-1.0). The worst hold path at FF there runs from
-``rp0_req_data[151]`` to its pin register.
+On close-r4 sign-off's slack check passes with +20.4 ps of hold at SS,
++13.3 ps at TT and +5.9 ps at FF, and with +93.8 ps of setup at SS (Runs,
+row r4-release), so the margin is missed at FF by 0.1 ps. The worst hold
+path at FF runs from ``rp3_req_data[81]`` to its pin register. On close-r3,
+the layout of release 1.0, it read +17.8, +11.8 and +7.6 ps.
 
 The flow repairs hold to the margin at the clock tree, after global routing
 and in the ECO. On close-r2 it met the margin by its own figure and missed it
@@ -398,8 +398,9 @@ reading the same SDC with the final netlist and SPEF of the views, which on
 close-r3 came within 1.2 ps of sign-off, reads +20.4 ps at SS but +4.2 ps at
 FF on close-r4, 3 ps under the router's figure. Its worst path at FF runs
 from ``u_sched2.u_banks.row_q[359]`` to the scan input of
-``u_ret_xbar.up_data_q[947]``. Whether close-r4 keeps the margin at FF
-stays open until sign-off is run on it.
+``u_ret_xbar.up_data_q[947]``. Sign-off reads +5.9 ps at FF. The ECO with a
+2 ps guard in place of 1 ps gave +7.8 ps at sign-off on the same routed
+database (run eco-margin), and is to go into the flow.
 
 A top that times the block flat reads hold inside it a few picoseconds
 worse than sign-off does. By the plan's figure that leaves about 1.6 to
@@ -521,8 +522,6 @@ and 39 um past the last row of ``VSS`` landings. The grid carries the edge
 band's current down to M6 with a strap pair 1.0 um inside the north edge of
 the core, and by the estimate below that band no longer sets the block's drop.
 
-Sign-off has not been run on close-r4, so the drop and power below are
-those of release 1.0 (run release-1.0) on close-r3's layout, not close-r4's.
 
 .. list-table:: Static drop of the block
    :header-rows: 1
@@ -532,6 +531,10 @@ those of release 1.0 (run release-1.0) on close-r3's layout, not close-r4's.
      - ``VDD``
      - ``VSS``
      - Power at TT
+   * - Sign-off, close-r4 (run r4-release)
+     - 1.30% (9.1 mV)
+     - 1.35% (9.5 mV)
+     - 137.4 mW
    * - Sign-off, release 1.0 (run release-1.0, close-r3's layout)
      - 1.23% (8.6 mV)
      - 1.41% (9.9 mV)
@@ -552,9 +555,9 @@ points as sign-off. On close-r2 its worst node is an SRAM clock buffer at
 37.4) um on ``VSS``.
 
 The host's own drop, from its bumps to the landings, comes on top of the
-block's, and the two share the 2%. By sign-off's figure on release 1.0 (run
-release-1.0) the block leaves the host 0.77% (5.4 mV) on ``VDD`` and 0.59%
-(4.1 mV) on ``VSS``. By the estimate on close-r2 it leaves 0.58% (4.1 mV) and 0.61%
+block's, and the two share the 2%. By sign-off's figure on close-r4 (run
+r4-release) the block leaves the host 0.70% (4.9 mV) on ``VDD`` and 0.65%
+(4.5 mV) on ``VSS``. By the estimate on close-r2 it leaves 0.58% (4.1 mV) and 0.61%
 (4.3 mV).
 
 SRAM view

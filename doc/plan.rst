@@ -530,7 +530,9 @@ for the nets it adds, which are timed on estimates until the next
 extraction. It runs in rounds until the new wires keep the margin, since
 the first round on close-r3 ended at 4.0 ps at FF and the second at 7.1 ps.
 Sign-off reads +7.6 ps at FF on close-r3 (run r3-slack), so the margin is
-met.
+met. On close-r4 it reads +5.9 ps at FF, 0.1 ps short, where the ECO read
++7.2 ps; with the ECO's repair at 8 ps the same routed database reads
++7.8 ps (run eco-margin, runs/hold_margin.rst).
 
 Data that crosses an SRAM pair now goes from one tree to another, and the
 clock paths of the two ends part at the centre buffer, so the 5% derates

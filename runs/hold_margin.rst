@@ -94,3 +94,44 @@ measured per layer.
 .. figure:: pictures/close_r3.png
 
    Run close-r3, the routed and filled layout.
+
+close-r4 and the ECO's margin
+-----------------------------
+
+On close-r4 (runs/clock_taps.rst) the ECO stage ended in one round at
++7.2 ps at FF by the flow's extraction, and sign-off's slack check read
++5.9 ps, 0.1 ps under the block's margin (run r4-release)::
+
+    Startpoint: rp3_req_data[81] (input port clocked by clk_core)
+    Endpoint: u_req_port3.data_q[81]$_DFF_P_
+        0.1865 ^ u_sched2.u_banks.row_q[422]$_DFFE_PP_/CLK   (port budget reference)
+        0.2334 ^ u_req_port3.data_q[81]$_DFF_P_/CLK
+        0.0059   slack (MET)
+
+The input delay counts from the register that the SDC picks nearest the
+mean clock arrival, and the capturing register sits 47 ps later at FF under
+tap 3. The flow and sign-off read this path 1.3 ps apart, as they read two
+picks of the reference register 1.2 ps apart on close-r2.
+
+Run eco-margin took close-r4's routed database through the ECO and final
+stages again with the ECO's hold repair at 8 ps (the block's margin plus
+2 ps) in place of 7. It ended in one round at +7.9 ps at FF by the flow
+(2,910 cells added, moved or resized). Sign-off's parasitics and slack
+checks on it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - close-r4 (r4-release)
+     - eco-margin
+   * - Hold at SS, TT, FF
+     - +20.4, +13.3, +5.9 ps
+     - +20.4, +13.3, +7.8 ps
+   * - Setup at SS
+     - +93.8 ps
+     - +93.8 ps
+
+The change is not in the flow yet: its layout needs the views written again
+and a full sign-off run, which did not fit. Until then the hold margin
+stands open in signoff/pending.

@@ -324,6 +324,26 @@ run was made from and the record that explains it.
      - 0 router violations
      - 22,096 um2 of cells, 138,560 cells, 60.9%; insertion 363.5 ps, SRAM advance 48.1 ps
      - `Clock taps <clock_taps.rst>`_
+   * - r4-release
+     - 4ba0e83
+     - full sign-off of close-r4, ``--release``
+     - +93.8 (sign-off)
+     - 0
+     - +20.4 SS, +13.3 TT, +5.9 FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - SIGNOFF FAIL on record alone (wire length 3.5% under full3's), 29 passed; drop 1.30% VDD, 1.35% VSS; 137.4 mW
+     - `Sign-off of close-r4 <r4_release.rst>`_
+   * - eco-margin
+     - ef12c11 with the ECO's hold repair at 8 ps
+     - ECO and final stages of close-r4 again
+     - +93.8 (sign-off)
+     - 0
+     - +20.4 SS, +13.3 TT, +7.8 FF (sign-off)
+     - 0
+     - 0 router violations
+     - one ECO round, 2,910 cells added, moved or resized; only sign-off's parasitics and slack checks run
+     - `Hold margin <hold_margin.rst>`_
 
 Synthesis slacks come with ideal clocks and wires estimated by fan-out, before
 any repair. Placement slack is after placement repair, with ideal clocks.

@@ -7,32 +7,38 @@ fixed four-cycle frame, so read data returns at a cycle the switch has chosen,
 and each beat is steered into the requester's read buffer with no tag on the
 link. The block is built on ASAP7 at 900 MHz with sixteen 64x256 SRAMs.
 
-![Routed design, release 1.0 (run close-r3)](runs/pictures/close_r3.png)
+![Routed design of run close-r4, the layout that the flow now builds](runs/pictures/close_r4.png)
 
 The RTL is frozen at commit e620909, and a later RTL change needs a reason
 from a report, a review or a failing test.
 
 **Release 1.0 is commit bbc24e0, and the block is signed off on it:
 `signoff run signoff/caerleon_cms.toml --release` gives SIGNOFF PASS, with
-30 checks passed and 4 not applicable (run release-1.0, 3 h 4 min).** Two
-of the project's own aims are still missed on that layout, the clock
-insertion and one row of the views check, and the project's own wire check
-fails against sign-off's extraction from a later commit on. All three stand
-in `signoff/pending`.
+30 checks passed and 4 not applicable (run release-1.0,
+[runs/release_1_0.rst](runs/release_1_0.rst)).**
 
-Both runs were made on one clean checkout of that commit, with `build/` an
-empty folder (runs release-make and release-1.0,
-[runs/release_1_0.rst](runs/release_1_0.rst)). `make signoff
-SIGNOFF_FLAGS=--record` rebuilt synthesis, the layout to GDS and the hand-off
-views, byte for byte equal to run close-r3 (the placed, routed, ECO and
-final DEFs, the final netlist and the picture). Its sign-off run passed 21
-checks, among them rebuilt, lvs,
-equiv, slack, power and ir, and then lost the routing check's DRC job and
-its own process to the kernel's out-of-memory killer, while the release run
-shared the machine. It reached no verdict and wrote no record, so
-`runs/signoff.csv` still holds the figures of run full3. The project's own
-checks on that layout failed on the clock insertion and on one row of the
-views check, and passed the rest.
+Since release 1.0 the kit prices its reference wires with OpenROAD's
+extractor, so that the flow's wire C is that of sign-off's extraction, and
+the clock tree is built of SLVT buffers with two centre buffers (commits
+6f77739 and ef12c11). The flow now builds the layout of run close-r4, and
+its views are committed (commit 4ba0e83). `signoff run --release` on
+close-r4, in a checkout of 4ba0e83, ends in **SIGNOFF FAIL on the record
+check alone**: 29 checks pass, and the wire length is 3.5% under the figure
+that `runs/signoff.csv` still holds from run full3, where the check allows
+2% (run r4-release, [runs/r4_release.rst](runs/r4_release.rst)). Only a
+full run with `--record` rewrites that file, and none has been made on
+close-r4 yet.
+
+On close-r4 the project's own checks pass except the clock aims: the
+insertion is 341.2 ps at SS against the 300 ps aim (424.8 ps on close-r3),
+and the least SRAM advance is 46.0 ps at FF against 60 ps, which close-r3
+met. Sign-off reads +5.9 ps of hold at FF, 0.1 ps under the block's 6 ps
+margin. An ECO at 8 ps in place of 7 gave +7.8 ps (run eco-margin), but it
+is not in the flow yet. All of these stand in `signoff/pending`.
+
+close-r4 was built by `make layout` from an empty build folder and judged by
+`signoff run`; the single clean-checkout `make signoff SIGNOFF_FLAGS=--record`
+has not been run to the end on it.
 
 The core outline is fixed at 340.416 x 226.800 um (die 344.736 x 231.120 um,
 79,675.4 um2), 3:2 from 56% starting utilization of the frozen netlist, as
@@ -41,67 +47,72 @@ integration needs are in [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-Figures come from the release run (release-1.0, commit bbc24e0) unless the
-last column names another run. The layout of release 1.0 is the same file as
-that of run close-r3.
+Figures come from run r4-release (commit 4ba0e83), sign-off of the layout of
+run close-r4 (commit ef12c11), unless the last column names another run.
+Release 1.0's figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Clock at SS, both modes | 900 MHz, setup met | met, +89.5 ps at SS (func), +6525.4 ps (shift) | release-1.0, bbc24e0 |
-| Hold at SS, TT and FF, both modes | met | met, +17.8 ps SS, +11.8 ps TT, +7.6 ps FF (func) | release-1.0, bbc24e0 |
-| Block hold margin (plan, Clock tree) | 6 ps at every corner | met, +7.6 ps at FF | release-1.0, bbc24e0 |
-| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | release-1.0, bbc24e0 |
-| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | release-1.0, bbc24e0 |
-| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | release-1.0, bbc24e0 |
-| Coverage of lines and branches | at least 90% | 99.86% and 98.94% | release-1.0, bbc24e0 |
-| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 and 18 (mutants check pass) | release-1.0, bbc24e0 |
-| Four streams over every channel, 25% gaps (R8) | recorded | 96.26 GB/s | release-1.0, bbc24e0 |
+| Clock at SS, both modes | 900 MHz, setup met | met, +93.8 ps at SS (func), +6518.5 ps (shift) | r4-release, 4ba0e83 |
+| Hold at SS, TT and FF, both modes | met | met, +20.4 ps SS, +13.3 ps TT, +5.9 ps FF (func) | r4-release, 4ba0e83 |
+| Block hold margin (plan, Clock tree) | 6 ps at every corner | missed by 0.1 ps, +5.9 ps at FF (open); +7.8 ps with the ECO at 8 ps | r4-release, 4ba0e83; eco-margin, ef12c11 with that change |
+| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r4-release, 4ba0e83 |
+| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r4-release, 4ba0e83 |
+| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r4-release, 4ba0e83 |
+| Coverage of lines and branches | at least 90% | 99.86% and 98.94% | r4-release, 4ba0e83 |
+| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 and 18 (mutants check pass) | r4-release, 4ba0e83 |
+| Four streams over every channel, 25% gaps (R8) | recorded | 96.26 GB/s | r4-release, 4ba0e83 |
 | Protocol models | pass within five minutes each | pass, longest 169 s | `make model`, 88ddfb8 |
-| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,679 at synthesis, 141,782 routed | release-1.0, bbc24e0; close-r3 final report |
-| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | release-1.0, bbc24e0 |
+| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,712 at synthesis, 137,815 routed | r4-release, 4ba0e83; close-r4 final report |
+| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r4-release, 4ba0e83 |
 | `QUEUE_DEPTH` | 6 to 12 | 6 | close-r3, 895d379 |
-| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 58.1% placed, 61.2% routed | close-r3, 895d379 |
-| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | -97 ps, missed by 41 ps at placement with the derived wire C, and met after the clock tree (+46 ps at the tree, +84 ps routed, flow) | close-r3, 895d379 |
-| SLVT share | at most 25% | 6.7% of the cells | close-r3, 895d379 |
-| Global-route overflow | 0 | 0 on every layer | close-r3, 895d379 |
-| Router violations and DRC | 0 | 0: routing and drc checks pass | release-1.0, bbc24e0 |
-| Equivalence, LVS | pass | equiv pass, lvs pass | release-1.0, bbc24e0 |
-| Power at TT, workload activity | recorded | 140.1 mW | release-1.0, bbc24e0 |
-| Static IR drop | within 2% per rail | 1.23% VDD, 1.41% VSS (ir check pass) | release-1.0, bbc24e0 |
+| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.7% placed, 60.7% routed | close-r4, ef12c11 |
+| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | met, -7 ps | close-r4, ef12c11 |
+| SLVT share | at most 25% | 5.5% of the cells (check-final) | close-r4, ef12c11 |
+| Global-route overflow | 0 | 0 on every layer | close-r4, ef12c11 |
+| Router violations and DRC | 0 | 0: routing and drc checks pass | r4-release, 4ba0e83 |
+| Equivalence, LVS | pass | equiv pass, lvs pass | r4-release, 4ba0e83 |
+| Power at TT, workload activity | recorded | 137.4 mW | r4-release, 4ba0e83 |
+| Static IR drop | within 2% per rail | 1.30% VDD, 1.35% VSS (ir check pass) | r4-release, 4ba0e83 |
 | Flow's drop estimate against sign-off | within about 10% | 3% to 12% high on the routed layouts | base-ir and grid-trial, 2d36777 and 7d3353b |
-| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 27.9 ps at SS by our report | release-1.0, bbc24e0; close-r3 |
-| Clock insertion at SS | aim under 300 ps | 424.8 ps (open) | close-r3, 895d379 |
-| SRAM clock advance at FF | aim at least 60 ps | 62.8 ps | close-r3, 895d379 |
-| Wire R and C of M2 to M7 against extraction | within 5% | against the router's extraction R within 0.1%, C within 3.7%; against sign-off's C 5.3% to 11.6% high on M2, M4, M5 (open) | release-make, bbc24e0; close-r3 with 703efe4 |
-| Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | all within, worst loss 28.1 ps | release-make, bbc24e0 |
-| Scan shift through every chain, four-state reset | pass | pass | release-make, bbc24e0 |
-| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; one model row 12.9 ps pessimistic (open) | release-1.0, bbc24e0; release-make |
+| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 13.9 ps at SS and 20.7 ps at FF by our report | r4-release, 4ba0e83; close-r4, ef12c11 |
+| Clock insertion at SS | aim under 300 ps | 341.2 ps (open) | close-r4, ef12c11 |
+| SRAM clock advance at FF | aim at least 60 ps | 46.0 ps (open) | close-r4, ef12c11 |
+| Wire R and C of M2 to M7 against extraction | within 5% | C 0.981 to 1.031 of the flow's, R within 0.1% (rc-correlation pass) | close-r4, ef12c11; also wirec2-trial |
+| Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | all within, worst loss 20.6 ps | close-r4, ef12c11 |
+| Scan shift through every chain, four-state reset | pass | pass | close-r4, ef12c11 |
+| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 0.16 ps optimistic and 11.09 ps pessimistic | r4-release, 4ba0e83; close-r4, ef12c11 |
+| Sign-off record | main figures within 2% of `runs/signoff.csv` | wire length 3.5% under run full3's (open) | r4-release, 4ba0e83 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a short
-record. [runs/hold_margin.rst](runs/hold_margin.rst) covers close-r3, and
-[runs/closure.rst](runs/closure.rst) the runs before it. The commit named is
+record. [runs/clock_taps.rst](runs/clock_taps.rst) covers close-r4 and
+its clock tree trials, [runs/hold_margin.rst](runs/hold_margin.rst) close-r3
+and the ECO margin, and [runs/closure.rst](runs/closure.rst) the runs before
+them. The commit named is
 the one the run was made from.
 
 ## What is open
 
 - The open items stand in `signoff/pending`, each with its figure and
-  attempts: the clock insertion (424.8 ps at SS against the 300 ps aim, after
-  three attempts), the views check at one pessimistic row (12.9 ps against
-  11.1 ps, a difference between the router's timer and OpenSTA, one attempt),
-  and the wire C against sign-off's extraction (5% to 12% high on M2, M4 and
-  M5, R33, one attempt).
-- The clean-checkout `make signoff` of release 1.0 reached no verdict,
-  because its sign-off run was killed for memory while the release run
-  shared the machine. It is to be run again alone, with `--record`, so that
-  `runs/signoff.csv` holds release 1.0's figures; the release run's record
-  check passed against the figures of run full3.
-- The wire check in release 1.0 still compared against the router's
-  extraction and passed. Since commit 703efe4 it extracts as sign-off does,
-  and fails on three layers (runs/wire_rc.rst). Pricing the kit's
-  reference wires with the same extractor (run wirec2-trial, kept aside as
-  a patch) passes it, reads -7 ps at placement, 379.3 ps of insertion and a
-  12.3 ps window, but leaves the least SRAM advance at 53.7 ps against its
-  60 ps aim (runs/wire_rc2.rst).
+  attempts. The clock aims miss on close-r4: insertion 341.2 ps at SS against
+  300 ps, and the least SRAM advance 46.0 ps at FF against 60 ps, at the two
+  SRAMs of write buffer 3, whose clock pins lie at the far end of the east
+  SRAM tap's wire while their driving registers sit in the centre region
+  (runs/clock_taps.rst). Gate copies took the insertion to 316.9 ps on
+  close-r3's netlist, but cost more advance (run copies-trial). The block's hold margin misses by
+  0.1 ps at FF; the ECO at 8 ps meets it (run eco-margin, parasitics and
+  slack checks only) and is to go into the flow with new views and a full
+  sign-off run.
+- The views check passes on close-r4, but its FF setup row at
+  `rp3_rsp_ready` (fall) reads 11.09 ps pessimistic against the 11.1 ps
+  allowed. The gap is the difference between the router's timer, which
+  writes the models, and OpenSTA on that port's path (doc/integration.rst,
+  Model against flat timing).
+- Sign-off's record check fails on close-r4, because `runs/signoff.csv`
+  still holds run full3's figures and close-r4's wires are 3.5% shorter. The
+  clean-checkout `make signoff SIGNOFF_FLAGS=--record` is to be run to the
+  end, alone on the machine, so that the file holds the figures of the
+  layout that is signed off; release 1.0's run of it was killed for memory.
 - The flow's static drop estimate reads a fifth low on the placed design,
   which lacks the clock tree and the hold buffers, so a grid is judged after
   the clock tree.
@@ -114,7 +125,8 @@ the one the run was made from.
   (doc/integration.rst, Flow library).
 - The review findings still open are marked in doc/design_review.rst, among
   them R31, where the link hold of the pick order never engages with
-  RL1 = RL0 + 1 or + 2 (within the specification's bounds), and R33.
+  RL1 = RL0 + 1 or + 2 (within the specification's bounds), and R13 and R15
+  on the clock insertion and the SRAM advance.
 
 ## Building and testing
 
