@@ -473,7 +473,8 @@ crosses an SRAM pair. Trunk wires are routed at double width and spacing.
 The whole tree, trunk, taps, SRAM buffers and the tree builder's cells, is
 built of SLVT buffers. In the kit's flavours LVT is the base and SLVT is for
 repair, but the tree's latency counts against the insertion aim. SLVT took
-32 ps off it at the clock tree stage, and the split centre another 7 ps (run
+34 to 43 ps off it at the clock tree stage in the two trees tried in both
+flavours on one placement, and the split centre another 7 ps (run
 tree-trials). On the routed layout of run close-r4 the insertion at SS is
 341.2 ps, against 379.3 ps for the LVT tree on the same netlist
 (runs/clock_taps.rst). The tree holds 2,122 cells, 1.5% of the block,

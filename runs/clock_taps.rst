@@ -158,7 +158,9 @@ tap 2.
 Run tree-trials tried one change at a time, each through the clock tree
 stage and the project's clock report at that stage, on one placement: the
 netlist of close-r3 placed with the new kit (commit 00d1818 with the kit of
-6f77739). Figures in ps; the advance is the least at FF.
+6f77739). The first row is not on that placement: it is the tree stage of
+wirec2-trial, whose netlist synthesis wrote with the new kit, and is there
+for scale only. Figures in ps; the advance is the least at FF.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +169,7 @@ netlist of close-r3 placed with the new kit (commit 00d1818 with the kit of
      - Insertion SS, FF
      - Window SS
      - SRAM advance
-   * - as close-r3 (LVT), the base
+   * - as close-r3 (LVT), wirec2-trial's netlist and placement
      - 385.9, 263.4
      - 11.4
      - 63.9

@@ -135,3 +135,7 @@ checks on it read:
 The change is not in the flow yet: its layout needs the views written again
 and a full sign-off run, which did not fit. Until then the hold margin
 stands open in signoff/pending.
+
+.. figure:: pictures/eco_margin.png
+
+   Run eco-margin, the routed and filled layout after the ECO at 8 ps.

@@ -99,10 +99,10 @@ the one the run was made from.
   SRAMs of write buffer 3, whose clock pins lie at the far end of the east
   SRAM tap's wire while their driving registers sit in the centre region
   (runs/clock_taps.rst). Gate copies took the insertion to 316.9 ps on
-  close-r3's netlist, but cost more advance (run copies-trial). The block's hold margin misses by
-  0.1 ps at FF; the ECO at 8 ps meets it (run eco-margin, parasitics and
-  slack checks only) and is to go into the flow with new views and a full
-  sign-off run.
+  close-r3's netlist, but cost more advance (run copies-trial). The block's
+  hold margin misses by 0.1 ps at FF; the ECO at 8 ps meets it (run
+  eco-margin, parasitics and slack checks only) and is to go into the flow
+  with new views and a full sign-off run.
 - The views check passes on close-r4, but its FF setup row at
   `rp3_rsp_ready` (fall) reads 11.09 ps pessimistic against the 11.1 ps
   allowed. The gap is the difference between the router's timer, which
