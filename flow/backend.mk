@@ -48,7 +48,7 @@ $(LAYOUT_DIR)/final.gds: scripts/merge_gds.py $(LAYOUT_DIR)/final.def
 # Clock report of a stage, each mode at SS and FF
 CLOCK_STAGE ?= 6_final
 CLOCK_MODES ?= func shift
-$(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE).rpt: scripts/clock_report.tcl $(LAYOUT_DIR)/$(CLOCK_STAGE).odb \
+$(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE).rpt: scripts/clock_report.tcl scripts/clock_stage.tcl $(LAYOUT_DIR)/$(CLOCK_STAGE).odb \
     $(addprefix constraints/,$(addsuffix .sdc,$(CLOCK_MODES)))
 	for mode in $(CLOCK_MODES); do \
 	    $(LAYOUT_ENV) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$$mode $(PNR) -exit scripts/clock_report.tcl \
@@ -57,13 +57,22 @@ $(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE).rpt: scripts/clock_report.tcl $(LAYOU
 	cat $(foreach mode,$(CLOCK_MODES),$(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE)_$(mode).rpt) > $@
 	cat $@
 
+# Where the clock arrivals of a stage come from (func mode): the latest
+# registers and their clock, gates whose registers lie in more than one logic
+# column, and each SRAM's earliest driving register
+$(LAYOUT_DIR)/reports/clock_branches_$(CLOCK_STAGE)_func.rpt: scripts/clock_branches.tcl scripts/clock_stage.tcl \
+    $(LAYOUT_DIR)/$(CLOCK_STAGE).odb constraints/func.sdc
+	$(LAYOUT_ENV) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=func $(PNR) -exit scripts/clock_branches.tcl \
+	    > $(LAYOUT_DIR)/clock_branches_$(CLOCK_STAGE).log 2>&1 || { tail -20 $(LAYOUT_DIR)/clock_branches_$(CLOCK_STAGE).log; exit 1; }
+	grep "^clock_branches:" $(LAYOUT_DIR)/clock_branches_$(CLOCK_STAGE).log
+
 # Picture of the routed design
 $(LAYOUT_DIR)/final.png: flow/stages/picture.tcl $(LAYOUT_DIR)/final.def
 	$(LAYOUT_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/stages/picture.tcl \
 	    > $(LAYOUT_DIR)/picture_final.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture_final.log; exit 1)
 	test -s $@
 
-.PHONY: cts grt route eco final gds clock-report picture-final layout
+.PHONY: cts grt route eco final gds clock-report clock-branches picture-final layout
 cts: $(LAYOUT_DIR)/4_cts.odb
 grt: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_2_route.odb
@@ -71,6 +80,7 @@ eco: $(LAYOUT_DIR)/5_3_eco.odb
 final: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/final.gds
 clock-report: $(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE).rpt
+clock-branches: $(LAYOUT_DIR)/reports/clock_branches_$(CLOCK_STAGE)_func.rpt
 picture-final: $(LAYOUT_DIR)/final.png
 layout: gds picture-final clock-report
 

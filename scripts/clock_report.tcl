@@ -1,57 +1,7 @@
 # Clock arrivals of a stage in one mode, at SS and FF: port registers against
 # their mean, the largest insertion delay, and each SRAM's advance
 
-source $::env(BLOCK_DIR)/setup.tcl
-source flow/lib/kit.tcl
-
-set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
-set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
-set design(sdc) constraints/$mode.sdc
-
-read_corner_libs $design(corners)
-read_db $design(out)/$stage.odb
-apply_kit_settings
-set_wire_rc -clock -layer $clock(wire_layer)
-read_constraints
-
-# Parasitics
-# Routed stages bring their extracted wires, earlier ones are estimated from
-# the placement.
-set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  read_spef $design(out)/$stage.spef
-} else {
-  # The estimator prices a non-default rule only if it was made in the same
-  # session, and took the trunk read from the database at single width. On
-  # the tree of run final-r1 that read 462 ps of insertion at SS, against
-  # 420 ps once the layout was extracted, so the rule is made again here.
-  set factor *$clock(trunk_width)
-  create_ndr -name clock_trunk_estimate -width [list M4:M7 $factor] -spacing [list M4:M7 $factor]
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      assign_ndr -ndr clock_trunk_estimate -net [$net getName]
-    }
-  }
-  estimate_parasitics -placement
-}
-
-# Rising arrival at a clock pin, midway between early and late
-proc arrival {pin corner} {
-  with_output_to_variable text {
-    report_arrival -scene $corner -digits 3 $pin
-  }
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "clock_report: no rising clock arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
+source scripts/clock_stage.tcl
 
 # Port registers
 source scripts/port_registers.tcl

@@ -170,6 +170,12 @@ of them fails:
 | `slack-correlation` | post-route extracted slack of the 1,000 worst endpoints against post-CTS slack, within the stage margin | `slack-correlation-fault` |
 | `check-views` | the views read back, pins against the netlist, the hand-off SDCs on the final netlist, and the timing models against flat timing at SS and FF | `check-views-fault` (one setup arc 10 ps off) |
 
+`make clock-branches CLOCK_STAGE=4_cts` (or of any stage, 6_final by
+default) reports where the clock arrivals come from: the latest registers at
+SS with the buffers and gates ahead of them, the clock gates whose registers
+lie in more than one logic column, and each SRAM's earliest driving register
+at FF with both clocks (`scripts/clock_branches.tcl`, a report and no check).
+
 `make review` and `make ir-estimate IR_STAGE=4_cts` give the flow's static
 drop estimate with the workload's activity (`make activity`), so that a grid
 is judged before routing; `make ir-estimate-fault` shows that it refuses an
