@@ -14,6 +14,12 @@ FLOORPLAN_FAULT_PIN = rst_n
 VIEWS_FAULT_PIN = rp0_req_valid
 VIEWS_FAULT_GROUP = requester
 VIEWS_PORT_GROUPS = requester|channel|config|reset|scan|clock
+# The views check's interfaces, by port prefix; header bits 48 and 56 of
+# port 0 carry the CONFIG parameters RL0 and tRDWR0
+VIEWS_GROUP_ARGS = --group rp=requester --group ch=channel --group scan=scan --group clk=clock \
+                   --port 'rp0_req_data[48]=config' --port 'rp0_req_data[56]=config' --port rst_n=reset
+# Macros, whose layouts the block's GDS leaves out
+MACRO_CELLS = fakeram7_64x256
 
 include tools/tools.mk
 include flow/flow.mk

@@ -824,6 +824,9 @@ stages source every hook without condition.
    * - ``track_usage.tcl``
      - kit setup
      - The SLVT cap, and the track usage that prices the wire C
+   * - ``views_ports.tcl``
+     - views check
+     - The ports that the views check times flat and through the models
 
 The top Makefile also names what the fault checks break, because those
 names are the block's own. They are the unit whose registers ``make
@@ -831,7 +834,8 @@ ir-estimate-fault`` drops from the toggle table (``IR_FAULT_UNIT``), the case
 and pin of ``make check-floorplan-fault`` (``FLOORPLAN_FAULT`` and
 ``FLOORPLAN_FAULT_PIN``), and the model input and port groups of ``make
 check-views-fault`` (``VIEWS_FAULT_PIN``, ``VIEWS_FAULT_GROUP`` and
-``VIEWS_PORT_GROUPS``). A tile then calls the same targets as this block:
+``VIEWS_PORT_GROUPS``). It also names the macros (``MACRO_CELLS``) and the
+views check's interfaces (``VIEWS_GROUP_ARGS``). A tile then calls the same targets as this block:
 ``make layout`` for the stages, the GDS, the picture and the clock report,
 ``make views`` for the hand-off views, and ``make check-floorplan``, ``make
 check-final`` and ``make check-views`` for the checks. ``LAYOUT_DIR``,
@@ -849,13 +853,15 @@ SLVT cap from the block's ``track_usage.tcl``. The reasons for this block's
 values stay in its own files and in the Caerleon-CMS plan.
 
 The project scripts that the make includes call take the block's folder
-from ``BLOCK_DIR`` too, but several are still written for this block.
-``scripts/merge_gds.py`` names the top cell and the SRAM,
-``scripts/check_views.py`` the top and the port groups,
-``scripts/check_floorplan.tcl`` the pins, the chain count and the SLVT cap,
-and ``scripts/ir_estimate.tcl``, which the review stage sources, the supply
-layers of the bumps. A tile with another top or other pins needs its own
-versions of these.
+from ``BLOCK_DIR`` too. ``scripts/merge_gds.py`` takes the top cell and the
+macros whose layouts the GDS leaves out from the Makefile (``TOP`` and
+``MACRO_CELLS``), ``scripts/check_views.py`` the top and the interfaces of
+the ports (``VIEWS_GROUP_ARGS``), and ``scripts/views_timing.tcl`` the ports
+that the views check times from the block's ``views_ports.tcl``. Two are
+still written for this block: ``scripts/check_floorplan.tcl`` names the
+pins, the chain count and the SLVT cap, and ``scripts/ir_estimate.tcl``,
+which the review stage sources, the supply layers of the bumps. A tile with
+other pins needs its own versions of these two.
 
 We checked the change (commit bb23e1a) by building the layout again from kit
 setup to GDS at the Makefile's thread counts and comparing every output with

@@ -41,7 +41,7 @@ $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT
 
 # GDS from the final DEF and the kit's cell layouts
 $(LAYOUT_DIR)/final.gds: scripts/merge_gds.py $(LAYOUT_DIR)/final.def
-	$(KLAYOUT) -b -r scripts/merge_gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ \
+	$(KLAYOUT) -b -r scripts/merge_gds.py -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) -rd macros="$(MACRO_CELLS)" \
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 > $(LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/gds.log; exit 1)
 	grep "^merge_gds:" $(LAYOUT_DIR)/gds.log
 

@@ -58,11 +58,11 @@ time_view = mkdir -p $(dir $(3)) && $(VIEWS_CHECK_ENV) VIEWS_SIDE=$(1) VIEWS_COR
             $(STA) -no_init -exit scripts/views_timing.tcl > $(basename $(3)).log 2>&1 \
             || (tail -20 $(basename $(3)).log; exit 1)
 
-$(VIEWS_CHECK_DIR)/flat_%.txt: scripts/views_timing.tcl $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
+$(VIEWS_CHECK_DIR)/flat_%.txt: scripts/views_timing.tcl $(BLOCK_DIR)/views_ports.tcl $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
     $(VIEWS_DIR)/$(TOP)_model.sdc
 	$(call time_view,flat,$(shell echo $* | tr a-z A-Z),$@)
 
-$(VIEWS_CHECK_DIR)/model_%.txt: scripts/views_timing.tcl $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP).v \
+$(VIEWS_CHECK_DIR)/model_%.txt: scripts/views_timing.tcl $(BLOCK_DIR)/views_ports.tcl $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP).v \
     $(VIEWS_DIR)/$(TOP)_model.sdc
 	$(call time_view,model,$(shell echo $* | tr a-z A-Z),$@)
 
@@ -77,7 +77,7 @@ VIEWS_CHECK_INPUTS = scripts/check_views.py $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)
                      $(addprefix $(VIEWS_DIR)/$(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
                      $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).txt) \
                      $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECK_DIR)/sdc_$(mode).txt)
-check_views = python3 scripts/check_views.py check --views $(VIEWS_DIR) --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+check_views = python3 scripts/check_views.py check --views $(VIEWS_DIR) --top $(TOP) $(VIEWS_GROUP_ARGS) --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
               --corners $(VIEW_CHECK_CORNERS) --lib-corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --flat-dir $(VIEWS_CHECK_DIR) $(1)
 
 .PHONY: check-views check-views-fault

@@ -246,8 +246,8 @@ def check_liberty(path, corner, ports):
         return fail('lib %s: %d library groups in %s' % (corner, len(libraries), path)), None
     library = libraries[0]
     cells = [group for group in library.groups if group.kind == 'cell']
-    if len(cells) != 1 or cells[0].args[0] != 'caerleon_cms':
-        return fail('lib %s: no single cell caerleon_cms in %s' % (corner, path)), None
+    if len(cells) != 1 or cells[0].args[0] != TOP:
+        return fail('lib %s: no single cell %s in %s' % (corner, TOP, path)), None
     cell = cells[0]
     pins = liberty_pins(cell)
 
@@ -300,13 +300,13 @@ def read_back(openroad, tech_lef, lef, libs, work_dir, pin_count):
     with open(script, 'w') as out:
         out.write('read_lef %s\n' % tech_lef)
         out.write('read_lef %s\n' % lef)
-        out.write('set master [[ord::get_db] findMaster caerleon_cms]\n')
-        out.write('puts "read_back: lef caerleon_cms [llength [$master getMTerms]] pins"\n')
+        out.write('set master [[ord::get_db] findMaster %s]\n' % TOP)
+        out.write('puts "read_back: lef %s [llength [$master getMTerms]] pins"\n' % TOP)
         for lib in libs:
             name = os.path.splitext(os.path.basename(lib))[0]
             out.write('read_liberty %s\n' % lib)
-            out.write('puts "read_back: lib %s [llength [get_lib_pins %s/caerleon_cms/*]] ports and bus members"\n'
-                      % (name, name))
+            out.write('puts "read_back: lib %s [llength [get_lib_pins %s/%s/*]] ports and bus members"\n'
+                      % (name, name, TOP))
     result = subprocess.run([openroad, '-no_init', '-exit', script], capture_output=True, text=True)
     log = result.stdout + result.stderr
     with open(os.path.join(work_dir, 'read_back.log'), 'w') as out:
@@ -368,13 +368,19 @@ def read_table(path):
     return header, values
 
 
-# Header bits 48 and 56 of port 0 carry the CONFIG parameters RL0 and tRDWR0.
+# The block, set from --top
+TOP = None
+
+# The interface of a port, for the report's rows: named for the port itself,
+# else for the first prefix that it starts with (--port and --group)
+PORT_GROUPS = {}
+PREFIX_GROUPS = []
+
+
 def interface(port):
-    if port in ('rp0_req_data[48]', 'rp0_req_data[56]'):
-        return 'config'
-    if port == 'rst_n':
-        return 'reset'
-    for prefix, name in (('rp', 'requester'), ('ch', 'channel'), ('scan', 'scan'), ('clk', 'clock')):
+    if port in PORT_GROUPS:
+        return PORT_GROUPS[port]
+    for prefix, name in PREFIX_GROUPS:
         if port.startswith(prefix):
             return name
     return 'other'
@@ -474,6 +480,11 @@ def main():
     commands = parser.add_subparsers(dest='command', required=True)
     check = commands.add_parser('check')
     check.add_argument('--views', required=True)
+    check.add_argument('--top', required=True, help='the block, which names the views and the model cell')
+    check.add_argument('--group', action='append', default=[], metavar='PREFIX=NAME',
+                       help='ports that start with PREFIX belong to interface NAME')
+    check.add_argument('--port', action='append', default=[], metavar='PORT=NAME',
+                       help='PORT belongs to interface NAME, ahead of any prefix')
     check.add_argument('--check-dir', required=True, help='folder of the model side tables and the read-back')
     check.add_argument('--flat-dir', help='folder of the flat side tables; default the check folder')
     check.add_argument('--tech-lef', required=True)
@@ -497,20 +508,29 @@ def main():
         edit_arc(args.source, args.target, args.pin, args.timing_type, args.add)
         return 0
 
-    ports = netlist_ports(os.path.join(args.views, 'caerleon_cms.v'))
+    global TOP
+    TOP = args.top
+    for item in args.port:
+        port, name = item.split('=', 1)
+        PORT_GROUPS[port] = name
+    for item in args.group:
+        prefix, name = item.split('=', 1)
+        PREFIX_GROUPS.append((prefix, name))
+
+    ports = netlist_ports(os.path.join(args.views, '%s.v' % TOP))
     print('netlist: %d ports (%d in, %d out)' % (
         len(ports), sum(1 for value in ports.values() if value == 'input'), sum(1 for value in ports.values() if value == 'output')))
-    models = {corner: os.path.join(args.views, 'caerleon_cms_%s.lib' % corner) for corner in args.lib_corners}
+    models = {corner: os.path.join(args.views, '%s_%s.lib' % (TOP, corner)) for corner in args.lib_corners}
     for item in args.model:
         corner, path = item.split('=', 1)
         models[corner] = path
 
-    status = check_lef(os.path.join(args.views, 'caerleon_cms.lef'), ports)
+    status = check_lef(os.path.join(args.views, '%s.lef' % TOP), ports)
     latencies = {}
     for corner in args.lib_corners:
         lib_status, latencies[corner] = check_liberty(models[corner], corner, ports)
         status |= lib_status
-    status |= read_back(args.openroad, args.tech_lef, os.path.join(args.views, 'caerleon_cms.lef'),
+    status |= read_back(args.openroad, args.tech_lef, os.path.join(args.views, '%s.lef' % TOP),
                         [models[corner] for corner in args.lib_corners], args.check_dir, len(ports) + 2)
     status |= check_sdc(args.flat_dir or args.check_dir, args.modes)
     status |= compare(args.corners, args.flat_dir or args.check_dir, args.check_dir, latencies, args.optimistic)

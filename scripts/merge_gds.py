@@ -3,9 +3,20 @@ import sys
 
 import pya
 
-TOP = "caerleon_cms"
+# KLayout takes sys.exit with a message for a clean exit, so a failure
+# prints its message and exits with a status of 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
+# The block's top cell and its macros, whose layouts the block's GDS leaves out
+for name in ("top", "macros", "platform", "def_file", "gds_file"):
+    if name not in globals():
+        fail(f"merge_gds: give -rd {name}=...")
+TOP = globals()["top"]
+BLACK_BOXES = globals()["macros"].split()
 VTS = ["L", "SL"]
-BLACK_BOXES = ["fakeram7_64x256"]
 
 platform = globals()["platform"]
 lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef"]
@@ -24,7 +35,7 @@ layout = pya.Layout()
 layout.read(globals()["def_file"], options)
 top = layout.cell(TOP)
 if top is None:
-    sys.exit(f"merge_gds: no cell {TOP} in the DEF")
+    fail(f"merge_gds: no cell {TOP} in the DEF")
 
 # Cells from the LEF views are emptied, and the kit's layouts fill them again.
 # Vias stay as the DEF reader made them.
@@ -43,7 +54,7 @@ empty = sorted(
     cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in BLACK_BOXES
 )
 if empty:
-    sys.exit(f"merge_gds: {len(empty)} cells have no layout: {' '.join(empty[:10])}")
+    fail(f"merge_gds: {len(empty)} cells have no layout: {' '.join(empty[:10])}")
 
 layout.write(globals()["gds_file"])
 count = sum(1 for _ in top.each_inst())

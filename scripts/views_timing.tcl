@@ -11,18 +11,10 @@ set out_file $::env(VIEWS_TABLE)
 set netlist $views_dir/$design(top).v
 set clock_name clk_core
 
-# Ports, a few of each interface
-set inputs {
-  rp0_req_valid rp1_req_head rp2_req_data[77] rp3_rsp_ready
-  ch0_up_data[5] ch2_up_data[250] ch1_up_valid
-  rp0_req_data[48] rp0_req_data[56] rst_n
-  scan_en scan_in[0] scan_in[9]
-}
-set outputs {
-  rp0_req_ready rp1_rsp_data[200] rp2_rsp_valid rp3_done_slot[2] rp0_stat_code[4]
-  ch0_dn_frame ch1_dn_row[3] ch3_dn_wdata[100]
-  scan_out[3] scan_out[15]
-}
+# Ports, a few of each interface, from the block's settings
+source $::env(BLOCK_DIR)/views_ports.tcl
+set inputs $views_ports(inputs)
+set outputs $views_ports(outputs)
 
 read_corner_libs [list $corner]
 if {$side eq "flat"} {
