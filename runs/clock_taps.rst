@@ -317,3 +317,129 @@ The flow keeps close-r4's tree. Against close-r3 it takes 84 ps off the
 insertion, keeps the window within its aim and lets the wire check pass, but
 the least SRAM advance misses its aim by 14 ps, where close-r3 met it. The
 insertion and the advance stand open in signoff/pending.
+
+Where the insertion and the advance go
+--------------------------------------
+
+The clock branch report (``make clock-branches``, commit 59883bf) read run
+eco-margin's final layout, which the flow of commit e27784b rebuilt byte for
+byte (run r5-record), on sign-off's extraction, with arrivals midway between
+early and late.
+
+The latest registers at SS (317.8 ps; the clock report's 341.1 ps is the
+latest late arrival, with the 5% derate) are entry 5 of the channel 3
+scheduler, in the centre logic column at x = 201 um. Their clock gate stands
+in the east column at x = 299 um, on tap 3, and the tree behind it crosses
+the east SRAM pair::
+
+    clkbuf_leaf_0__032726_              BUFx16f   201.4  148.5   316.9
+    clkbuf_0__032726_                   BUFx24    293.9  147.2   267.6
+    u_sched3.g_entry[5].u_gate.u_cell   ICGx8DC   299.1  160.7   241.6
+    ...
+    clock_tap3                          BUFx12f   318.2  115.3   131.8
+
+The last two stages, the wire across the pair and the leaf buffer, take
+49 ps. 73 of the 912 clock gates have registers in more than one logic
+column, among them the entry gates of the channel 2 and 3 schedulers (six
+each), the queue gates of request ports 0, 1 and 3, the gates of read
+buffers 0 to 2, the skid gates of response port 2, lanes 0, 2 and 3 of the
+return crossbar and lanes 0 and 3 of the request crossbar. Of the nine gates
+whose registers come latest, seven cross the east pair and two the west.
+
+The least SRAM advance (45.9 ps at FF) is at write buffer 3. Its SRAMs'
+clock runs from the centre buffer along 120 um of trunk to the SRAM tap of
+the east column and 101 um up to the SRAM buffer (pin at 139.8 ps at FF).
+Their earliest driving register, of lane 3 of the request crossbar, sits in
+the centre column at x = 219 um behind a gate on a short branch of tap 2
+(185.7 ps at FF). Write buffer 2's SRAMs, with the same kind of drivers
+(191.7 ps), have their pins at 115.8 to 119.8 ps and lead by 71.9 ps or
+more. Of the 20 ps between the two SRAM columns' pins, 17 ps are the last
+74 um of the trunk, from SRAM tap 2 at x = 220 um to SRAM tap 3 at
+x = 294 um.
+
+The SRAM clocks do not pass through the register trees, so any cut in the
+registers' insertion takes the same amount off every SRAM's advance, unless
+the SRAM clocks come earlier too. The ways tried so far either kept the
+advance and not the insertion (a delay buffer ahead of a driving gate; on close-r4's tree the
+gate of lane 3 has 33 ps at SS between its latest register and the block's
+latest) or cut the insertion and the advance together (gate
+copies on close-r3's netlist, copies-trial).
+
+One tree-stage trial on close-r4's placement (copies8-trial) took the gate
+copies of ins-trial (a copy of a gate in each further logic column that
+holds at least a given number of its registers, placed among them), with
+that number at 8, onto the flow of commit e27784b. It made 43
+copies. By the clock report at the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Insertion SS (ps)
+     - Mean SS, FF (ps)
+     - Window SS, FF (ps)
+     - Least SRAM advance FF (ps)
+     - Gates across columns
+   * - close-r4
+     - 336.8
+     - 294.3, 198.4
+     - 9.8, 14.7
+     - 55.0
+     - 73 of 912
+   * - copies8-trial
+     - 314.4
+     - 283.2, 194.8
+     - 7.9, 9.2
+     - 56.3
+     - 30 of 955
+   * - lane3-trial
+     - 317.2
+     - 283.2, 194.3
+     - 12.8, 9.3
+     - 59.7
+     - 23 of 953
+   * - lanes03-trial
+     - 359.5
+     - 318.3, 213.7
+     - 9.5, 9.5
+     - 78.2
+     - 4 of 942
+   * - bigbuf-trial
+     - 319.7
+     - 286.4, 198.7
+     - 9.3, 10.4
+     - 61.5
+     - 30 of 955
+
+The registers then arrive between 262 and 292 ps at SS. The latest hang on
+tap 1, which the tap balance delayed by one buffer (39 ps with its wire) to
+meet tap 2's mean, behind five tree levels and a gate.
+
+bigbuf-trial is copies8-trial with the trees below the taps and gates built
+of BUFx12f, BUFx16f and BUFx24 alone: 5 ps more advance for 5 ps more
+insertion.
+
+Two more trials placed the design again from the scan database, with the
+gate copies of copies8-trial. In lane3-trial a placement region (inclusive,
+taken off again once placement is legal) held the 256 data registers of
+lane 3 of the request crossbar (and the tie cells that the scan swap gave
+them) in the east logic column beside write buffer 3's SRAM pins (x 292 to 340 um, y 123 to 217 um).
+Write buffer 3 then led by 60.0 ps, its earliest driver being
+``u_req_xbar.wr_valid[3]``, and the least advance moved to write buffer 0
+(59.7 ps), whose earliest drivers, lane 0's data registers, sat in the
+centre column under a gate copy. lanes03-trial added the same region for
+lane 0 in the west column beside write buffer 0's pins. The least advance
+rose to 78.2 ps, but tap 3's tree came out about 40 ps deeper below the tap
+(its median register 194 ps after the tap output, against 155 ps in
+copies8-trial), and the tap balance put two delay buffers ahead of each of
+the other three taps, so the insertion rose to 359.5 ps. A tap balance that
+sizes every tap for speed first gave the same tree. Placement slack read
+-130 ps with the lane 3 region and -58 ps with both, against -7 ps on
+close-r4's placement; after the tree stage's repair it read +82 ps and
++53 ps (+70 ps in copies8-trial).
+
+None of these trials was routed; on the earlier layouts routing took 9 to
+26 ps of advance against the tree stage. The ways seen so far trade the two
+aims against each other, through the SRAM clocks' fixed place behind the
+centre buffers and through the depth of the latest tap's tree, which the
+tap balance passes on to every other tap.
