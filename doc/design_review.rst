@@ -173,7 +173,10 @@ Findings of the plan review
        column (run close-r1), and 333 ps at global route with gate copies
        and an SLVT trunk, which cost the SRAM advance (run ins-trial),
        against the 300 ps aimed at. 424.8 ps on close-r3, and 341.2 ps on
-       close-r4 with an SLVT tree and a split centre (runs/clock_taps.rst).
+       close-r4 with an SLVT tree and a split centre (runs/clock_taps.rst);
+       341.1 ps on r5-record, whose latest registers sit behind gates whose
+       trees cross an SRAM pair. Gate copies took it to 314.4 ps at the
+       tree stage (copies8-trial).
    * - R14
      - minor
      - No bare RELEASE, so the last line of a burst cannot be released
@@ -193,7 +196,10 @@ Findings of the plan review
        inputs (runs full3 and release-1.0). Open again: on close-r4, with the
        new wire C and the SLVT tree, the two SRAMs of write buffer 3 lead by
        46.0 and 50.2 ps, every other SRAM by 69.5 ps or more
-       (runs/clock_taps.rst, Routed).
+       (runs/clock_taps.rst, Routed); 45.9 ps on r5-record, where sign-off's
+       hold passes with +7.8 ps at FF. Placement regions for the SRAM
+       drivers raised it to 78.2 ps at the tree stage, at 359.5 ps of
+       insertion (lanes03-trial).
 
 Findings since
 --------------

@@ -9,15 +9,18 @@ M7, and its supply mesh on M8 and M9 is open for the host to land on. These
 notes give what the top needs beyond the Caerleon-CMS interface
 specification, which defines every port and its behaviour.
 
-The layout figures below come from the layout of run close-r4 and its views,
-unless a row names another source. That run is ``make layout`` of commit
-ef12c11 from an empty build folder. Against close-r3, the layout of release
-1.0, its kit prices the reference wires with OpenROAD's extractor, synthesis
-wrote a new netlist from that kit, and the clock tree is built of SLVT
-buffers with two centre buffers, one for the west taps and one for the east
-taps. The final layout has 137,815 cells against close-r3's 141,782
-(``reports/6_final.rpt``). Sign-off's figures of close-r4 come from run
-r4-release, which passed every check but the record (Runs, row r4-release).
+The layout figures below come from the layout of run r5-record and its
+views, unless a row names another source. That run is ``make signoff`` of
+commit bb3ccad from a clean checkout. Its layout is run close-r4's
+placement, clock tree and routing (commit ef12c11) with the ECO's hold
+repair at the block's margin plus 2 ps (commit e27784b), and equals run
+eco-margin's byte for byte. Against close-r3, the layout of release 1.0, its
+kit prices the reference wires with OpenROAD's extractor, synthesis wrote a
+new netlist from that kit, and the clock tree is built of SLVT buffers with
+two centre buffers, one for the west taps and one for the east taps. The
+final layout has 137,943 cells against close-r3's 141,782
+(``reports/6_final.rpt``). Sign-off's figures come from run r5-record, which
+gave SIGNOFF PASS (Runs, row r5-record).
 Two read-only scripts print the figures from the layout's files:
 ``scripts/integration_tables.py`` the pins, supply straps, scan chains and
 model latencies, and ``scripts/port_clock.tcl`` the clock arrivals.
@@ -84,7 +87,7 @@ clock-to-output arcs.
 
 The abstract and the three models are the views the top reads from a
 checkout. ``make views-commit`` copies them into ``views/``, which is
-committed and holds those of close-r4 (commit 4ba0e83). Sign-off's
+committed and holds those of r5-record (commit bb3ccad). Sign-off's
 ``rebuilt`` check compares the committed files with the ones built in the
 same ``make signoff`` run, Liberty figures within 1%.
 The GDS, netlists, SPEF and SDC are rebuilt from the commit with
@@ -102,7 +105,7 @@ each group under or over its own slice of the block, p0 and c0 in the west.
 between ports 1 and 2. The scan inputs and ``scan_en`` are on the west edge
 and the scan outputs on the east edge.
 
-.. list-table:: Signal pins of run close-r4 (``final.def``)
+.. list-table:: Signal pins of run r5-record (``final.def``)
    :header-rows: 1
    :widths: 16 9 8 15 26 26
 
@@ -196,7 +199,7 @@ and north edges and in y on the west and east edges. The 3,939 signal pins
 stand 0.144 um apart within every group, and ``clk_core`` and ``rst_n``
 0.48 um apart. The table is the output of
 ``python3 scripts/integration_tables.py pins build/layout/final.def`` on
-close-r4's build folder.
+r5-record's build folder, and equals close-r4's.
 
 Within a group the pins follow the order of the port table of the interface
 specification, and each bus runs from bit 0 upward. Along the south and north
@@ -211,7 +214,7 @@ neighbouring pins.
 The abstract makes pins of the supply straps on M8 and M9, so the host can
 land on either layer.
 
-.. list-table:: Supply pins of run close-r4 (``views/caerleon_cms.lef``)
+.. list-table:: Supply pins of run r5-record (``views/caerleon_cms.lef``)
    :header-rows: 1
    :widths: 8 8 13 9 26 36
 
@@ -302,7 +305,7 @@ and the whole tree is built of SLVT buffers. The register taps are balanced
 on the mean arrival of the port registers under each of them (Caerleon-CMS
 plan, Clocking and Clock tree).
 
-.. list-table:: Clock arrival after the ``clk_core`` pin, run close-r4 (ps)
+.. list-table:: Clock arrival after the ``clk_core`` pin, run r5-record (ps)
    :header-rows: 1
    :widths: 10 18 24 14 34
 
@@ -318,8 +321,8 @@ plan, Clocking and Clock tree).
      - 316.8
    * - TT
      - 228.2
-     - 214.8, 245.9
-     - 17.7
+     - 214.8, 246.0
+     - 17.8
      - 259.6
    * - FF
      - 199.1
@@ -327,24 +330,25 @@ plan, Clocking and Clock tree).
      - 20.7
      - 233.8
 
-These figures are timed on the views of close-r4, one corner a run, by
+These figures are timed on the views of r5-record, one corner a run, by
 ``BLOCK_DIR=flow/caerleon_cms VIEWS_DIR=build/layout/views VIEWS_CORNER=SS
 sta -no_init -exit scripts/port_clock.tcl``. They count from the pin with no
 driver and no derates, over the 3,954 port registers. The window is the
 larger distance of a port register from the mean. The insertion equals the
 models' ``max_clock_tree_path`` at 0 ps of input slew, which at 20 ps reads
-321.5, 263.5 and 237.1 ps. The clock report of the layout
+321.4, 263.5 and 237.1 ps. The clock report of the layout
 (``make clock-report``) drives the pin through the ``BUFx4_ASAP7_75t_L`` of
-the port budgets and applies the derates. On close-r4 it reads a mean of
-291.6 and 203.1 ps, a window of 13.9 and 20.7 ps and an insertion of 341.2
+the port budgets and applies the derates. On r5-record it reads a mean of
+291.5 and 203.1 ps, a window of 14.0 and 20.7 ps and an insertion of 341.1
 and 249.8 ps at SS and FF, the same in both modes. The window is within the
 plan's aim of 30 ps, and the insertion stays above its aim of 300 ps at SS.
-The least SRAM advance is 46.0 ps at FF, at an SRAM of write buffer 3,
+The least SRAM advance is 45.9 ps at FF, at an SRAM of write buffer 3,
 which misses the aim of at least 60 ps.
 
 Against close-r3, whose LVT tree had a single centre buffer, the tree of
-close-r4 takes 84 ps off the insertion at SS and keeps the window within its
-aim, but the least SRAM advance falls from 62.8 to 46.0 ps (Clock taps for
+close-r4, which r5-record keeps, takes 84 ps off the insertion at SS and
+keeps the window within its aim, but the least SRAM advance falls from 62.8
+to 45.9 ps (Clock taps for
 each logic column, sections SLVT tree and split centre and Routed).
 
 The port budgets count from the mean arrival at the port registers, not from
@@ -360,11 +364,12 @@ Hold margin
 The plan gives the block 6 ps of hold margin at every corner, as sign-off
 reads it, because a top that times the block flat reads hold inside a block
 4 to 6 ps worse than the block alone (Caerleon-CMS plan, Clock tree).
-On close-r4 sign-off's slack check passes with +20.4 ps of hold at SS,
-+13.3 ps at TT and +5.9 ps at FF, and with +93.8 ps of setup at SS (Runs,
-row r4-release), so the margin is missed at FF by 0.1 ps. The worst hold
-path at FF runs from ``rp3_req_data[81]`` to its pin register. On close-r3,
-the layout of release 1.0, it read +17.8, +11.8 and +7.6 ps.
+On r5-record sign-off's slack check passes with +20.4 ps of hold at SS,
++13.3 ps at TT and +7.8 ps at FF, and with +93.8 ps of setup at SS (Runs,
+row r5-record), so the margin is met. The worst hold path at FF runs from
+``rp3_req_data[155]`` to its pin register. On close-r4, with the ECO's
+earlier guard of 1 ps, it read +5.9 ps at FF, and on close-r3, the layout
+of release 1.0, +17.8, +11.8 and +7.6 ps.
 
 The flow repairs hold to the margin at the clock tree, after global routing
 and in the ECO. On close-r2 it met the margin by its own figure and missed it
@@ -372,12 +377,15 @@ at sign-off (+7.1 ps against +1.4 ps at FF), because the router's own
 extraction timed the clock trunk to tap 0 8 ps faster than sign-off's. The
 routed stages and the views now time their wires on OpenROAD's extraction of
 each stage's DEF, which gives the same SPEF as sign-off. The ECO repairs hold
-with a 1 ps guard over the margin, because the nets that it adds are timed on
-estimates until they are extracted. It then runs in rounds, each repairing on
-the last extraction and routing again what it changed, until hold keeps the
-margin at every corner, with three rounds at most. Run close-r4 took one.
+with a 2 ps guard over the margin, because the nets that it adds are timed
+on estimates until they are extracted and the port budgets' reference
+register is picked again on the new wires; with 1 ps, close-r4 ended at
++7.2 ps by the flow and +5.9 ps by sign-off. It then runs in rounds, each
+repairing on the last extraction and routing again what it changed, until
+hold keeps the margin at every corner, with three rounds at most. Run
+r5-record took one.
 
-.. list-table:: ECO rounds of run close-r4 (``5_3_eco.log``)
+.. list-table:: ECO rounds of run r5-record (``5_3_eco.log``)
    :header-rows: 1
    :widths: 12 30 22 36
 
@@ -386,21 +394,21 @@ margin at every corner, with three rounds at most. Run close-r4 took one.
      - Nets routed again
      - Worst hold at FF once extracted
    * - 1
-     - 2,788
-     - 4,402
-     - 7.2 ps
+     - 2,910
+     - 4,574
+     - 7.9 ps
 
-The final report of close-r4 reads +20 ps of hold at SS and +7 ps at FF,
+The final report of r5-record reads +20 ps of hold at SS and +8 ps at FF,
 with +93 ps of setup at SS (``reports/6_final.rpt``). The hand-off SDC read
-on the final database with its SPEF gives +20.5 ps at SS, +13.2 ps at TT and
-+7.2 ps at FF (the ``sdc_func`` step of ``make views``, in its log). OpenSTA
-reading the same SDC with the final netlist and SPEF of the views, which on
-close-r3 came within 1.2 ps of sign-off, reads +20.4 ps at SS but +4.2 ps at
-FF on close-r4, 3 ps under the router's figure. Its worst path at FF runs
-from ``u_sched2.u_banks.row_q[359]`` to the scan input of
-``u_ret_xbar.up_data_q[947]``. Sign-off reads +5.9 ps at FF. The ECO with a
-2 ps guard in place of 1 ps gave +7.8 ps at sign-off on the same routed
-database (run eco-margin), and is to go into the flow.
+on the final database with its SPEF gives +20.5 ps at SS, +13.3 ps at TT and
++7.8 ps at FF (the ``sdc_func`` step of ``make views``, in its log).
+OpenSTA reading the same SDC with the final netlist and SPEF of the views
+(the views check's read-back, at SS) gives +93.8 ps of setup and +20.4 ps of
+hold. On close-r4 a read at FF, which came within 1.2 ps of sign-off on
+close-r3, had given +4.2 ps, 3 ps under the router's figure; it was not
+repeated on r5-record, since the hand-off SDC names the SS library for its
+driving cells and a session with the FF library alone stops on it. Sign-off
+reads +7.8 ps at FF.
 
 A top that times the block flat reads hold inside it a few picoseconds
 worse than sign-off does. By the plan's figure that leaves about 1.6 to
@@ -461,7 +469,7 @@ Every flip-flop of the block is on one of 16 chains, from ``scan_in[i]`` to
 by leaf after the clock tree, so their order comes from the layout and is
 listed in ``scan_chains.txt`` of the layout folder.
 
-.. list-table:: Scan chains of run close-r4 (``scan_chains.txt``)
+.. list-table:: Scan chains of run r5-record (``scan_chains.txt``)
    :header-rows: 1
    :widths: 14 20 36 30
 
@@ -531,6 +539,10 @@ the core, and by the estimate below that band no longer sets the block's drop.
      - ``VDD``
      - ``VSS``
      - Power at TT
+   * - Sign-off, r5-record
+     - 1.30% (9.1 mV)
+     - 1.35% (9.5 mV)
+     - 137.4 mW
    * - Sign-off, close-r4 (run r4-release)
      - 1.30% (9.1 mV)
      - 1.35% (9.5 mV)
@@ -555,8 +567,8 @@ points as sign-off. On close-r2 its worst node is an SRAM clock buffer at
 37.4) um on ``VSS``.
 
 The host's own drop, from its bumps to the landings, comes on top of the
-block's, and the two share the 2%. By sign-off's figure on close-r4 (run
-r4-release) the block leaves the host 0.70% (4.9 mV) on ``VDD`` and 0.65%
+block's, and the two share the 2%. By sign-off's figure on r5-record the
+block leaves the host 0.70% (4.9 mV) on ``VDD`` and 0.65%
 (4.5 mV) on ``VSS``. By the estimate on close-r2 it leaves 0.58% (4.1 mV) and 0.61%
 (4.3 mV).
 
@@ -593,7 +605,7 @@ Model against flat timing
 ``make check-views`` times each model against flat timing of the final
 netlist with its SPEF, at SS and FF, for a sample of ports of every
 interface (94 rows a corner). The table below gives some of them from that
-run on the layout of close-r4 (``views/check/check_views.rpt``), which
+run on the layout of r5-record (``views/check/check_views.rpt``), which
 passes. Setup and hold are the model's constraint and the flat path's
 equivalent, late and early are output delays, and the clock rows are the
 insertion. Every row with a value agrees within 1 ps, except the four of
@@ -602,8 +614,9 @@ insertion. Every row with a value agrees within 1 ps, except the four of
 timers, not to the model. The router's timer, which writes the model, read
 the same values flat there, and timed that port's path of 16 stages
 374.4 ps long where OpenSTA timed it 358.7 ps. The model is pessimistic on
-that port. On close-r4 the setup at the falling edge at FF is 11.09 ps
-pessimistic, just inside the check's limit of 11.1 ps on that side.
+that port. On r5-record, as on close-r4, the setup at the falling edge at
+FF is 11.09 ps pessimistic, just inside the check's limit of 11.1 ps on that
+side.
 
 .. list-table:: Model against flat timing
    :header-rows: 1
@@ -629,10 +642,10 @@ pessimistic, just inside the check's limit of 11.1 ps on that side.
      - 148.5
    * - ``ch2_up_data[250]``
      - hold fall
-     - 235.0
-     - 235.0
-     - 162.1
-     - 162.1
+     - 234.8
+     - 234.8
+     - 162.0
+     - 162.0
    * - ``ch1_dn_row[3]``
      - late rise
      - 538.7
@@ -653,43 +666,43 @@ pessimistic, just inside the check's limit of 11.1 ps on that side.
      - 99.7
    * - ``rp0_req_data[48]``
      - setup fall
-     - -108.0
-     - -108.0
+     - -108.1
+     - -108.1
      - -107.9
      - -107.9
    * - ``rp0_req_valid``
      - setup rise
-     - -88.5
-     - -88.5
-     - -85.6
-     - -85.6
+     - -88.6
+     - -88.7
+     - -85.7
+     - -85.7
    * - ``rp0_req_valid``
      - hold rise
-     - 168.3
      - 168.4
-     - 133.9
-     - 133.9
+     - 168.5
+     - 134.0
+     - 134.0
    * - ``rp2_req_data[77]``
      - setup fall
-     - -111.4
-     - -111.5
+     - -111.3
+     - -111.3
+     - -106.4
      - -106.5
-     - -106.6
    * - ``rp2_req_data[77]``
      - hold fall
+     - 193.4
      - 193.5
-     - 193.6
-     - 159.7
-     - 159.7
+     - 159.6
+     - 159.6
    * - ``rp3_rsp_ready``
      - setup fall
-     - 139.8
+     - 139.9
      - 134.2
      - 52.2
      - 41.1
    * - ``rp3_rsp_ready``
      - setup rise
-     - 136.4
+     - 136.5
      - 127.0
      - 53.5
      - 48.5
@@ -713,10 +726,10 @@ pessimistic, just inside the check's limit of 11.1 ps on that side.
      - 328.1
    * - ``rst_n``
      - setup fall
-     - 4.9
-     - 4.7
+     - 5.0
+     - 4.8
      - -31.2
-     - -31.4
+     - -31.3
    * - ``rst_n``
      - hold fall
      - 212.7
@@ -725,10 +738,10 @@ pessimistic, just inside the check's limit of 11.1 ps on that side.
      - 155.3
    * - ``scan_en``
      - setup rise
-     - 1957.0
+     - 1957.1
      - 1956.6
+     - 1094.2
      - 1094.0
-     - 1093.9
    * - ``scan_en``
      - hold rise
      - 275.2
@@ -738,7 +751,7 @@ pessimistic, just inside the check's limit of 11.1 ps on that side.
    * - ``scan_in[0]``
      - hold fall
      - 230.1
-     - 230.2
+     - 230.1
      - 163.9
      - 163.9
    * - ``scan_out[3]``

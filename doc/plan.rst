@@ -468,8 +468,13 @@ east of it: four register taps at the same height, one in the west logic
 column, two in the centre column and one in the east column. The wires to
 the outer taps cross the SRAM pairs in the channel. Every register
 and clock gate hangs from the nearest tap, which is always in its own logic
-column, and the tree builder builds the tree below each tap, so no tree
-crosses an SRAM pair. Trunk wires are routed at double width and spacing.
+column, and the tree builder builds the tree below each tap, so no tap's
+tree crosses an SRAM pair. A gate's own tree still does where the gate's
+registers lie on both sides of a pair: 73 of the 912 gates on the layout of
+run r5-record. Their trees hold the latest registers, where the wire across
+the pair and the leaf buffer behind it take 49 ps at SS (runs/clock_taps.rst,
+Where the insertion and the advance go).
+Trunk wires are routed at double width and spacing.
 The whole tree, trunk, taps, SRAM buffers and the tree builder's cells, is
 built of SLVT buffers. In the kit's flavours LVT is the base and SLVT is for
 repair, but the tree's latency counts against the insertion aim. SLVT took
@@ -526,14 +531,15 @@ tap 0 8 ps faster at FF than sign-off's. The ECO therefore met the hold
 margin by its own figure (+7.1 ps) and missed it at sign-off. The routed
 stages now time their wires on OpenROAD's extraction of each stage's DEF
 (``extract_def`` in the flow library), which wrote a SPEF equal to
-sign-off's on close-r2. The ECO repairs hold to 7 ps, 1 ps over the margin
+sign-off's on close-r2. The ECO repairs hold to 8 ps, 2 ps over the margin
 for the nets it adds, which are timed on estimates until the next
-extraction. It runs in rounds until the new wires keep the margin, since
-the first round on close-r3 ended at 4.0 ps at FF and the second at 7.1 ps.
-Sign-off reads +7.6 ps at FF on close-r3 (run r3-slack), so the margin is
-met. On close-r4 it reads +5.9 ps at FF, 0.1 ps short, where the ECO read
-+7.2 ps; with the ECO's repair at 8 ps the same routed database reads
-+7.8 ps (run eco-margin, runs/hold_margin.rst).
+extraction, and for the port budgets' reference register, which the SDC
+picks again on the new wires. It runs in rounds until the new wires keep
+the margin, since the first round on close-r3 ended at 4.0 ps at FF and the
+second at 7.1 ps. With 1 ps over the margin sign-off read +7.6 ps at FF on
+close-r3 (run r3-slack) but +5.9 ps on close-r4, 0.1 ps short, where the
+ECO read +7.2 ps. With 2 ps (commit e27784b) the same routed database reads
++7.8 ps (runs eco-margin and r5-record, runs/hold_margin.rst).
 
 Data that crosses an SRAM pair now goes from one tree to another, and the
 clock paths of the two ends part at the centre buffer, so the 5% derates

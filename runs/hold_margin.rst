@@ -132,9 +132,12 @@ checks on it read:
      - +93.8 ps
      - +93.8 ps
 
-The change is not in the flow yet: its layout needs the views written again
-and a full sign-off run, which did not fit. Until then the hold margin
-stands open in signoff/pending.
+The flow takes the ECO at the margin plus 2 ps from commit e27784b. Its
+views came from eco-margin's layout (commit bb3ccad), and run r5-record
+built the layout again from a clean checkout of that commit: the final DEF
+and netlist equal eco-margin's byte for byte, and sign-off reads the same
+hold, +20.4, +13.3 and +7.8 ps at SS, TT and FF (runs/r5_record.rst). The
+block's hold margin is met, and its pending row is gone.
 
 .. figure:: pictures/eco_margin.png
 

@@ -344,6 +344,56 @@ run was made from and the record that explains it.
      - 0 router violations
      - one ECO round, 2,910 cells added, moved or resized; only sign-off's parasitics and slack checks run
      - `Hold margin <hold_margin.rst>`_
+   * - r5-record
+     - bb3ccad
+     - ``make signoff`` from a clean checkout, with ``--record``
+     - +93.8 (sign-off)
+     - 0
+     - +20.4 SS, +13.3 TT, +7.8 FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - SIGNOFF PASS, 29 passed, record written; eco-margin's layout byte for byte, 137,943 cells, 60.7%; drop 1.30% VDD, 1.35% VSS; 137.4 mW
+     - `Sign-off with the record <r5_record.rst>`_
+   * - copies8-trial
+     - e27784b with ins-trial's gate copies at 8 registers
+     - clock tree on close-r4's placement
+     - +70 (flow, estimated)
+     - 0
+     - +14 SS, +6 FF (flow)
+     - not run
+     - not run
+     - 127,115 cells, 59.5%; 43 gate copies; insertion 314.4 ps, SRAM advance 56.3 ps
+     - `Clock taps <clock_taps.rst>`_
+   * - lane3-trial
+     - copies8-trial with a placement region for lane 3's data registers
+     - placement and clock tree
+     - +82 (flow, estimated); -130 at placement
+     - 0
+     - +16 SS, +6 FF (flow)
+     - not run
+     - not run
+     - 128,287 cells, 59.7%; insertion 317.2 ps, SRAM advance 59.7 ps
+     - `Clock taps <clock_taps.rst>`_
+   * - lanes03-trial
+     - lane3-trial with a region for lane 0 as well
+     - placement and clock tree
+     - +53 (flow, estimated); -58 at placement
+     - 0
+     - +12 SS, +6 FF (flow)
+     - not run
+     - not run
+     - 126,327 cells, 59.2%; insertion 359.5 ps, SRAM advance 78.2 ps
+     - `Clock taps <clock_taps.rst>`_
+   * - bigbuf-trial
+     - copies8-trial with trees of BUFx12f, BUFx16f and BUFx24 only
+     - clock tree on close-r4's placement
+     - +55 (flow, estimated)
+     - 0
+     - +19 SS, +6 FF (flow)
+     - not run
+     - not run
+     - 128,221 cells, 59.5%; insertion 319.7 ps, SRAM advance 61.5 ps
+     - `Clock taps <clock_taps.rst>`_
 
 Synthesis slacks come with ideal clocks and wires estimated by fan-out, before
 any repair. Placement slack is after placement repair, with ideal clocks.

@@ -7,7 +7,7 @@ fixed four-cycle frame, so read data returns at a cycle the switch has chosen,
 and each beat is steered into the requester's read buffer with no tag on the
 link. The block is built on ASAP7 at 900 MHz with sixteen 64x256 SRAMs.
 
-![Routed design of run close-r4, the layout that the flow now builds](runs/pictures/close_r4.png)
+![Routed design of run r5-record, the layout that the flow now builds](runs/pictures/eco_margin.png)
 
 The RTL is frozen at commit e620909, and a later RTL change needs a reason
 from a report, a review or a failing test.
@@ -18,27 +18,26 @@ from a report, a review or a failing test.
 [runs/release_1_0.rst](runs/release_1_0.rst)).**
 
 Since release 1.0 the kit prices its reference wires with OpenROAD's
-extractor, so that the flow's wire C is that of sign-off's extraction, and
-the clock tree is built of SLVT buffers with two centre buffers (commits
-6f77739 and ef12c11). The flow now builds the layout of run close-r4, and
-its views are committed (commit 4ba0e83). `signoff run --release` on
-close-r4, in a checkout of 4ba0e83, ends in **SIGNOFF FAIL on the record
-check alone**: 29 checks pass, and the wire length is 3.5% under the figure
-that `runs/signoff.csv` still holds from run full3, where the check allows
-2% (run r4-release, [runs/r4_release.rst](runs/r4_release.rst)). Only a
-full run with `--record` rewrites that file, and none has been made on
-close-r4 yet.
+extractor, the clock tree is built of SLVT buffers with two centre buffers,
+and the ECO repairs hold to the block's margin plus 2 ps (commits 6f77739,
+ef12c11 and e27784b). **On the head's layout, `make signoff` in a clean checkout of commit
+bb3ccad gives SIGNOFF PASS: 29 checks passed, and the record check, which
+wrote `runs/signoff.csv` in that run, not applicable** (run r5-record,
+[runs/r5_record.rst](runs/r5_record.rst); the first call, with
+`--record --release`, built the layout and views and stopped at sign-off,
+which takes the two flags only apart, and the second, with `--record`, ran
+sign-off and the own checks on that build). The layout is run eco-margin's,
+rebuilt byte for byte, and meets the block's 6 ps hold margin at every
+corner (+7.8 ps at FF). The release bars were not applied in that run, and
+no run has yet compared the new record.
 
-On close-r4 the project's own checks pass except the clock aims: the
-insertion is 341.2 ps at SS against the 300 ps aim (424.8 ps on close-r3),
-and the least SRAM advance is 46.0 ps at FF against 60 ps, which close-r3
-met. Sign-off reads +5.9 ps of hold at FF, 0.1 ps under the block's 6 ps
-margin. An ECO at 8 ps in place of 7 gave +7.8 ps (run eco-margin), but it
-is not in the flow yet. All of these stand in `signoff/pending`.
-
-close-r4 was built by `make layout` from an empty build folder and judged by
-`signoff run`; the single clean-checkout `make signoff SIGNOFF_FLAGS=--record`
-has not been run to the end on it.
+On that run's layout every one of the project's own checks passes except
+the clock aims: check-final, scan-shift, reset-x, rc-correlation (wire C
+0.981 to 1.031 of the flow's, R equal), slack-correlation (worst loss
+20.6 ps) and check-views pass, and clock-aims fails with an insertion of
+341.1 ps at SS against 300 ps and a least SRAM advance of 45.9 ps at FF
+against 60 ps, which stand in `signoff/pending`. Both kit-setup results
+hold on this layout.
 
 The core outline is fixed at 340.416 x 226.800 um (die 344.736 x 231.120 um,
 79,675.4 um2), 3:2 from 56% starting utilization of the frozen netlist, as
@@ -47,45 +46,48 @@ integration needs are in [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-Figures come from run r4-release (commit 4ba0e83), sign-off of the layout of
-run close-r4 (commit ef12c11), unless the last column names another run.
-Release 1.0's figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
+Figures come from run r5-record (commit bb3ccad), the clean-checkout
+sign-off of the head's layout, unless the last column names another run.
+That layout is run eco-margin's, whose clock tree, placement and routing
+before the ECO are close-r4's. Release 1.0's figures are in
+[runs/release_1_0.rst](runs/release_1_0.rst).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Clock at SS, both modes | 900 MHz, setup met | met, +93.8 ps at SS (func), +6518.5 ps (shift) | r4-release, 4ba0e83 |
-| Hold at SS, TT and FF, both modes | met | met, +20.4 ps SS, +13.3 ps TT, +5.9 ps FF (func) | r4-release, 4ba0e83 |
-| Block hold margin (plan, Clock tree) | 6 ps at every corner | missed by 0.1 ps, +5.9 ps at FF (open); +7.8 ps with the ECO at 8 ps | r4-release, 4ba0e83; eco-margin, ef12c11 with that change |
-| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r4-release, 4ba0e83 |
-| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r4-release, 4ba0e83 |
-| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r4-release, 4ba0e83 |
-| Coverage of lines and branches | at least 90% | 99.86% and 98.94% | r4-release, 4ba0e83 |
-| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 and 18 (mutants check pass) | r4-release, 4ba0e83 |
-| Four streams over every channel, 25% gaps (R8) | recorded | 96.26 GB/s | r4-release, 4ba0e83 |
+| Clock at SS, both modes | 900 MHz, setup met | met, +93.8 ps at SS (func), +6518.5 ps (shift) | r5-record, bb3ccad |
+| Hold at SS, TT and FF, both modes | met | met, +20.4 ps SS, +13.3 ps TT, +7.8 ps FF (func) | r5-record, bb3ccad |
+| Block hold margin (plan, Clock tree) | 6 ps at every corner | met, +7.8 ps at FF | r5-record, bb3ccad |
+| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r5-record, bb3ccad |
+| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r5-record, bb3ccad |
+| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r5-record, bb3ccad |
+| Coverage of lines and branches | at least 90% | 99.86% and 98.94% | r5-record, bb3ccad |
+| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 and 18 (mutants check pass) | r5-record, bb3ccad |
+| Four streams over every channel, 25% gaps (R8) | recorded | 96.26 GB/s | r5-record, bb3ccad |
 | Protocol models | pass within five minutes each | pass, longest 169 s | `make model`, 88ddfb8 |
-| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,712 at synthesis, 137,815 routed | r4-release, 4ba0e83; close-r4 final report |
-| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r4-release, 4ba0e83 |
+| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,712 at synthesis, 137,943 routed | r5-record, bb3ccad, and its final report |
+| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r5-record, bb3ccad |
 | `QUEUE_DEPTH` | 6 to 12 | 6 | close-r3, 895d379 |
-| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.7% placed, 60.7% routed | close-r4, ef12c11 |
-| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | met, -7 ps | close-r4, ef12c11 |
-| SLVT share | at most 25% | 5.5% of the cells (check-final) | close-r4, ef12c11 |
-| Global-route overflow | 0 | 0 on every layer | close-r4, ef12c11 |
-| Router violations and DRC | 0 | 0: routing and drc checks pass | r4-release, 4ba0e83 |
-| Equivalence, LVS | pass | equiv pass, lvs pass | r4-release, 4ba0e83 |
-| Power at TT, workload activity | recorded | 137.4 mW | r4-release, 4ba0e83 |
-| Static IR drop | within 2% per rail | 1.30% VDD, 1.35% VSS (ir check pass) | r4-release, 4ba0e83 |
+| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.7% placed, 60.7% routed | r5-record, bb3ccad |
+| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | met, -7 ps | r5-record, bb3ccad |
+| SLVT share | at most 25% | 5.5% of the cells (check-final) | r5-record, bb3ccad |
+| Global-route overflow | 0 | 0 on every layer | r5-record, bb3ccad |
+| Router violations and DRC | 0 | 0: routing and drc checks pass | r5-record, bb3ccad |
+| Equivalence, LVS | pass | equiv pass, lvs pass | r5-record, bb3ccad |
+| Power at TT, workload activity | recorded | 137.4 mW | r5-record, bb3ccad |
+| Static IR drop | within 2% per rail | 1.30% VDD, 1.35% VSS (ir check pass) | r5-record, bb3ccad |
 | Flow's drop estimate against sign-off | within about 10% | 3% to 12% high on the routed layouts | base-ir and grid-trial, 2d36777 and 7d3353b |
-| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 13.9 ps at SS and 20.7 ps at FF by our report | r4-release, 4ba0e83; close-r4, ef12c11 |
-| Clock insertion at SS | aim under 300 ps | 341.2 ps (open) | close-r4, ef12c11 |
-| SRAM clock advance at FF | aim at least 60 ps | 46.0 ps (open) | close-r4, ef12c11 |
-| Wire R and C of M2 to M7 against extraction | within 5% | C 0.981 to 1.031 of the flow's, R within 0.1% (rc-correlation pass) | close-r4, ef12c11; also wirec2-trial |
-| Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | all within, worst loss 20.6 ps | close-r4, ef12c11 |
-| Scan shift through every chain, four-state reset | pass | pass | close-r4, ef12c11 |
-| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 0.16 ps optimistic and 11.09 ps pessimistic | r4-release, 4ba0e83; close-r4, ef12c11 |
-| Sign-off record | main figures within 2% of `runs/signoff.csv` | wire length 3.5% under run full3's (open) | r4-release, 4ba0e83 |
+| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 14.0 ps at SS and 20.7 ps at FF by our report | r5-record, bb3ccad |
+| Clock insertion at SS | aim under 300 ps | 341.1 ps (open) | r5-record, bb3ccad |
+| SRAM clock advance at FF | aim at least 60 ps | 45.9 ps (open) | r5-record, bb3ccad |
+| Wire R and C of M2 to M7 against extraction | within 5% | C 0.981 to 1.031 of the flow's, R within 0.1% (rc-correlation pass) | r5-record, bb3ccad; also close-r4 and wirec2-trial |
+| Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | all within, worst loss 20.6 ps (slack-correlation pass) | r5-record, bb3ccad |
+| Scan shift through every chain, four-state reset | pass | pass | r5-record, bb3ccad |
+| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 0.15 ps optimistic and 11.09 ps pessimistic | r5-record, bb3ccad |
+| Sign-off record | main figures within 2% of `runs/signoff.csv` | written by r5-record, which compares none; no run has compared it yet (open) | r5-record, bb3ccad |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a short
-record. [runs/clock_taps.rst](runs/clock_taps.rst) covers close-r4 and
+record. [runs/r5_record.rst](runs/r5_record.rst) covers the sign-off of the
+head's layout, [runs/clock_taps.rst](runs/clock_taps.rst) close-r4 and
 its clock tree trials, [runs/hold_margin.rst](runs/hold_margin.rst) close-r3
 and the ECO margin, and [runs/closure.rst](runs/closure.rst) the runs before
 them. The commit named is
@@ -94,25 +96,25 @@ the one the run was made from.
 ## What is open
 
 - The open items stand in `signoff/pending`, each with its figure and
-  attempts. The clock aims miss on close-r4: insertion 341.2 ps at SS against
-  300 ps, and the least SRAM advance 46.0 ps at FF against 60 ps, at the two
-  SRAMs of write buffer 3, whose clock pins lie at the far end of the east
-  SRAM tap's wire while their driving registers sit in the centre region
-  (runs/clock_taps.rst). Gate copies took the insertion to 316.9 ps on
-  close-r3's netlist, but cost more advance (run copies-trial). The block's
-  hold margin misses by 0.1 ps at FF; the ECO at 8 ps meets it (run
-  eco-margin, parasitics and slack checks only) and is to go into the flow
-  with new views and a full sign-off run.
-- The views check passes on close-r4, but its FF setup row at
-  `rp3_rsp_ready` (fall) reads 11.09 ps pessimistic against the 11.1 ps
-  allowed. The gap is the difference between the router's timer, which
-  writes the models, and OpenSTA on that port's path (doc/integration.rst,
-  Model against flat timing).
-- Sign-off's record check fails on close-r4, because `runs/signoff.csv`
-  still holds run full3's figures and close-r4's wires are 3.5% shorter. The
-  clean-checkout `make signoff SIGNOFF_FLAGS=--record` is to be run to the
-  end, alone on the machine, so that the file holds the figures of the
-  layout that is signed off; release 1.0's run of it was killed for memory.
+  attempts. The clock aims miss on the head's layout: insertion 341.1 ps at
+  SS against 300 ps, and the least SRAM advance 45.9 ps at FF against
+  60 ps, at the two SRAMs of write buffer 3, whose clock pins lie at the far
+  end of the east SRAM tap's wire while their driving registers sit in the
+  centre region. The clock branch report (`make clock-branches`) shows the
+  latest registers behind clock gates whose trees cross an SRAM pair (73 of
+  912 gates). Tree-stage trials on close-r4's placement cut the insertion
+  with gate copies (314.4 ps at the tree stage) or raised the advance with
+  placement regions for the SRAM drivers (78.2 ps), but none has yet met
+  both, and none was routed (runs/clock_taps.rst, Where the insertion and
+  the advance go).
+- The record in `runs/signoff.csv` is run r5-record's. No run has compared
+  it yet: the next `make signoff` (or `signoff run --release`) of this
+  layout does, and is to be run alone on the machine.
+- The views check passes, but its FF setup row at `rp3_rsp_ready` (fall)
+  reads 11.09 ps pessimistic against the 11.1 ps allowed. The gap is the
+  difference between the router's timer, which writes the models, and
+  OpenSTA on that port's path (doc/integration.rst, Model against flat
+  timing).
 - The flow's static drop estimate reads a fifth low on the placed design,
   which lacks the clock tree and the hold buffers, so a grid is judged after
   the clock tree.
