@@ -70,7 +70,7 @@ proc clock_path {inst pin} {
       error "clock_branches: [timer_name $driver] on the clock of [timer_name $inst] is no buffer or gate"
     }
     lappend path [list [timer_name $driver] [[$driver getMaster] getName] [um $x] [um $y] \
-      [arrival [get_pins [timer_name $driver]/$output] SS]]
+      [clock_arrival [get_pins [timer_name $driver]/$output] SS]]
     set net [[$driver findITerm $input] getNet]
   }
   return $path
@@ -81,7 +81,7 @@ set registers {}
 foreach inst [$block getInsts] {
   if {![string match $scan(flop_pattern) [[$inst getMaster] getName]]} continue
   set pin [get_pins [timer_name $inst]/$scan(clock_pin)]
-  dict set registers [timer_name $inst] [list $inst [arrival $pin SS] [arrival $pin FF]]
+  dict set registers [timer_name $inst] [list $inst [clock_arrival $pin SS] [clock_arrival $pin FF]]
 }
 if {[dict size $registers] == 0} {
   error "clock_branches: no registers found"
@@ -179,7 +179,7 @@ set least ""
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [timer_name $inst]
-  set own [arrival [get_pins $name/$clock(sram_pin)] FF]
+  set own [clock_arrival [get_pins $name/$clock(sram_pin)] FF]
   set earliest ""
   foreach cell [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] \
                   -startpoints_only -only_cells] {

@@ -34,7 +34,7 @@ puts $out [format "%-8s %10s %10s %10s %10s %10s %10s" corner registers mean ear
 foreach corner $design(corners) {
   set times {}
   dict for {name unused} $registers {
-    lappend times [arrival [get_pins $name/CLK] $corner]
+    lappend times [clock_arrival [get_pins $name/CLK] $corner]
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set early [expr {$mean - [tcl::mathfunc::min {*}$times]}]
@@ -66,8 +66,8 @@ set least_ff ""
 dict for {name drivers} $srams {
   set row [list $name [llength $drivers]]
   foreach corner $design(corners) {
-    set own [arrival [get_pins $name/$clock(sram_pin)] $corner]
-    set leads [lmap driver $drivers {expr {[arrival [get_pins $driver/CLK] $corner] - $own}}]
+    set own [clock_arrival [get_pins $name/$clock(sram_pin)] $corner]
+    set leads [lmap driver $drivers {expr {[clock_arrival [get_pins $driver/CLK] $corner] - $own}}]
     set least [tcl::mathfunc::min {*}$leads]
     lappend row $least [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
     if {$corner eq "FF" && ($least_ff eq "" || $least < $least_ff)} {

@@ -4,6 +4,7 @@
 
 source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
+source flow/lib/report.tcl
 
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
 set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
@@ -41,15 +42,4 @@ if {$routed} {
     }
   }
   estimate_parasitics -placement
-}
-
-# Rising arrival at a clock pin, midway between early and late
-proc arrival {pin corner} {
-  with_output_to_variable text {
-    report_arrival -scene $corner -digits 3 $pin
-  }
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "clock_stage: no rising clock arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
 }

@@ -196,11 +196,7 @@ proc tree_registers {net} {
 proc mean_arrival {registers corner} {
   set sum 0.0
   foreach name $registers {
-    with_output_to_variable text {
-      report_arrival -scene $corner -digits 3 [get_pins $name/$::scan(clock_pin)]
-    }
-    regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-    set sum [expr {$sum + ($early + $late) / 2.0}]
+    set sum [expr {$sum + [clock_arrival [get_pins $name/$::scan(clock_pin)] $corner]}]
   }
   return [expr {$sum / [llength $registers]}]
 }

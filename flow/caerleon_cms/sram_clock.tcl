@@ -4,16 +4,6 @@
 # the SRAM's inputs by at FF, with arrivals taken midway between early and
 # late, as for the port budgets.
 
-proc rise_arrival {pin corner} {
-  with_output_to_variable text {
-    report_arrival -scene $corner -digits 3 $pin
-  }
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "sram_clock: no rising arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
 # Registers that drive each SRAM
 set sram_drivers {}
 foreach inst $srams {
@@ -56,8 +46,8 @@ proc sram_advances {} {
   estimate_parasitics -placement
   set advances {}
   dict for {name pins} $sram_drivers {
-    set earliest [tcl::mathfunc::min {*}[lmap pin $pins {rise_arrival $pin FF}]]
-    dict set advances $name [expr {$earliest - [rise_arrival [get_pins $name/$clock(sram_pin)] FF]}]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $pins {clock_arrival $pin FF}]]
+    dict set advances $name [expr {$earliest - [clock_arrival [get_pins $name/$clock(sram_pin)] FF]}]
   }
   return $advances
 }

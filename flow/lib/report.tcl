@@ -126,3 +126,14 @@ proc count_violations {file} {
   close $in
   return $count
 }
+
+# Rising arrival at a clock pin in a corner, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 3 $pin
+  }
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] at $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
