@@ -419,6 +419,12 @@ bigbuf-trial is copies8-trial with the trees below the taps and gates built
 of BUFx12f, BUFx16f and BUFx24 alone: 5 ps more advance for 5 ps more
 insertion.
 
+On copies8-trial's tree a trial hook put a delay buffer ahead of each clock
+gate of the SRAM drivers whose lead fell short of the aim plus 20 ps, as
+long as the gate's latest register stayed under the block's latest at SS.
+It found 12 such gates with 2 to 10 ps of room each, against 23 to 26 ps
+for one BUFx2, and added none.
+
 Two more trials placed the design again from the scan database, with the
 gate copies of copies8-trial. In lane3-trial a placement region (inclusive,
 taken off again once placement is legal) held the 256 data registers of
