@@ -34,7 +34,17 @@ Sign-off::
 With ``--record`` the record check writes the figures and compares none, so
 this run does not show the record check passing; the next run without the
 flag compares with the file that it wrote, which is committed with this
-record. The run was made without ``--release``, so the release bars were not
+record. A partial run on the same build and checkout, ``signoff run
+signoff/caerleon_cms.toml --only size,placement,routing,goals,record -j 4``,
+compared the six figures that those checks measure with the committed
+file::
+
+    PASS  record       6 of 6 items passed, 0 s
+    figures: synth_cells=1.0271e+05 die_area_um2=79675 core_area_um2=77206 cell_area_um2=21749 wire_length_um=2.0126e+06
+
+Its goals check erred, because the bench figures that two goals read were
+left out of that run, so its verdict was SIGNOFF FAIL; it says nothing of
+the other thirteen recorded figures. The run was made without ``--release``, so the release bars were not
 applied. Run r4-release, on close-r4 with the ECO at the margin plus 1 ps,
 passed every check under them but the record.
 

@@ -83,7 +83,7 @@ before the ECO are close-r4's. Release 1.0's figures are in
 | Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | all within, worst loss 20.6 ps (slack-correlation pass) | r5-record, bb3ccad |
 | Scan shift through every chain, four-state reset | pass | pass | r5-record, bb3ccad |
 | Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 0.15 ps optimistic and 11.09 ps pessimistic | r5-record, bb3ccad |
-| Sign-off record | main figures within 2% of `runs/signoff.csv` | written by r5-record, which compares none; no run has compared it yet (open) | r5-record, bb3ccad |
+| Sign-off record | main figures within 2% of `runs/signoff.csv` | written by r5-record, which compares none; a partial run compared 6 of the 19 figures, wire length included, and passed; no full run has compared it yet (open) | r5-record, bb3ccad |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a short
 record. [runs/r5_record.rst](runs/r5_record.rst) covers the sign-off of the
@@ -107,9 +107,11 @@ the one the run was made from.
   placement regions for the SRAM drivers (78.2 ps), but none has yet met
   both, and none was routed (runs/clock_taps.rst, Where the insertion and
   the advance go).
-- The record in `runs/signoff.csv` is run r5-record's. No run has compared
-  it yet: the next `make signoff` (or `signoff run --release`) of this
-  layout does, and is to be run alone on the machine.
+- The record in `runs/signoff.csv` is run r5-record's. A partial run
+  compared six of its figures, the wire length among them, and the record
+  check passed on them; no full run has compared the rest yet. The next
+  `make signoff` (or `signoff run --release`) of this layout does, and is to
+  be run alone on the machine.
 - The views check passes, but its FF setup row at `rp3_rsp_ready` (fall)
   reads 11.09 ps pessimistic against the 11.1 ps allowed. The gap is the
   difference between the router's timer, which writes the models, and
