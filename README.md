@@ -29,7 +29,8 @@ which takes the two flags only apart, and the second, with `--record`, ran
 sign-off and the own checks on that build). The layout is run eco-margin's,
 rebuilt byte for byte, and meets the block's 6 ps hold margin at every
 corner (+7.8 ps at FF). The release bars were not applied in that run, and
-no run has yet compared the new record.
+only six of the new record's nineteen figures have been compared with it
+since (a partial run, which passed on them).
 
 On that run's layout every one of the project's own checks passes except
 the clock aims: check-final, scan-shift, reset-x, rc-correlation (wire C
