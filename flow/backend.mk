@@ -48,7 +48,7 @@ $(LAYOUT_DIR)/final.gds: scripts/merge_gds.py $(LAYOUT_DIR)/final.def
 # Clock report of a stage, each mode at SS and FF
 CLOCK_STAGE ?= 6_final
 CLOCK_MODES ?= func shift
-$(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE).rpt: scripts/clock_report.tcl scripts/clock_stage.tcl flow/lib/report.tcl $(LAYOUT_DIR)/$(CLOCK_STAGE).odb \
+$(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE).rpt: scripts/clock_report.tcl scripts/clock_stage.tcl scripts/port_registers.tcl flow/lib/report.tcl $(LAYOUT_DIR)/$(CLOCK_STAGE).odb \
     $(addprefix constraints/,$(addsuffix .sdc,$(CLOCK_MODES)))
 	for mode in $(CLOCK_MODES); do \
 	    $(LAYOUT_ENV) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$$mode $(PNR) -exit scripts/clock_report.tcl \
@@ -60,7 +60,7 @@ $(LAYOUT_DIR)/reports/clock_$(CLOCK_STAGE).rpt: scripts/clock_report.tcl scripts
 # Where the clock arrivals of a stage come from (func mode): the latest
 # registers and their clock, gates whose registers lie in more than one logic
 # column, and each SRAM's earliest driving register
-$(LAYOUT_DIR)/reports/clock_branches_$(CLOCK_STAGE)_func.rpt: scripts/clock_branches.tcl scripts/clock_stage.tcl flow/lib/report.tcl \
+$(LAYOUT_DIR)/reports/clock_branches_$(CLOCK_STAGE)_func.rpt: scripts/clock_branches.tcl scripts/clock_stage.tcl scripts/port_registers.tcl flow/lib/report.tcl \
     $(LAYOUT_DIR)/$(CLOCK_STAGE).odb constraints/func.sdc
 	$(LAYOUT_ENV) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=func $(PNR) -exit scripts/clock_branches.tcl \
 	    > $(LAYOUT_DIR)/clock_branches_$(CLOCK_STAGE).log 2>&1 || { tail -20 $(LAYOUT_DIR)/clock_branches_$(CLOCK_STAGE).log; exit 1; }

@@ -176,15 +176,10 @@ puts $out ""
 puts $out "Earliest driving register of each SRAM at FF"
 puts $out [format "  %-28s %8s %-56s %8s %8s" sram clock_FF "earliest driver" FF lead]
 set least ""
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set name [timer_name $inst]
+dict for {name drivers} [sram_drivers] {
   set own [clock_arrival [get_pins $name/$clock(sram_pin)] FF]
   set earliest ""
-  foreach cell [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] \
-                  -startpoints_only -only_cells] {
-    set driver [get_full_name $cell]
-    if {![dict exists $registers $driver]} continue
+  foreach driver $drivers {
     set ff [lindex [dict get $registers $driver] 2]
     if {$earliest eq "" || $ff < [lindex $earliest 1]} {
       set earliest [list $driver $ff]
@@ -196,7 +191,7 @@ foreach inst [$block getInsts] {
   lassign $earliest driver ff
   puts $out [format "  %-28s %8.1f %-56s %8.1f %8.1f" $name $own $driver $ff [expr {$ff - $own}]]
   if {$least eq "" || $ff - $own < [lindex $least 2]} {
-    set least [list $name $driver [expr {$ff - $own}] $inst]
+    set least [list $name $driver [expr {$ff - $own}] [$block findInst $name]]
   }
 }
 lassign $least sram driver lead sram_inst

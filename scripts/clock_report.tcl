@@ -4,27 +4,13 @@
 source scripts/clock_stage.tcl
 
 # Port registers
-source scripts/port_registers.tcl
 set registers [port_registers clk_core]
 if {[dict size $registers] == 0} {
   error "clock_report: no port registers found"
 }
 
 # SRAMs and the registers that drive them
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set name [$inst getName]
-    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-    set drivers {}
-    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
-      if {[is_register $cell]} {
-        lappend drivers [get_full_name $cell]
-      }
-    }
-    dict set srams $name $drivers
-  }
-}
+set srams [sram_drivers]
 
 file mkdir $design(out)/reports
 set out [open $design(out)/reports/clock_${stage}_$mode.rpt w]

@@ -5,6 +5,7 @@
 source $::env(BLOCK_DIR)/setup.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
+source scripts/port_registers.tcl
 
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
 set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
@@ -42,4 +43,23 @@ if {$routed} {
     }
   }
   estimate_parasitics -placement
+}
+
+# Each SRAM with the registers that drive its inputs, as a dict of names
+proc sram_drivers {} {
+  set srams {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set name [$inst getName]
+      set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+      set drivers {}
+      foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+        if {[is_register $cell]} {
+          lappend drivers [get_full_name $cell]
+        }
+      }
+      dict set srams $name $drivers
+    }
+  }
+  return $srams
 }
