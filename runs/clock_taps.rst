@@ -445,7 +445,13 @@ close-r4's placement; after the tree stage's repair it read +82 ps and
 +53 ps (+70 ps in copies8-trial).
 
 None of these trials was routed; on the earlier layouts routing took 9 to
-26 ps of advance against the tree stage. The ways seen so far trade the two
+26 ps of advance against the tree stage.
+
+.. figure:: pictures/lanes03_trial.png
+
+   Run lanes03-trial, the placement with the regions for lanes 0 and 3 of
+   the request crossbar beside write buffers 0 and 3 (``flow/stages/picture.tcl``
+   on its 3_place.def). The ways seen so far trade the two
 aims against each other, through the SRAM clocks' fixed place behind the
 centre buffers and through the depth of the latest tap's tree, which the
 tap balance passes on to every other tap.
