@@ -404,11 +404,14 @@ on the final database with its SPEF gives +20.5 ps at SS, +13.3 ps at TT and
 +7.8 ps at FF (the ``sdc_func`` step of ``make views``, in its log).
 OpenSTA reading the same SDC with the final netlist and SPEF of the views
 (the views check's read-back, at SS) gives +93.8 ps of setup and +20.4 ps of
-hold. On close-r4 a read at FF, which came within 1.2 ps of sign-off on
-close-r3, had given +4.2 ps, 3 ps under the router's figure; it was not
-repeated on r5-record, since the hand-off SDC names the SS library for its
-driving cells and a session with the FF library alone stops on it. Sign-off
-reads +7.8 ps at FF.
+hold. The hand-off SDCs of r5-record named the SS library for their driving
+cells, so a session with the FF libraries alone stopped on them (STA-0115).
+The views step now writes the driving cells without a
+library, and the views check reads each hand-off SDC at SS and at FF, each
+corner's libraries alone. On r5-record's final database that read gives
++7.9 ps of hold at FF in both modes and +308.9 ps of setup in the functional
+mode; sign-off reads +7.8 ps at FF. On close-r4 the same kind of read at FF
+had given +4.2 ps, 3 ps under the router's figure.
 
 A top that times the block flat reads hold inside it a few picoseconds
 worse than sign-off does. By the plan's figure that leaves about 1.6 to

@@ -66,17 +66,22 @@ $(VIEWS_CHECK_DIR)/model_%.txt: scripts/views_timing.tcl $(BLOCK_DIR)/views_port
     $(VIEWS_DIR)/$(TOP)_model.sdc
 	$(call time_view,model,$(shell echo $* | tr a-z A-Z),$@)
 
-# Each hand-off SDC read back in OpenROAD on the final netlist, at SS
-$(VIEWS_CHECK_DIR)/sdc_%.txt: scripts/views_sdc.tcl $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEWS_DIR)/$(TOP).v \
+# Each hand-off SDC read back in OpenROAD on the final netlist, at SS and at
+# FF, each corner with its own libraries alone, as a top may read it
+define sdc_read
+$(VIEWS_CHECK_DIR)/sdc_$(1)_$(2).txt: scripts/views_sdc.tcl $(VIEWS_DIR)/$(TOP)_$(1).sdc $(VIEWS_DIR)/$(TOP).v \
     $(VIEWS_DIR)/$(TOP).spef
 	mkdir -p $(VIEWS_CHECK_DIR)
-	$(VIEWS_CHECK_ENV) VIEWS_MODE=$* VIEWS_CORNER=SS VIEWS_TABLE=$@ $(OPENROAD) -no_init -threads 1 -exit scripts/views_sdc.tcl \
-	    > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
+	$(VIEWS_CHECK_ENV) VIEWS_MODE=$(1) VIEWS_CORNER=$(shell echo $(2) | tr a-z A-Z) VIEWS_TABLE=$$@ \
+	    $(OPENROAD) -no_init -threads 1 -exit scripts/views_sdc.tcl > $$(basename $$@).log 2>&1 \
+	    || (tail -20 $$(basename $$@).log; exit 1)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(eval $(call sdc_read,$(mode),$(corner)))))
 
 VIEWS_CHECK_INPUTS = scripts/check_views.py $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
                      $(addprefix $(VIEWS_DIR)/$(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
                      $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).txt) \
-                     $(foreach mode,$(VIEW_MODES),$(VIEWS_CHECK_DIR)/sdc_$(mode).txt)
+                     $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/sdc_$(mode)_$(corner).txt))
 check_views = python3 scripts/check_views.py check --views $(VIEWS_DIR) --top $(TOP) $(VIEWS_GROUP_ARGS) --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
               --corners $(VIEW_CHECK_CORNERS) --lib-corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --flat-dir $(VIEWS_CHECK_DIR) $(1)
 

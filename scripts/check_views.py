@@ -327,29 +327,31 @@ def read_back(openroad, tech_lef, lef, libs, work_dir, pin_count):
     return status
 
 
-# Hand-off SDCs read back on the final netlist
+# Hand-off SDCs read back on the final netlist, each at every checked corner
 
-def check_sdc(check_dir, modes):
+def check_sdc(check_dir, modes, corners):
     status = 0
     for mode in modes:
-        log_path = os.path.join(check_dir, 'sdc_%s.log' % mode)
-        table_path = os.path.join(check_dir, 'sdc_%s.txt' % mode)
-        if not os.path.exists(table_path):
-            status |= fail('sdc %s: no slack table %s' % (mode, table_path))
-            continue
-        with open(log_path) as log:
-            for line in log:
-                # The kit's own libraries warn of their output pin groups.
-                if re.search(r'WARNING|ERROR|^Error', line) and '/platforms/asap7/lib/' not in line:
-                    status |= fail('sdc %s: %s' % (mode, line.strip()))
-        with open(table_path) as table:
-            lines = table.read().splitlines()
-        figures = dict((words[2], float(words[3])) for words in (line.split() for line in lines[1:]) if len(words) == 4)
-        if set(figures) != {'setup_wns', 'hold_wns'}:
-            status |= fail('sdc %s: unread slack table %s' % (mode, table_path))
-            continue
-        print('sdc %s: read back on the final netlist, %s, worst setup slack %.1f ps, worst hold slack %.1f ps'
-              % (mode, lines[0].lstrip('# '), figures['setup_wns'], figures['hold_wns']))
+        for corner in corners:
+            name = '%s_%s' % (mode, corner)
+            log_path = os.path.join(check_dir, 'sdc_%s.log' % name)
+            table_path = os.path.join(check_dir, 'sdc_%s.txt' % name)
+            if not os.path.exists(table_path):
+                status |= fail('sdc %s %s: no slack table %s' % (mode, corner, table_path))
+                continue
+            with open(log_path) as log:
+                for line in log:
+                    # The kit's own libraries warn of their output pin groups.
+                    if re.search(r'WARNING|ERROR|^Error', line) and '/platforms/asap7/lib/' not in line:
+                        status |= fail('sdc %s %s: %s' % (mode, corner, line.strip()))
+            with open(table_path) as table:
+                lines = table.read().splitlines()
+            figures = dict((words[2], float(words[3])) for words in (line.split() for line in lines[1:]) if len(words) == 4)
+            if set(figures) != {'setup_wns', 'hold_wns'}:
+                status |= fail('sdc %s %s: unread slack table %s' % (mode, corner, table_path))
+                continue
+            print('sdc %s: read back on the final netlist, %s, worst setup slack %.1f ps, worst hold slack %.1f ps'
+                  % (mode, lines[0].lstrip('# '), figures['setup_wns'], figures['hold_wns']))
     return status
 
 
@@ -532,7 +534,7 @@ def main():
         status |= lib_status
     status |= read_back(args.openroad, args.tech_lef, os.path.join(args.views, '%s.lef' % TOP),
                         [models[corner] for corner in args.lib_corners], args.check_dir, len(ports) + 2)
-    status |= check_sdc(args.flat_dir or args.check_dir, args.modes)
+    status |= check_sdc(args.flat_dir or args.check_dir, args.modes, args.corners)
     status |= compare(args.corners, args.flat_dir or args.check_dir, args.check_dir, latencies, args.optimistic)
     print('check_views: %s' % ('FAIL' if status else 'PASS'))
     return 1 if status else 0

@@ -212,12 +212,18 @@ switch -glob -- $views(step) {
         [sta::worst_slack -max -scene $name] [sta::worst_slack -min -scene $name]]
     }
 
-    # Each library corner repeats the SRAM's derates: one copy of each line
+    # Each library corner repeats the SRAM's derates: one copy of each line.
+    # The writer names the driving cells' library of the first corner; without
+    # it the cell is found in whichever corner's libraries the top reads, so
+    # that a session with the fast libraries alone reads the file too.
     set path $views(dir)/$design(top)_$mode.sdc
     write_sdc $path
     set in [open $path]
     set lines {}
     foreach line [split [string trimright [read $in] \n] \n] {
+      if {[string match "set_driving_cell *" $line]} {
+        regsub { -library \S+} $line {} line
+      }
       if {![info exists seen($line)] || [string match "#*" $line]} {
         lappend lines $line
         set seen($line) 1

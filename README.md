@@ -173,7 +173,7 @@ of them fails:
 | `reset-x` | no control output unknown after reset, four-state, on the final netlist (`reset-x-rtl` on the RTL) | `reset-x-fault` |
 | `rc-correlation` | wire R and C of M2 to M7 against the block's extraction as sign-off runs it (OpenROAD's extractor), within 5% | `rc-correlation-fault` |
 | `slack-correlation` | post-route extracted slack of the 1,000 worst endpoints against post-CTS slack, within the stage margin | `slack-correlation-fault` |
-| `check-views` | the views read back, pins against the netlist, the hand-off SDCs on the final netlist, and the timing models against flat timing at SS and FF | `check-views-fault` (one setup arc 10 ps off) |
+| `check-views` | the views read back, pins against the netlist, the hand-off SDCs on the final netlist at SS and at FF (each with its own libraries alone), and the timing models against flat timing at SS and FF | `check-views-fault` (one setup arc 10 ps off) |
 
 `make clock-branches CLOCK_STAGE=4_cts` (or of any stage, 6_final by
 default) reports where the clock arrivals come from: the latest registers at
