@@ -843,6 +843,10 @@ stages source every hook without condition.
    * - ``views_ports.tcl``
      - views check
      - The ports that the views check times flat and through the models
+   * - ``floorplan_targets.tcl``
+     - floorplan check
+     - SRAM columns and pairs, pin groups with their edges and order, and the
+       pins at the middle of an edge, stated from the plan
 
 The top Makefile also names what the fault checks break, because those
 names are the block's own. They are the unit whose registers ``make
@@ -873,11 +877,15 @@ from ``BLOCK_DIR`` too. ``scripts/merge_gds.py`` takes the top cell and the
 macros whose layouts the GDS leaves out from the Makefile (``TOP`` and
 ``MACRO_CELLS``), ``scripts/check_views.py`` the top and the interfaces of
 the ports (``VIEWS_GROUP_ARGS``), and ``scripts/views_timing.tcl`` the ports
-that the views check times from the block's ``views_ports.tcl``. Two are
-still written for this block: ``scripts/check_floorplan.tcl`` names the
-pins, the chain count and the SLVT cap, and ``scripts/ir_estimate.tcl``,
-which the review stage sources, the supply layers of the bumps. A tile with
-other pins needs its own versions of these two.
+that the views check times from the block's ``views_ports.tcl``.
+``scripts/check_floorplan.tcl`` takes the SRAM columns and pairs, the pin
+groups with their edges and order, and the pins at the middle of an edge
+from the block's ``floorplan_targets.tcl``, and the SLVT cap from its
+``track_usage.tcl``. ``scripts/ir_estimate.tcl``, which the review stage
+sources, takes the power layers and the landing layer (the top one) from the
+kit settings. Both gave the same results on r5-record's placed and final
+databases as before the change (the floorplan check's verdicts and figures,
+and the drop estimate's reports byte for byte).
 
 We checked the change (commit bb23e1a) by building the layout again from kit
 setup to GDS at the Makefile's thread counts and comparing every output with

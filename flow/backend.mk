@@ -86,7 +86,7 @@ layout: gds picture-final clock-report
 
 # The floorplan, pin, scan, SLVT and layer checks on the final database
 .PHONY: check-final
-check-final: $(LAYOUT_DIR)/6_final.odb scripts/check_floorplan.tcl
+check-final: $(LAYOUT_DIR)/6_final.odb scripts/check_floorplan.tcl $(FLOORPLAN_TARGETS)
 	$(LAYOUT_ENV) CHECK_STAGE=6_final $(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_final.log 2>&1; \
 	    status=$$?; grep -E "^(ok|FAIL|check_floorplan)" $(LAYOUT_DIR)/check_final.log || tail -20 $(LAYOUT_DIR)/check_final.log; \
 	    exit $$status

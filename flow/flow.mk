@@ -95,14 +95,16 @@ picture: $(LAYOUT_DIR)/3_place.png
 # match, which it must fail. The top Makefile gives the case that moves the
 # pin (FLOORPLAN_FAULT) and the pin's name (FLOORPLAN_FAULT_PIN).
 FLOORPLAN_FAULT_SLVT = tests/cases/check_floorplan_slvt_chains.tcl
+# The block's targets that the floorplan check reads besides its settings
+FLOORPLAN_TARGETS = $(BLOCK_DIR)/floorplan_targets.tcl $(BLOCK_DIR)/track_usage.tcl
 
 .PHONY: check-floorplan check-floorplan-fault
-check-floorplan: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl
+check-floorplan: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl $(FLOORPLAN_TARGETS)
 	$(LAYOUT_ENV) $(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E "^(ok|FAIL|check_floorplan)" $(LAYOUT_DIR)/check_floorplan.log || tail -20 $(LAYOUT_DIR)/check_floorplan.log; \
 	    exit $$status
 
-check-floorplan-fault: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl $(FLOORPLAN_FAULT) $(FLOORPLAN_FAULT_SLVT)
+check-floorplan-fault: $(LAYOUT_DIR)/3_place.odb scripts/check_floorplan.tcl $(FLOORPLAN_TARGETS) $(FLOORPLAN_FAULT) $(FLOORPLAN_FAULT_SLVT)
 	$(LAYOUT_ENV) CHECK_CASE=$(FLOORPLAN_FAULT) $(PNR) -exit scripts/check_floorplan.tcl \
 	    > $(LAYOUT_DIR)/check_floorplan_fault.log 2>&1; \
 	    status=$$?; grep -E "^(FAIL|check_floorplan)" $(LAYOUT_DIR)/check_floorplan_fault.log; \

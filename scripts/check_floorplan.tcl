@@ -1,6 +1,10 @@
-# Holds the placed caerleon_cms to its floorplan, pin and scan targets
+# Holds a placed or final block to its floorplan, pin and scan targets: the
+# block's settings (setup.tcl), its floorplan targets (floorplan_targets.tcl)
+# and its SLVT cap for kit setup (track_usage.tcl)
 
 source $::env(BLOCK_DIR)/setup.tcl
+source $::env(BLOCK_DIR)/floorplan_targets.tcl
+source $::env(BLOCK_DIR)/track_usage.tcl
 
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place"}]
 read_db $design(out)/$stage.odb
@@ -55,10 +59,10 @@ verdict aspect [expr {abs($aspect - $floorplan(aspect)) < 0.01}] \
 # Column i holds slice i's stack, north to south in the order of the setup.
 set columns {}
 set ok 1
-set detail "16 SRAMs in four stacks"
-for {set i 0} {$i < 4} {incr i} {
+set detail "[llength $srams] SRAMs in $targets(sram_columns) stacks"
+for {set i 0} {$i < $targets(sram_columns)} {incr i} {
   set last_y ""
-  foreach pattern $floorplan(stack) gap [list 0 $floorplan(stack_gap) $floorplan(channel) $floorplan(stack_gap)] {
+  foreach pattern $floorplan(stack) gap $targets(stack_gaps) {
     set pattern [format $pattern $i]
     set matches [lsearch -all -inline -glob [lmap inst $srams {$inst getName}] $pattern]
     if {[llength $matches] != 1} {
@@ -95,7 +99,11 @@ dict for {i xs} $columns {
   lappend order [list $i [lindex $xs 0]]
 }
 set order [lmap entry [lsort -integer -index 1 $order] {lindex $entry 0}]
-verdict column_order [expr {$ok && $order eq {0 1 2 3}}] "columns west to east: $order"
+set expected {}
+for {set i 0} {$i < $targets(sram_columns)} {incr i} {
+  lappend expected $i
+}
+verdict column_order [expr {$ok && $order eq $expected}] "columns west to east: $order"
 
 # Blockages
 # Each SRAM pair has one blockage over its outline, the pin-side strips and
@@ -104,11 +112,17 @@ set blockages {}
 foreach blockage [$block getBlockages] {
   lappend blockages [$blockage getBBox]
 }
-set ok [expr {[llength $blockages] >= 2}]
+set ok [expr {[llength $blockages] >= [llength $targets(sram_pairs)]}]
 set detail "[llength $blockages] blockages"
-foreach i {0 2} {
-  set x0 [expr {[tcl::mathfunc::min {*}[dict get $columns $i] {*}[dict get $columns [expr {$i + 1}]]]}]
-  set x1 [expr {[tcl::mathfunc::max {*}[dict get $columns $i] {*}[dict get $columns [expr {$i + 1}]]] + [[[lindex $srams 0] getMaster] getWidth]}]
+foreach pair $targets(sram_pairs) {
+  lassign $pair i j
+  if {![dict exists $columns $i] || ![dict exists $columns $j]} {
+    set ok 0
+    set detail "SRAM pair $i and $j has a column missing"
+    continue
+  }
+  set x0 [expr {[tcl::mathfunc::min {*}[dict get $columns $i] {*}[dict get $columns $j]]}]
+  set x1 [expr {[tcl::mathfunc::max {*}[dict get $columns $i] {*}[dict get $columns $j]] + [[[lindex $srams 0] getMaster] getWidth]}]
   set keepout [expr {round($floorplan(pin_keepout) * $dbu)}]
   set covered 0
   foreach box $blockages {
@@ -119,7 +133,7 @@ foreach i {0 2} {
   }
   if {!$covered} {
     set ok 0
-    set detail "no blockage covers SRAM pair [expr {$i / 2}] with its pin-side strips"
+    set detail "no blockage covers SRAM columns $i and $j with their pin-side strips"
   }
 }
 verdict blockages $ok $detail
@@ -158,16 +172,23 @@ proc pin_place {name} {
   return [list inside 0 none]
 }
 
+# The kit's vertical layers reach the north and south edges, its horizontal
+# ones the west and east edges.
 set edge_layers {bottom {M3 M5 M7} top {M3 M5 M7} left {M4 M6} right {M4 M6}}
-set groups {}
-foreach prefix {rp0 rp1 rp2 rp3 ch0 ch1 ch2 ch3} {
-  dict set groups $prefix [expr {[string match rp* $prefix] ? "bottom" : "top"}]
+set groups $targets(pin_sides)
+
+# The group of a port: the longest group name that it equals or starts with,
+# followed by an underscore or a bit index
+proc pin_group {name} {
+  set found ""
+  foreach group [dict keys $::groups] {
+    set base [regsub {\[[0-9]+\]$} $name {}]
+    if {($base eq $group || [string match "${group}_*" $name]) && [string length $group] > [string length $found]} {
+      set found $group
+    }
+  }
+  return $found
 }
-dict set groups scan_in left
-dict set groups scan_en left
-dict set groups scan_out right
-dict set groups clk_core bottom
-dict set groups rst_n bottom
 
 set misplaced {}
 set spans {}
@@ -175,15 +196,9 @@ set buses {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  regexp {^([a-z]+[0-9]?)} $name -> prefix
-  if {[string match scan_* $name]} {
-    regexp {^(scan_[a-z]+)} $name -> prefix
-  }
-  if {![dict exists $groups $prefix]} {
-    set prefix $name
-  }
+  set prefix [pin_group $name]
   lassign [pin_place $name] edge position layer
-  if {![dict exists $groups $prefix] || $edge ne [dict get $groups $prefix] ||
+  if {$prefix eq "" || $edge ne [dict get $groups $prefix] ||
       $layer ni [dict get $edge_layers $edge]} {
     lappend misplaced "$name ($edge $layer)"
     continue
@@ -197,14 +212,19 @@ verdict pin_sides [expr {[llength $misplaced] == 0}] \
   "[llength $misplaced] pins off their edge or layer [lrange $misplaced 0 4]"
 
 set ok 1
-set detail "ports p0 to p3 and channels c0 to c3 west to east"
-foreach kind {rp ch} {
-  for {set i 0} {$i < 3} {incr i} {
-    set west [tcl::mathfunc::max {*}[dict get $spans $kind$i]]
-    set east [tcl::mathfunc::min {*}[dict get $spans $kind[expr {$i + 1}]]]
+set detail "[join [lmap row $targets(pin_rows) {format "%s to %s" [lindex $row 0] [lindex $row end]}] " and "] west to east"
+foreach row $targets(pin_rows) {
+  foreach west_group [lrange $row 0 end-1] east_group [lrange $row 1 end] {
+    if {![dict exists $spans $west_group] || ![dict exists $spans $east_group]} {
+      set ok 0
+      set detail "no pins of $west_group or $east_group on their edge"
+      continue
+    }
+    set west [tcl::mathfunc::max {*}[dict get $spans $west_group]]
+    set east [tcl::mathfunc::min {*}[dict get $spans $east_group]]
     if {$west >= $east} {
       set ok 0
-      set detail "$kind$i reaches past the start of $kind[expr {$i + 1}]"
+      set detail "$west_group reaches past the start of $east_group"
     }
   }
 }
@@ -217,24 +237,25 @@ dict for {bus bits} $buses {
 }
 verdict pin_order $ok $detail
 
+lassign $targets(centre_between) west_group east_group
 set ok 1
-set detail "clk_core and rst_n between p1 and p2"
-set rp1_east [tcl::mathfunc::max {*}[dict get $spans rp1]]
-set rp2_west [tcl::mathfunc::min {*}[dict get $spans rp2]]
+set detail "[join $targets(centre_pins) " and "] between $west_group and $east_group"
 set middle [$die xCenter]
-foreach name {clk_core rst_n} {
-  if {![dict exists $spans $name]} {
+foreach name $targets(centre_pins) {
+  if {![dict exists $spans $name] || ![dict exists $spans $west_group] || ![dict exists $spans $east_group]} {
     set ok 0
-    set detail "$name is not on the south edge"
+    set detail "$name, $west_group or $east_group is not on its edge"
     continue
   }
+  set west [tcl::mathfunc::max {*}[dict get $spans $west_group]]
+  set east [tcl::mathfunc::min {*}[dict get $spans $east_group]]
   set x [dict get $spans $name]
-  if {$x <= $rp1_east || $x >= $rp2_west || abs($x - $middle) > $floorplan(centre_gap) * $dbu} {
+  if {$x <= $west || $x >= $east || abs($x - $middle) > $floorplan(centre_gap) * $dbu} {
     set ok 0
-    set detail [format "%s at x = %.3f um, not between p1 and p2 at the middle" $name [microns $x]]
+    set detail [format "%s at x = %.3f um, not between %s and %s at the middle" $name [microns $x] $west_group $east_group]
   }
 }
-verdict clock_reset_pins $ok $detail
+verdict centre_pins $ok $detail
 
 # Scan flops
 # Every flop is a scan flop once the swap has run. Repair may have sized the
@@ -287,8 +308,8 @@ if {$ok} {
 verdict scan_chains $ok $detail
 
 # SLVT share
-# Of the cells that carry logic, tap and fill cells aside, at most a quarter
-# are SLVT.
+# Of the cells that carry logic, tap and fill cells aside, at most the block's
+# SLVT cap are SLVT.
 set logic_cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
@@ -300,8 +321,8 @@ foreach inst [$block getInsts] {
   }
 }
 set slvt_share [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]
-verdict slvt_share [expr {$slvt_share <= 25.0}] \
-  [format "%d of %d cells SLVT, %.1f%%" $slvt_cells $logic_cells $slvt_share]
+verdict slvt_share [expr {$slvt_share <= $slvt_cap_pct}] \
+  [format "%d of %d cells SLVT, %.1f%%, cap %s%%" $slvt_cells $logic_cells $slvt_share $slvt_cap_pct]
 
 # Routing layers
 # Signals stay on M1 to M7, and M8 and M9 carry the supplies alone.

@@ -176,15 +176,20 @@ if {[info exists ::env(IR_POWER_TABLE)]} {
 }
 
 # Grid resistance
-# Sign-off takes the kit's correlated wire resistance of M1 to M7 from its
-# setRC.tcl, which is higher than the extraction rules' by the vias that it
-# folds in (2.25 times on M1). M8 and M9, which setRC.tcl leaves out, keep the
-# rules' values from the kit settings. The capacitance stays, so the timing
-# and power estimates are unchanged.
-foreach layer {M8 M9} {
+# Sign-off takes the kit's correlated wire resistance of the signal layers from
+# its setRC.tcl, which is higher than the extraction rules' by the vias that it
+# folds in (2.25 times on M1). The power layers above them, which setRC.tcl
+# leaves out, keep the rules' values from the kit settings. The capacitance
+# stays, so the timing and power estimates are unchanged.
+foreach layer $::kit_power_layers {
   if {![dict exists $::kit_layer_rc $layer]} {
     error "ir_estimate: the kit settings give $layer no resistance"
   }
+}
+# The landings feed the top power layer.
+set landing_layer [lindex $::kit_power_layers end]
+if {$landing_layer eq ""} {
+  error "ir_estimate: the kit settings name no power layer"
 }
 set correlated {}
 set channel [open $kit(platform)/setRC.tcl]
@@ -205,7 +210,7 @@ foreach {layer values} $::kit_layer_rc {
 # Sources
 # Each rail is fed at bump landings one pitch apart in both directions, the
 # ground landings half a pitch off the supply ones. A landing feeds the
-# nearest M9 strap of its rail at five points across its footprint, each
+# nearest strap of its rail on the landing layer at five points across its footprint, each
 # point a square as wide as the strap, as sign-off models its sources.
 set_pdnsim_net_voltage -net $design(power) -voltage $review(supply)
 set_pdnsim_net_voltage -net $design(ground) -voltage 0
@@ -218,7 +223,7 @@ foreach net [list $design(power) $design(ground)] {
   set straps {}
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $landing_layer} {
         dict set straps [$box xCenter] [expr {[$box xMax] - [$box xMin]}]
       }
     }
@@ -238,7 +243,7 @@ foreach net [list $design(power) $design(ground)] {
     for {set y [expr {[$core yMin] + $pitch / 4 + $shift}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
       for {set step -2} {$step <= 2} {incr step} {
         set point_y [expr {double($y) / $dbu + $step * $review(bump_size) / 4.0}]
-        lappend points [format {["M9", %.3f, %.3f]} [expr {double($nearest) / $dbu}] $point_y]
+        lappend points [format {["%s", %.3f, %.3f]} $landing_layer [expr {double($nearest) / $dbu}] $point_y]
         puts $sources [format "%.3f, %.3f, %.3f, %.3f" [expr {double($nearest) / $dbu}] $point_y $width $volts]
       }
     }
