@@ -36,7 +36,7 @@ scan-shift-fault-%:
 # Reset
 # The synthesized netlist by default. reset-x-rtl runs the same testbench on
 # the RTL.
-RESET_NETLIST ?= $(SYNTH_DIR)/caerleon_cms.v
+RESET_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 RESET_X_DIR ?= $(BUILD_DIR)/reset_x
 RESET_FAULT_PORT ?= ch1_dn_frame
 RESET_CYCLES ?= 8

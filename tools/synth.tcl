@@ -1,9 +1,9 @@
-# Synthesis of caerleon_cms for the layout flow
+# Synthesis of a block for the layout flow
 #
-# gatesyn tools/synth.tcl OUT_DIR KIT_TCL SDC THREADS RTL_FILES..
+# gatesyn tools/synth.tcl TOP OUT_DIR KIT_TCL SDC THREADS RTL_FILES..
 
-lassign $argv out_dir kit_file sdc_file threads
-set rtl_files [lrange $argv 4 end]
+lassign $argv top out_dir kit_file sdc_file threads
+set rtl_files [lrange $argv 5 end]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 file mkdir $out_dir
@@ -29,7 +29,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top caerleon_cms {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Pin registers stay on the free-running clock, so that every port register
@@ -53,12 +53,12 @@ report_results
 report_cell_usage > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_wns > $out_dir/wns.txt
-write_netlist $out_dir/caerleon_cms.gates.v
+write_netlist $out_dir/$top.gates.v
 
 # Test enables
 # Synthesis ties the test enable of the gates it adds to 0. We move each to
 # scan_en, as the RTL's own gates have it, and drop tie cells left unread.
-set netlist [open $out_dir/caerleon_cms.gates.v r]
+set netlist [open $out_dir/$top.gates.v r]
 set lines [split [read $netlist] \n]
 close $netlist
 
@@ -110,7 +110,7 @@ foreach line $patched {
     lappend final $line
 }
 
-set netlist [open $out_dir/caerleon_cms.v w]
+set netlist [open $out_dir/$top.v w]
 puts -nonewline $netlist [join $final \n]
 close $netlist
 puts "test enables moved to scan_en: $moved"

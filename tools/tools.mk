@@ -20,15 +20,15 @@ SYNTH_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap
               $(LIB_DIR)/fakeram7_64x256.lib
 
 # Synthesis
-$(SYNTH_DIR)/caerleon_cms.v: tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/ports.tcl $(KIT_DIR)/kit.tcl
+$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/ports.tcl $(KIT_DIR)/kit.tcl
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(KIT_DIR)/kit.tcl constraints/func.sdc $(THREADS) $(RTL_FILES) \
+	$(GATESYN) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(KIT_DIR)/kit.tcl constraints/func.sdc $(THREADS) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "^(cells|registers|worst slack|total negative slack)|FLOW-04[02]" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cell_counts.txt
 
 .PHONY: synth
-synth: $(SYNTH_DIR)/caerleon_cms.v
+synth: $(SYNTH_DIR)/$(TOP).v
 
 # Equivalence of the synthesized netlist against the RTL. eqcheck refuses
 # paths through a symbolic link and inputs in its own folder, so it runs in the
@@ -36,14 +36,14 @@ synth: $(SYNTH_DIR)/caerleon_cms.v
 EQCHECK_REAL = $(realpath $(BUILD_DIR))/$(notdir $(EQCHECK_DIR))
 
 .PHONY: equivalence
-equivalence: $(SYNTH_DIR)/caerleon_cms.v tools/eqcheck/job.yaml
+equivalence: $(SYNTH_DIR)/$(TOP).v tools/eqcheck/job.yaml
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	$(GATESYN) ref --top caerleon_cms $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQCHECK_DIR)/in/ref.v \
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQCHECK_DIR)/in/ref.v \
 	    --findings $(EQCHECK_DIR)/in/ref.findings $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || (cat $(EQCHECK_DIR)/ref.log; exit 1)
-	cp $(SYNTH_DIR)/caerleon_cms.v $(EQCHECK_DIR)/in/
+	cp $(SYNTH_DIR)/$(TOP).v $(EQCHECK_DIR)/in/
 	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
-	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|" \
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|; s|@TOP@|$(TOP)|g" \
 	    tools/eqcheck/job.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_REAL) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	    tail -1 run.log; exit $$status
