@@ -451,7 +451,58 @@ None of these trials was routed; on the earlier layouts routing took 9 to
 
    Run lanes03-trial, the placement with the regions for lanes 0 and 3 of
    the request crossbar beside write buffers 0 and 3 (``flow/stages/picture.tcl``
-   on its 3_place.def). The ways seen so far trade the two
-aims against each other, through the SRAM clocks' fixed place behind the
-centre buffers and through the depth of the latest tap's tree, which the
-tap balance passes on to every other tap.
+   on its 3_place.def).
+
+The ways seen so far trade the two aims against each other, through the
+SRAM clocks' fixed place behind the centre buffers and through the depth of
+the latest tap's tree, which the tap balance passes on to every other tap.
+
+Where the SRAM clock's time goes
+--------------------------------
+
+OpenSTA read the views' netlist of r5-record with sign-off's FF parasitics
+(``parasitics/FF.spef`` of that run) and reported the arrival, midway
+between early and late, at each stage of the clock to write buffer 3's
+SRAM 0, the least advance of the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Arrival FF (ps)
+     - Stage
+   * - ``clock_root/Y``
+     - 10.4
+     - port and root buffer
+   * - ``clock_middle_east/A``
+     - 25.6
+     - 15.2 ps of wire up to the centre
+   * - ``clock_middle_east/Y``
+     - 42.3
+     - centre buffer (BUFx16f)
+   * - ``clock_sram_tap3/A``
+     - 78.0
+     - 35.7 ps along the east trunk, 120 um on M6 at double width
+   * - ``clock_sram_tap3/Y``
+     - 96.3
+     - SRAM tap (BUFx12f)
+   * - ``clock_sram1/A``
+     - 115.5
+     - 19.2 ps of wire up the 101 um to the SRAM buffer
+   * - ``clock_sram1/Y``
+     - 132.7
+     - SRAM buffer (BUFx12f)
+   * - ``u_wrbuf3.u_sram0.u_macro/clk``
+     - 135.9
+     - 3.2 ps to the pin
+
+Wire takes 73 ps of the 135.9 ps, and the east trunk alone 36 ps. The same
+trunk net feeds register taps 2 and 3 (``clock_tap2/A`` at 53.7 ps, near its
+start, and ``clock_tap3/A`` at 79.1 ps, at its end). A faster trunk takes
+the same off the clock of tap 3's registers as off this SRAM's, so the
+insertion gains and the advance of write buffer 3, whose drivers hang on
+tap 2, gains only the difference between the two ends. The
+Caerleon-CMS requirements keep signals on M1 to M7, so the trunk cannot move
+to M8 or M9. At SS the latest registers (317.8 ps midway) spend about 185 ps
+below their tap (tap 3's output at 131.8 ps): the tap's tree to the clock
+gate, the gate, and two levels under it.

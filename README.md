@@ -124,10 +124,12 @@ the one the run was made from.
 - Equivalence in the flow is proved with an unknown of the RTL taken as
   either value, since the stricter setting gave no answer (tools/README.rst).
   Sign-off's own equivalence check passes.
-- tools/ names the top literally; the flow library, the floorplan check,
-  the drop estimate, the GDS merge and the views check take the block from
-  `BLOCK_DIR`, `TOP` and the top Makefile (doc/integration.rst, Flow
-  library).
+- The flow library, synthesis, the floorplan check, the drop estimate, the
+  GDS merge and the views check take the block from `BLOCK_DIR`, `TOP` and
+  the top Makefile (doc/integration.rst, Flow library). The equivalence job
+  (tools/) still names the block's clock, reset and scan-enable ports, and
+  the clock report, the views check and its timing scripts and the
+  integration tables name the clock port `clk_core`.
 - The review findings still open are marked in doc/design_review.rst, among
   them R31, where the link hold of the pick order never engages with
   RL1 = RL0 + 1 or + 2 (within the specification's bounds), and R13 and R15
