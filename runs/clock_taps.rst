@@ -503,6 +503,17 @@ the same off the clock of tap 3's registers as off this SRAM's, so the
 insertion gains and the advance of write buffer 3, whose drivers hang on
 tap 2, gains only the difference between the two ends. The
 Caerleon-CMS requirements keep signals on M1 to M7, so the trunk cannot move
-to M8 or M9. At SS the latest registers (317.8 ps midway) spend about 185 ps
+to M8 or M9.
+
+One tree-stage trial on close-r4's placement (far-trial, flow of commit
+59ff859) gave the outer taps, register taps 0 and 3 and SRAM taps 0 and 3,
+two trunk buffers of their own beside the centre buffers, fed from the root,
+so that each outer net carries two loads and the inner nets lose theirs. By
+the clock report at the tree stage it read 342.8 ps of insertion and 54.6 ps
+of least advance (write buffer 3), against close-r4's 336.8 ps and 55.0 ps:
+the root now drove four buffers, every tap came later (mean 299.2 ps at SS,
+against 294.3 ps), and the tap balance took what the outer taps gained back
+by sizing tap 0 down to BUFx6f and tap 2 to BUFx10, with tap 1 still behind
+one delay buffer. At SS the latest registers (317.8 ps midway) spend about 185 ps
 below their tap (tap 3's output at 131.8 ps): the tap's tree to the clock
 gate, the gate, and two levels under it.

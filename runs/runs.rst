@@ -394,6 +394,16 @@ run was made from and the record that explains it.
      - not run
      - 128,221 cells, 59.5%; insertion 319.7 ps, SRAM advance 61.5 ps
      - `Clock taps <clock_taps.rst>`_
+   * - far-trial
+     - 59ff859 with the outer taps on trunk buffers of their own
+     - clock tree on close-r4's placement
+     - +87 (flow, estimated)
+     - 0
+     - +14 SS, +6 FF (flow)
+     - not run
+     - not run
+     - 130,663 cells, 59.9%; insertion 342.8 ps, SRAM advance 54.6 ps
+     - `Clock taps <clock_taps.rst>`_
 
 Synthesis slacks come with ideal clocks and wires estimated by fan-out, before
 any repair. Placement slack is after placement repair, with ideal clocks.
