@@ -20,7 +20,10 @@ new netlist from that kit, and the clock tree is built of SLVT buffers with
 two centre buffers, one for the west taps and one for the east taps. The
 final layout has 137,943 cells against close-r3's 141,782
 (``reports/6_final.rpt``). Sign-off's figures come from run r5-record, which
-gave SIGNOFF PASS (Runs, row r5-record).
+gave SIGNOFF PASS (Runs, row r5-record). Run r6-signoff, ``make signoff`` of
+commit f5d75d8 from a clean checkout, built the same layout byte for byte and
+gave the same sign-off figures, with the record check passing on all of them
+(Runs, row r6-signoff).
 Two read-only scripts print the figures from the layout's files:
 ``scripts/integration_tables.py`` the pins, supply straps, scan chains and
 model latencies, and ``scripts/port_clock.tcl`` the clock arrivals.

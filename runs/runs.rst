@@ -354,6 +354,16 @@ run was made from and the record that explains it.
      - 0 (sign-off drc and routing pass)
      - SIGNOFF PASS, 29 passed, record written; eco-margin's layout byte for byte, 137,943 cells, 60.7%; drop 1.30% VDD, 1.35% VSS; 137.4 mW
      - `Sign-off with the record <r5_record.rst>`_
+   * - r6-signoff
+     - f5d75d8
+     - ``make signoff`` from a clean checkout
+     - +93.8 (sign-off)
+     - 0
+     - +20.4 SS, +13.3 TT, +7.8 FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - SIGNOFF PASS, 30 passed, record check pass on all 19 figures; r5-record's layout byte for byte, 137,943 cells, 60.7%; drop 1.30% VDD, 1.35% VSS; 137.4 mW
+     - `Sign-off from a clean checkout <r6_signoff.rst>`_
    * - copies8-trial
      - e27784b with ins-trial's gate copies at 8 registers
      - clock tree on close-r4's placement

@@ -7,7 +7,7 @@ fixed four-cycle frame, so read data returns at a cycle the switch has chosen,
 and each beat is steered into the requester's read buffer with no tag on the
 link. The block is built on ASAP7 at 900 MHz with sixteen 64x256 SRAMs.
 
-![Routed design of run r5-record, the layout that the flow now builds](runs/pictures/eco_margin.png)
+![Routed design of run r6-signoff, the layout that the flow now builds](runs/pictures/eco_margin.png)
 
 The RTL is frozen at commit e620909, and a later RTL change needs a reason
 from a report, a review or a failing test.
@@ -20,25 +20,25 @@ from a report, a review or a failing test.
 Since release 1.0 the kit prices its reference wires with OpenROAD's
 extractor, the clock tree is built of SLVT buffers with two centre buffers,
 and the ECO repairs hold to the block's margin plus 2 ps (commits 6f77739,
-ef12c11 and e27784b). **On the head's layout, `make signoff` in a clean checkout of commit
-bb3ccad gives SIGNOFF PASS: 29 checks passed, and the record check, which
-wrote `runs/signoff.csv` in that run, not applicable** (run r5-record,
-[runs/r5_record.rst](runs/r5_record.rst); the first call, with
-`--record --release`, built the layout and views and stopped at sign-off,
-which takes the two flags only apart, and the second, with `--record`, ran
-sign-off and the own checks on that build). The layout is run eco-margin's,
-rebuilt byte for byte, and meets the block's 6 ps hold margin at every
-corner (+7.8 ps at FF). The release bars were not applied in that run, and
-only six of the new record's nineteen figures have been compared with it
-since (a partial run, which passed on them).
+ef12c11 and e27784b). **The head's layout is signed off: one `make signoff`
+in a fresh clone of commit f5d75d8 with an empty build folder gives SIGNOFF
+PASS, with 30 checks passed, the record check among them (all nineteen
+recorded figures equal), and 4 not applicable** (run r6-signoff,
+[runs/r6_signoff.rst](runs/r6_signoff.rst)). The release bars were not
+applied in that run. The layout is run eco-margin's, rebuilt byte for byte,
+and meets the block's 6 ps hold margin at every corner (+7.8 ps at FF).
+Commits since f5d75d8 change checks, records and the hand-off SDCs' driving
+cells, not the layout: synthesis and placement in a fresh clone of 59ff859
+gave the same netlist and placed DEF byte for byte.
 
 On that run's layout every one of the project's own checks passes except
-the clock aims: check-final, scan-shift, reset-x, rc-correlation (wire C
-0.981 to 1.031 of the flow's, R equal), slack-correlation (worst loss
-20.6 ps) and check-views pass, and clock-aims fails with an insertion of
-341.1 ps at SS against 300 ps and a least SRAM advance of 45.9 ps at FF
-against 60 ps, which stand in `signoff/pending`. Both kit-setup results
-hold on this layout.
+the clock aims: check-final, scan-shift, reset-x, rc-correlation,
+slack-correlation and check-views pass, and clock-aims fails with an
+insertion of 341.1 ps at SS against 300 ps and a least SRAM advance of
+45.9 ps at FF against 60 ps. These are the plan's aims for the tree, not
+sign-off limits (sign-off's clocks check passes); they stand in
+`signoff/pending` with the attempts made and what limits them. Both kit-setup
+results hold on this layout.
 
 The core outline is fixed at 340.416 x 226.800 um (die 344.736 x 231.120 um,
 79,675.4 um2), 3:2 from 56% starting utilization of the frozen netlist, as
@@ -47,48 +47,50 @@ integration needs are in [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-Figures come from run r5-record (commit bb3ccad), the clean-checkout
+Figures come from run r6-signoff (commit f5d75d8), the clean-checkout
 sign-off of the head's layout, unless the last column names another run.
 That layout is run eco-margin's, whose clock tree, placement and routing
-before the ECO are close-r4's. Release 1.0's figures are in
+before the ECO are close-r4's; run r5-record (commit bb3ccad) built the same
+layout and gave the same figures. Release 1.0's figures are in
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Clock at SS, both modes | 900 MHz, setup met | met, +93.8 ps at SS (func), +6518.5 ps (shift) | r5-record, bb3ccad |
-| Hold at SS, TT and FF, both modes | met | met, +20.4 ps SS, +13.3 ps TT, +7.8 ps FF (func) | r5-record, bb3ccad |
-| Block hold margin (plan, Clock tree) | 6 ps at every corner | met, +7.8 ps at FF | r5-record, bb3ccad |
-| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r5-record, bb3ccad |
-| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r5-record, bb3ccad |
-| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r5-record, bb3ccad |
-| Coverage of lines and branches | at least 90% | 99.86% and 98.94% | r5-record, bb3ccad |
-| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 and 18 (mutants check pass) | r5-record, bb3ccad |
-| Four streams over every channel, 25% gaps (R8) | recorded | 96.26 GB/s | r5-record, bb3ccad |
+| Clock at SS, both modes | 900 MHz, setup met | met, +93.8 ps at SS (func), +6518.5 ps (shift) | r6-signoff, f5d75d8 |
+| Hold at SS, TT and FF, both modes | met | met, +20.4 ps SS, +13.3 ps TT, +7.8 ps FF (func) | r6-signoff, f5d75d8 |
+| Block hold margin (plan, Clock tree) | 6 ps at every corner | met, +7.8 ps at FF | r6-signoff, f5d75d8 |
+| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r6-signoff, f5d75d8 |
+| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r6-signoff, f5d75d8 |
+| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r6-signoff, f5d75d8 |
+| Coverage of lines and branches | at least 90% | 99.86% and 98.94% | r6-signoff, f5d75d8 |
+| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 and 18 (mutants check pass) | r6-signoff, f5d75d8 |
+| Four streams over every channel, 25% gaps (R8) | recorded | 96.26 GB/s | r6-signoff, f5d75d8 |
 | Protocol models | pass within five minutes each | pass, longest 169 s | `make model`, 88ddfb8 |
-| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,712 at synthesis, 137,943 routed | r5-record, bb3ccad, and its final report |
-| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r5-record, bb3ccad |
+| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,712 at synthesis, 137,943 routed | r6-signoff, f5d75d8, and its final report |
+| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r6-signoff, f5d75d8 |
 | `QUEUE_DEPTH` | 6 to 12 | 6 | close-r3, 895d379 |
-| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.7% placed, 60.7% routed | r5-record, bb3ccad |
-| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | met, -7 ps | r5-record, bb3ccad |
-| SLVT share | at most 25% | 5.5% of the cells (check-final) | r5-record, bb3ccad |
-| Global-route overflow | 0 | 0 on every layer | r5-record, bb3ccad |
-| Router violations and DRC | 0 | 0: routing and drc checks pass | r5-record, bb3ccad |
-| Equivalence, LVS | pass | equiv pass, lvs pass | r5-record, bb3ccad |
-| Power at TT, workload activity | recorded | 137.4 mW | r5-record, bb3ccad |
-| Static IR drop | within 2% per rail | 1.30% VDD, 1.35% VSS (ir check pass) | r5-record, bb3ccad |
+| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.7% placed, 60.7% routed | r6-signoff, f5d75d8 |
+| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | met, -7 ps | r6-signoff, f5d75d8 |
+| SLVT share | at most 25% | 5.5% of the cells (check-final) | r6-signoff, f5d75d8 |
+| Global-route overflow | 0 | 0 on every layer | r6-signoff, f5d75d8 |
+| Router violations and DRC | 0 | 0: routing and drc checks pass | r6-signoff, f5d75d8 |
+| Equivalence, LVS | pass | equiv pass, lvs pass | r6-signoff, f5d75d8 |
+| Power at TT, workload activity | recorded | 137.4 mW | r6-signoff, f5d75d8 |
+| Static IR drop | within 2% per rail | 1.30% VDD, 1.35% VSS (ir check pass) | r6-signoff, f5d75d8 |
 | Flow's drop estimate against sign-off | within about 10% | 3% to 12% high on the routed layouts | base-ir and grid-trial, 2d36777 and 7d3353b |
-| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 14.0 ps at SS and 20.7 ps at FF by our report | r5-record, bb3ccad |
-| Clock insertion at SS | aim under 300 ps | 341.1 ps (open) | r5-record, bb3ccad |
-| SRAM clock advance at FF | aim at least 60 ps | 45.9 ps (open) | r5-record, bb3ccad |
-| Wire R and C of M2 to M7 against extraction | within 5% | C 0.981 to 1.031 of the flow's, R within 0.1% (rc-correlation pass) | r5-record, bb3ccad; also close-r4 and wirec2-trial |
-| Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | all within, worst loss 20.6 ps (slack-correlation pass) | r5-record, bb3ccad |
-| Scan shift through every chain, four-state reset | pass | pass | r5-record, bb3ccad |
-| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 0.15 ps optimistic and 11.09 ps pessimistic | r5-record, bb3ccad |
-| Sign-off record | main figures within 2% of `runs/signoff.csv` | written by r5-record, which compares none; a partial run compared 6 of the 19 figures, wire length included, and passed; no full run has compared it yet (open) | r5-record, bb3ccad |
+| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 14.0 ps at SS and 20.7 ps at FF by our report | r6-signoff, f5d75d8 |
+| Clock insertion at SS | aim under 300 ps | 341.1 ps (open) | r6-signoff, f5d75d8 |
+| SRAM clock advance at FF | aim at least 60 ps | 45.9 ps (open) | r6-signoff, f5d75d8 |
+| Wire R and C of M2 to M7 against extraction | within 5% | C 0.981 to 1.031 of the flow's, R within 0.1% (rc-correlation pass) | r6-signoff, f5d75d8; also close-r4 and wirec2-trial |
+| Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | all within, worst loss 20.6 ps (slack-correlation pass) | r6-signoff, f5d75d8 |
+| Scan shift through every chain, four-state reset | pass | pass | r6-signoff, f5d75d8 |
+| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 0.15 ps optimistic and 11.09 ps pessimistic | r6-signoff, f5d75d8 |
+| Sign-off record | main figures within 2% of `runs/signoff.csv` | all 19 figures equal to those recorded by r5-record (record check pass) | r6-signoff, f5d75d8 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a short
-record. [runs/r5_record.rst](runs/r5_record.rst) covers the sign-off of the
-head's layout, [runs/clock_taps.rst](runs/clock_taps.rst) close-r4 and
+record. [runs/r6_signoff.rst](runs/r6_signoff.rst) covers the sign-off of
+the head's layout, [runs/r5_record.rst](runs/r5_record.rst) the run that
+wrote the record, [runs/clock_taps.rst](runs/clock_taps.rst) close-r4 and
 its clock tree trials, [runs/hold_margin.rst](runs/hold_margin.rst) close-r3
 and the ECO margin, and [runs/closure.rst](runs/closure.rst) the runs before
 them. The commit named is
@@ -105,14 +107,12 @@ the one the run was made from.
   latest registers behind clock gates whose trees cross an SRAM pair (73 of
   912 gates). Tree-stage trials on close-r4's placement cut the insertion
   with gate copies (314.4 ps at the tree stage) or raised the advance with
-  placement regions for the SRAM drivers (78.2 ps), but none has yet met
-  both, and none was routed (runs/clock_taps.rst, Where the insertion and
-  the advance go).
-- The record in `runs/signoff.csv` is run r5-record's. A partial run
-  compared six of its figures, the wire length among them, and the record
-  check passed on them; no full run has compared the rest yet. The next
-  `make signoff` (or `signoff run --release`) of this layout does, and is to
-  be run alone on the machine.
+  placement regions for the SRAM drivers (78.2 ps), but none met both, and
+  none was routed (runs/clock_taps.rst, Where the insertion and the advance
+  go). The SRAM clocks and the registers share the trunk, so the two aims
+  trade against each other; outer taps on trunk buffers of their own
+  (far-trial) gained neither. After more than three such attempts the class
+  stays listed, with its best figures, in `signoff/pending`.
 - The views check passes, but its FF setup row at `rp3_rsp_ready` (fall)
   reads 11.09 ps pessimistic against the 11.1 ps allowed. The gap is the
   difference between the router's timer, which writes the models, and
