@@ -3,13 +3,14 @@ Sign-off from a clean checkout (run r6-signoff)
 
 Run r6-signoff is one plain ``make signoff`` in a fresh clone of commit
 f5d75d8 with an empty build folder. A synthesis check, a CI dry run and one
-tree-stage trial shared the machine with it during its first 105 minutes. It rebuilt the kit settings,
-synthesis, the layout to GDS with its ECO stage and the views (27 min), ran
-the sign-off command at the Makefile's ``-j 8`` (2 h 48 min, 10,043 s by
-its own count) and then the project's own checks. The final DEF, the final
-netlist and the picture equal runs eco-margin's and r5-record's byte for
-byte, the GDS equals r5-record's by ``strmcmp`` (only its header's date
-differs), and the built abstract and models equal the committed ones.
+tree-stage trial shared the machine with it during its first 105 minutes. It
+rebuilt the kit settings, synthesis, the layout to GDS with its ECO stage
+and the views (27 min), ran the sign-off command at the Makefile's ``-j 8``
+(2 h 48 min, 10,043 s by its own count) and then the project's own checks.
+The final DEF, the final netlist and the picture equal runs eco-margin's and
+r5-record's byte for byte, the GDS equals r5-record's by ``strmcmp`` (only
+its header's date differs), and the built abstract and models equal the
+committed ones.
 
 Sign-off::
 
