@@ -181,13 +181,23 @@ set groups $targets(pin_sides)
 # followed by an underscore or a bit index
 proc pin_group {name} {
   set found ""
+  set base [regsub {\[[0-9]+\]$} $name {}]
   foreach group [dict keys $::groups] {
-    set base [regsub {\[[0-9]+\]$} $name {}]
     if {($base eq $group || [string match "${group}_*" $name]) && [string length $group] > [string length $found]} {
       set found $group
     }
   }
   return $found
+}
+
+# The east end of a group's pins and the west end of another's, or nothing
+# when either has no pin on its edge
+proc group_gap {west_group east_group} {
+  if {![dict exists $::spans $west_group] || ![dict exists $::spans $east_group]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::max {*}[dict get $::spans $west_group]] \
+    [tcl::mathfunc::min {*}[dict get $::spans $east_group]]]
 }
 
 set misplaced {}
@@ -215,13 +225,13 @@ set ok 1
 set detail "[join [lmap row $targets(pin_rows) {format "%s to %s" [lindex $row 0] [lindex $row end]}] " and "] west to east"
 foreach row $targets(pin_rows) {
   foreach west_group [lrange $row 0 end-1] east_group [lrange $row 1 end] {
-    if {![dict exists $spans $west_group] || ![dict exists $spans $east_group]} {
+    set gap [group_gap $west_group $east_group]
+    if {$gap eq ""} {
       set ok 0
       set detail "no pins of $west_group or $east_group on their edge"
       continue
     }
-    set west [tcl::mathfunc::max {*}[dict get $spans $west_group]]
-    set east [tcl::mathfunc::min {*}[dict get $spans $east_group]]
+    lassign $gap west east
     if {$west >= $east} {
       set ok 0
       set detail "$west_group reaches past the start of $east_group"
@@ -241,14 +251,14 @@ lassign $targets(centre_between) west_group east_group
 set ok 1
 set detail "[join $targets(centre_pins) " and "] between $west_group and $east_group"
 set middle [$die xCenter]
+set gap [group_gap $west_group $east_group]
+lassign $gap west east
 foreach name $targets(centre_pins) {
-  if {![dict exists $spans $name] || ![dict exists $spans $west_group] || ![dict exists $spans $east_group]} {
+  if {![dict exists $spans $name] || $gap eq ""} {
     set ok 0
     set detail "$name, $west_group or $east_group is not on its edge"
     continue
   }
-  set west [tcl::mathfunc::max {*}[dict get $spans $west_group]]
-  set east [tcl::mathfunc::min {*}[dict get $spans $east_group]]
   set x [dict get $spans $name]
   if {$x <= $west || $x >= $east || abs($x - $middle) > $floorplan(centre_gap) * $dbu} {
     set ok 0
