@@ -210,8 +210,9 @@ foreach {layer values} $::kit_layer_rc {
 # Sources
 # Each rail is fed at bump landings one pitch apart in both directions, the
 # ground landings half a pitch off the supply ones. A landing feeds the
-# nearest strap of its rail on the landing layer at five points across its footprint, each
-# point a square as wide as the strap, as sign-off models its sources.
+# nearest strap of its rail on the landing layer at five points across its
+# footprint, each point a square as wide as the strap, as sign-off models its
+# sources.
 set_pdnsim_net_voltage -net $design(power) -voltage $review(supply)
 set_pdnsim_net_voltage -net $design(ground) -voltage 0
 set core [$block getCoreArea]
