@@ -7,6 +7,15 @@ BLOCK_DIR := flow/$(TOP)
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
+# The block's clock, reset and scan-enable ports, from its layout settings
+block_setting = $(shell printf 'source %s\nputs $$%s\n' $(BLOCK_DIR)/setup.tcl '$(1)' | tclsh)
+CLOCK_PORT := $(call block_setting,design(clock))
+RESET_PORT := $(call block_setting,design(reset))
+SCAN_ENABLE_PORT := $(call block_setting,scan(enable))
+ifeq ($(and $(CLOCK_PORT),$(RESET_PORT),$(SCAN_ENABLE_PORT)),)
+$(error $(BLOCK_DIR)/setup.tcl gives no clock, reset or scan-enable port)
+endif
+
 # Names of this block in the flow's fault checks
 IR_FAULT_UNIT ?= u_sched0
 FLOORPLAN_FAULT = tests/cases/check_floorplan_moved_pin.tcl
@@ -17,7 +26,11 @@ VIEWS_PORT_GROUPS = requester|channel|config|reset|scan|clock
 # The views check's interfaces, by port prefix; header bits 48 and 56 of
 # port 0 carry the CONFIG parameters RL0 and tRDWR0
 VIEWS_GROUP_ARGS = --group rp=requester --group ch=channel --group scan=scan --group clk=clock \
-                   --port 'rp0_req_data[48]=config' --port 'rp0_req_data[56]=config' --port rst_n=reset
+                   --port 'rp0_req_data[48]=config' --port 'rp0_req_data[56]=config' --port $(RESET_PORT)=reset
+# The integration tables' interfaces: numbered ones by port prefix, and the
+# ports or port prefixes that are interfaces of their own
+INTEGRATION_INTERFACES = --numbered rp=requester --numbered ch=channel \
+                         --own $(CLOCK_PORT) --own $(RESET_PORT) --own scan_
 # Macros, whose layouts the block's GDS leaves out
 MACRO_CELLS = fakeram7_64x256
 

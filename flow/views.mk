@@ -82,7 +82,7 @@ VIEWS_CHECK_INPUTS = scripts/check_views.py $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)
                      $(addprefix $(VIEWS_DIR)/$(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
                      $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).txt) \
                      $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/sdc_$(mode)_$(corner).txt))
-check_views = python3 scripts/check_views.py check --views $(VIEWS_DIR) --top $(TOP) $(VIEWS_GROUP_ARGS) --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+check_views = python3 scripts/check_views.py check --views $(VIEWS_DIR) --top $(TOP) --clock $(CLOCK_PORT) $(VIEWS_GROUP_ARGS) --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
               --corners $(VIEW_CHECK_CORNERS) --lib-corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --flat-dir $(VIEWS_CHECK_DIR) $(1)
 
 .PHONY: check-views check-views-fault
@@ -109,3 +109,19 @@ check-views-fault: $(VIEWS_CHECK_INPUTS) $(VIEWS_CHECK_DIR)/model_ff.txt
 	    else \
 	        echo "check_views did not single out the edited setup of $(VIEWS_FAULT_PIN) (exit $$status)"; exit 1; \
 	    fi
+
+# Tables of the integration notes from the layout and its views: signal pins
+# by interface and edge, supply pins of the abstract, scan chain lengths and
+# the models' clock tree paths. The top Makefile names the interfaces
+# (INTEGRATION_INTERFACES).
+INTEGRATION_TABLES = $(LAYOUT_DIR)/reports/integration_tables.txt
+.PHONY: integration-tables
+integration-tables: scripts/integration_tables.py $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/$(TOP).lef $(LAYOUT_DIR)/scan_chains.txt \
+    $(addprefix $(VIEWS_DIR)/$(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS)))
+	mkdir -p $(dir $(INTEGRATION_TABLES))
+	{ python3 scripts/integration_tables.py pins $(LAYOUT_DIR)/final.def $(INTEGRATION_INTERFACES) && echo && \
+	  python3 scripts/integration_tables.py supplies $(VIEWS_DIR)/$(TOP).lef && echo && \
+	  python3 scripts/integration_tables.py chains $(LAYOUT_DIR)/scan_chains.txt && echo && \
+	  python3 scripts/integration_tables.py latency --clock $(CLOCK_PORT) \
+	      $(addprefix $(VIEWS_DIR)/$(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))); } > $(INTEGRATION_TABLES)
+	cat $(INTEGRATION_TABLES)

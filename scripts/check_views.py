@@ -234,7 +234,7 @@ def liberty_pins(cell):
     return pins
 
 
-def check_liberty(path, corner, ports):
+def check_liberty(path, corner, ports, clock_pin):
     status = 0
     with open(path) as lib:
         text = lib.read()
@@ -270,9 +270,9 @@ def check_liberty(path, corner, ports):
             if timing.kind == 'timing':
                 kind = timing.attrs.get('timing_type', 'combinational')
                 arcs[kind] = arcs.get(kind, 0) + 1
-    clock = pins.get('clk_core')
+    clock = pins.get(clock_pin)
     if clock is None or clock.attrs.get('clock') != 'true':
-        status |= fail('lib %s: clk_core is no clock pin' % corner)
+        status |= fail('lib %s: %s is no clock pin' % (corner, clock_pin))
     for kind in ('setup_rising', 'hold_rising', 'rising_edge', 'min_clock_tree_path', 'max_clock_tree_path'):
         if kind not in arcs:
             status |= fail('lib %s: no %s arc' % (corner, kind))
@@ -388,7 +388,7 @@ def interface(port):
     return 'other'
 
 
-def compare(corners, flat_dir, check_dir, latencies, optimistic):
+def compare(corners, flat_dir, check_dir, latencies, optimistic, clock_pin):
     status = 0
     rows = {}
     periods = set()
@@ -402,7 +402,7 @@ def compare(corners, flat_dir, check_dir, latencies, optimistic):
         print('%s flat:  %s' % (corner.upper(), flat_header.lstrip('# ')))
         print('%s model: %s' % (corner.upper(), model_header.lstrip('# ')))
         for key in ('latency_min', 'latency_max'):
-            model[('clk_core', 'rise', key)] = latencies[corner].get(key)
+            model[(clock_pin, 'rise', key)] = latencies[corner].get(key)
         for key, value in flat.items():
             if key not in model:
                 status |= fail('%s: the model side has no %s' % (corner, ' '.join(key)))
@@ -483,6 +483,7 @@ def main():
     check = commands.add_parser('check')
     check.add_argument('--views', required=True)
     check.add_argument('--top', required=True, help='the block, which names the views and the model cell')
+    check.add_argument('--clock', required=True, help="the block's clock pin")
     check.add_argument('--group', action='append', default=[], metavar='PREFIX=NAME',
                        help='ports that start with PREFIX belong to interface NAME')
     check.add_argument('--port', action='append', default=[], metavar='PORT=NAME',
@@ -530,12 +531,12 @@ def main():
     status = check_lef(os.path.join(args.views, '%s.lef' % TOP), ports)
     latencies = {}
     for corner in args.lib_corners:
-        lib_status, latencies[corner] = check_liberty(models[corner], corner, ports)
+        lib_status, latencies[corner] = check_liberty(models[corner], corner, ports, args.clock)
         status |= lib_status
     status |= read_back(args.openroad, args.tech_lef, os.path.join(args.views, '%s.lef' % TOP),
                         [models[corner] for corner in args.lib_corners], args.check_dir, len(ports) + 2)
     status |= check_sdc(args.flat_dir or args.check_dir, args.modes, args.corners)
-    status |= compare(args.corners, args.flat_dir or args.check_dir, args.check_dir, latencies, args.optimistic)
+    status |= compare(args.corners, args.flat_dir or args.check_dir, args.check_dir, latencies, args.optimistic, args.clock)
     print('check_views: %s' % ('FAIL' if status else 'PASS'))
     return 1 if status else 0
 

@@ -4,7 +4,7 @@
 source scripts/clock_stage.tcl
 
 # Port registers
-set registers [port_registers clk_core]
+set registers [port_registers $design(clock)]
 if {[dict size $registers] == 0} {
   error "clock_report: no port registers found"
 }

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 missing=()
-for command in signoff verilator yosys openroad klayout python3 make; do
+for command in signoff verilator yosys openroad klayout python3 tclsh make; do
   command -v "$command" >/dev/null || missing+=("$command")
 done
 if [ ${#missing[@]} -gt 0 ]; then

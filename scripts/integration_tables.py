@@ -14,17 +14,18 @@ class ReadError(Exception):
     pass
 
 
-def interface_of(name):
-    match = re.match(r'rp(\d)_', name)
-    if match:
-        return 'requester %s' % match.group(1)
-    match = re.match(r'ch(\d)_', name)
-    if match:
-        return 'channel %s' % match.group(1)
-    if name in ('clk_core', 'rst_n'):
-        return name
-    if name.startswith('scan_'):
-        return name.split('[')[0]
+def interface_of(name, numbered, own):
+    """The interface of a pin: NAME N for a pin PREFIXN_..., with PREFIX=NAME
+    among the numbered interfaces, or the pin's bus name where that is one of
+    the own ones or starts with one of them that ends in '_'."""
+    for prefix, interface in numbered:
+        match = re.match(r'%s(\d+)_' % re.escape(prefix), name)
+        if match:
+            return '%s %s' % (interface, match.group(1))
+    base = name.split('[')[0]
+    for entry in own:
+        if base == entry or (entry.endswith('_') and base.startswith(entry)):
+            return base
     raise ReadError('pin %s belongs to no interface' % name)
 
 
@@ -146,7 +147,7 @@ def pins_table(args):
     groups = collections.defaultdict(list)
     for name, (direction, layer, box) in pins.items():
         edge = edge_of(box, die)
-        groups[(interface_of(name), edge)].append((name, direction, layer, box))
+        groups[(interface_of(name, args.numbered, args.own), edge)].append((name, direction, layer, box))
 
     print('Signal pins of %s, die %.3f x %.3f um, %d pins' % (args.defile, die[0], die[1], len(pins)))
     print('Positions run west to east on the south and north edges, south to north on the others')
@@ -226,20 +227,20 @@ def chains_table(args):
 
 
 def latency_table(args):
-    print('Clock tree paths of clk_core in the timing models, ps, rising, at an input slew of %g ps' % args.slew)
+    print('Clock tree paths of %s in the timing models, ps, rising, at an input slew of %g ps' % (args.clock, args.slew))
     print('%-24s %8s %8s' % ('model', 'min', 'max'))
     for path in args.libs:
         with open(path) as handle:
             text = handle.read()
-        match = re.search(r'pin\("clk_core"\)\s*\{(.*?)\n    \}', text, re.S)
+        match = re.search(r'pin\("%s"\)\s*\{(.*?)\n    \}' % re.escape(args.clock), text, re.S)
         if not match:
-            raise ReadError('%s has no pin clk_core' % path)
+            raise ReadError('%s has no pin %s' % (path, args.clock))
         body = match.group(1)
         values = {}
         for kind in ('min', 'max'):
             arc = re.search(r'timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)' % kind, body)
             if not arc:
-                raise ReadError('%s has no %s_clock_tree_path on clk_core' % (path, kind))
+                raise ReadError('%s has no %s_clock_tree_path on %s' % (path, kind, args.clock))
             template = re.search(r'lu_table_template\(%s\)\s*\{[^}]*index_1\("([^"]+)"\)' % arc.group(1), text)
             if not template:
                 raise ReadError('%s has no template %s' % (path, arc.group(1)))
@@ -252,17 +253,29 @@ def latency_table(args):
     return 0
 
 
+def pair(text):
+    prefix, separator, name = text.partition('=')
+    if not separator or not prefix or not name:
+        raise argparse.ArgumentTypeError('%s is not PREFIX=NAME' % text)
+    return prefix, name
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest='command', required=True)
     pins = commands.add_parser('pins', help='signal pins by interface and edge, from a DEF')
     pins.add_argument('defile')
+    pins.add_argument('--numbered', action='append', default=[], type=pair, metavar='PREFIX=NAME',
+                      help='pins PREFIXN_... form interface NAME N')
+    pins.add_argument('--own', action='append', default=[], metavar='PORT',
+                      help="a port that is an interface of its own; ending in '_', every bus that starts so")
     supplies = commands.add_parser('supplies', help='supply straps that the abstract makes pins of, from a LEF')
     supplies.add_argument('lef')
     chains = commands.add_parser('chains', help='scan chain lengths, from the chain list')
     chains.add_argument('chains')
-    latency = commands.add_parser('latency', help='clock tree paths of clk_core, from the timing models')
+    latency = commands.add_parser('latency', help='clock tree paths of the clock pin, from the timing models')
     latency.add_argument('libs', nargs='+')
+    latency.add_argument('--clock', required=True, help='the clock pin')
     latency.add_argument('--slew', type=float, default=20.0)
     args = parser.parse_args()
     command = {'pins': pins_table, 'supplies': supplies_table, 'chains': chains_table, 'latency': latency_table}

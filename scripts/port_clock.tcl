@@ -1,4 +1,4 @@
-# Clock arrival at the port registers, counted from the clk_core pin, on the
+# Clock arrival at the port registers, counted from the block's clock pin, on the
 # hand-off views at one corner
 
 source $::env(BLOCK_DIR)/setup.tcl
@@ -6,7 +6,7 @@ source flow/lib/kit.tcl
 
 set corner $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
-set clock_name clk_core
+set clock_port $design(clock)
 
 read_corner_libs [list $corner]
 read_verilog $views_dir/$design(top).v
@@ -30,7 +30,8 @@ proc arrival {pin} {
 
 # Port registers
 source scripts/port_registers.tcl
-set registers [port_registers $clock_name]
+set clock_name [clock_of_port $clock_port]
+set registers [port_registers $clock_port]
 if {[dict size $registers] == 0} {
   error "port_clock: no port registers found"
 }
@@ -50,7 +51,7 @@ if {$rise < 0 || ![regexp -line {^\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*$} [strin
   error "port_clock: no rising latency in the clock latency report:\n$text"
 }
 
-puts "port_clock: views $views_dir, from the $clock_name pin, no driver, no derates, ps"
+puts "port_clock: views $views_dir, from the $clock_port pin, no driver, no derates, ps"
 puts [format "%-8s %10s %10s %10s %10s %10s %10s" corner registers mean least most window latest]
 puts [format "%-8s %10d %10.1f %10.1f %10.1f %10.1f %10.1f" $corner [llength $times] $mean $least $most \
   [expr {max($mean - $least, $most - $mean)}] $late]

@@ -1,4 +1,6 @@
-# Port registers of the block, shared by the clock report and the views' port clock
+# Port registers of the block, shared by the clock report and the views' port
+# clock, and the clock that the loaded constraints create on a port
+
 
 proc is_register {cell} {
   return [expr {[get_full_name $cell] ne "" && [string match $::scan(flop_pattern) [get_property $cell ref_name]]}]
@@ -24,4 +26,20 @@ proc port_registers {clock_port} {
     }
   }
   return $registers
+}
+
+# The one clock whose source is the given port
+proc clock_of_port {port} {
+  set names {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $port} {
+        lappend names [get_property $clock name]
+      }
+    }
+  }
+  if {[llength $names] != 1} {
+    error "clock_of_port: [llength $names] clocks on port $port, not one"
+  }
+  return [lindex $names 0]
 }

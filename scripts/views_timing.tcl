@@ -9,7 +9,8 @@ set corner $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set out_file $::env(VIEWS_TABLE)
 set netlist $views_dir/$design(top).v
-set clock_name clk_core
+set clock_port $design(clock)
+source scripts/port_registers.tcl
 
 # Ports, a few of each interface, from the block's settings
 source $::env(BLOCK_DIR)/views_ports.tcl
@@ -54,6 +55,7 @@ if {$side eq "flat"} {
 # model side the SDC's current_design names the model, not the wrapper,
 # which only warns.
 read_sdc $views_dir/$design(top)_model.sdc
+set clock_name [clock_of_port $clock_port]
 set_clock_uncertainty 0 [get_clocks $clock_name]
 set_input_delay 0 -clock $clock_name [all_inputs -no_clocks]
 set_output_delay 0 -clock $clock_name [all_outputs]
@@ -98,8 +100,8 @@ if {$side eq "flat"} {
   if {$rise < 0 || ![regexp -line {^\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*$} [string range $text $rise end] -> early late]} {
     error "views_timing: no rising latency in the clock latency report:\n$text"
   }
-  lappend rows [list $clock_name rise latency_min $early]
-  lappend rows [list $clock_name rise latency_max $late]
+  lappend rows [list $clock_port rise latency_min $early]
+  lappend rows [list $clock_port rise latency_max $late]
 }
 
 set out [open $out_file w]

@@ -10,6 +10,9 @@ set design(threads) [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_T
 set design(corner) SS
 set design(vts) {LVT SLVT}
 set design(sram) fakeram7_64x256
+# Clock and reset ports, which the flow's scripts and the tools' jobs name
+set design(clock) clk_core
+set design(reset) rst_n
 set design(power) VDD
 set design(ground) VSS
 
