@@ -1,9 +1,9 @@
 # Synthesis of a block for the layout flow
 #
-# gatesyn tools/synth.tcl TOP OUT_DIR KIT_TCL SDC THREADS RTL_FILES..
+# gatesyn tools/synth.tcl TOP SCAN_ENABLE OUT_DIR KIT_TCL SDC THREADS RTL_FILES..
 
-lassign $argv top out_dir kit_file sdc_file threads
-set rtl_files [lrange $argv 5 end]
+lassign $argv top scan_enable out_dir kit_file sdc_file threads
+set rtl_files [lrange $argv 6 end]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 file mkdir $out_dir
@@ -33,9 +33,9 @@ read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Pin registers stay on the free-running clock, so that every port register
-# sits close to the mean clock arrival. scan_en is left out of the search
-# because it reaches the registers behind the RTL's own clock gates.
-set data_inputs [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]
+# sits close to the mean clock arrival. The scan enable is left out of the
+# search because it reaches the registers behind the RTL's own clock gates.
+set data_inputs [delete_from_list [all_inputs -no_clocks] [get_ports $scan_enable]]
 set pin_registers {}
 foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
                      [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
@@ -57,7 +57,7 @@ write_netlist $out_dir/$top.gates.v
 
 # Test enables
 # Synthesis ties the test enable of the gates it adds to 0. We move each to
-# scan_en, as the RTL's own gates have it, and drop tie cells left unread.
+# the scan enable, as the RTL's own gates have it, and drop tie cells left unread.
 set netlist [open $out_dir/$top.gates.v r]
 set lines [split [read $netlist] \n]
 close $netlist
@@ -79,7 +79,7 @@ foreach line $lines {
         continue
     }
     if {$cell eq $kit_clock_gate && [regexp {^(\s*)\.SE\((\S+)\)(.*)$} $line -> indent net rest] && [dict exists $tie_nets $net]} {
-        set line "$indent.SE(scan_en)$rest"
+        set line "$indent.SE($scan_enable)$rest"
         incr moved
     } elseif {[regexp {^\s*\.\w+\((\S+)\)} $line -> net] && [dict exists $tie_nets $net] && ![string match TIELO* $cell]} {
         dict incr tie_nets $net
@@ -113,7 +113,7 @@ foreach line $patched {
 set netlist [open $out_dir/$top.v w]
 puts -nonewline $netlist [join $final \n]
 close $netlist
-puts "test enables moved to scan_en: $moved"
+puts "test enables moved to $scan_enable: $moved"
 
 # Cell counts
 # Logic cells lose their unit in the flat netlist, so units are counted by

@@ -22,7 +22,7 @@ SYNTH_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap
 # Synthesis
 $(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/ports.tcl $(KIT_DIR)/kit.tcl
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(KIT_DIR)/kit.tcl constraints/func.sdc $(THREADS) $(RTL_FILES) \
+	$(GATESYN) tools/synth.tcl $(TOP) $(SCAN_ENABLE_PORT) $(SYNTH_DIR) $(KIT_DIR)/kit.tcl constraints/func.sdc $(THREADS) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "^(cells|registers|worst slack|total negative slack)|FLOW-04[02]" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cell_counts.txt
@@ -43,7 +43,7 @@ equivalence: $(SYNTH_DIR)/$(TOP).v tools/eqcheck/job.yaml
 	    --findings $(EQCHECK_DIR)/in/ref.findings $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || (cat $(EQCHECK_DIR)/ref.log; exit 1)
 	cp $(SYNTH_DIR)/$(TOP).v $(EQCHECK_DIR)/in/
 	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
-	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|; s|@TOP@|$(TOP)|g" \
+	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|; s|@TOP@|$(TOP)|g; s|@CLOCK@|$(CLOCK_PORT)|; s|@RESET@|$(RESET_PORT)|; s|@SCAN_ENABLE@|$(SCAN_ENABLE_PORT)|" \
 	    tools/eqcheck/job.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_REAL) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	    tail -1 run.log; exit $$status
