@@ -202,7 +202,9 @@ and north edges and in y on the west and east edges. The 3,939 signal pins
 stand 0.144 um apart within every group, and ``clk_core`` and ``rst_n``
 0.48 um apart. The table is the output of
 ``python3 scripts/integration_tables.py pins build/layout/final.def`` on
-r5-record's build folder, and equals close-r4's.
+r5-record's build folder, and equals close-r4's. ``make integration-tables``
+prints it with the supply, chain and latency tables, and gave the same pins
+table on run r7-release's layout.
 
 Within a group the pins follow the order of the port table of the interface
 specification, and each bus runs from bit 0 upward. Along the south and north
@@ -851,15 +853,26 @@ stages source every hook without condition.
      - SRAM columns and pairs, pin groups with their edges and order, and the
        pins at the middle of an edge, stated from the plan
 
+The block's clock and reset ports are settings of ``setup.tcl``
+(``design(clock)`` and ``design(reset)``), beside its scan enable
+(``scan(enable)``). The top Makefile reads the three from there into
+``CLOCK_PORT``, ``RESET_PORT`` and ``SCAN_ENABLE_PORT``, and stops when one
+is missing. Synthesis, the equivalence job, the views check and the
+integration tables take them from those variables, and the clock report, the
+views' timing scripts and ``scripts/port_clock.tcl`` from ``setup.tcl``; the
+scripts that time the views take the clock's name from the constraints, as
+the one clock whose source is the clock port.
+
 The top Makefile also names what the fault checks break, because those
 names are the block's own. They are the unit whose registers ``make
 ir-estimate-fault`` drops from the toggle table (``IR_FAULT_UNIT``), the case
 and pin of ``make check-floorplan-fault`` (``FLOORPLAN_FAULT`` and
 ``FLOORPLAN_FAULT_PIN``), and the model input and port groups of ``make
 check-views-fault`` (``VIEWS_FAULT_PIN``, ``VIEWS_FAULT_GROUP`` and
-``VIEWS_PORT_GROUPS``). It also names the macros (``MACRO_CELLS``) and the
-views check's interfaces (``VIEWS_GROUP_ARGS``). A tile then calls the same targets as this block:
-``make layout`` for the stages, the GDS, the picture and the clock report,
+``VIEWS_PORT_GROUPS``). It also names the macros (``MACRO_CELLS``), the
+views check's interfaces (``VIEWS_GROUP_ARGS``) and those of the integration
+tables (``INTEGRATION_INTERFACES``). A tile then calls the same targets as
+this block: ``make layout`` for the stages, the GDS, the picture and the clock report,
 ``make views`` for the hand-off views, and ``make check-floorplan``, ``make
 check-final`` and ``make check-views`` for the checks. ``LAYOUT_DIR``,
 ``KIT_DIR``, ``LAYOUT_NETLIST`` and ``LAYOUT_SDC`` move its build folder and
@@ -878,9 +891,10 @@ values stay in its own files and in the Caerleon-CMS plan.
 The project scripts that the make includes call take the block's folder
 from ``BLOCK_DIR`` too. ``scripts/merge_gds.py`` takes the top cell and the
 macros whose layouts the GDS leaves out from the Makefile (``TOP`` and
-``MACRO_CELLS``), ``scripts/check_views.py`` the top and the interfaces of
-the ports (``VIEWS_GROUP_ARGS``), and ``scripts/views_timing.tcl`` the ports
-that the views check times from the block's ``views_ports.tcl``.
+``MACRO_CELLS``), ``scripts/check_views.py`` the top, the clock pin
+(``CLOCK_PORT``) and the interfaces of the ports (``VIEWS_GROUP_ARGS``), and
+``scripts/views_timing.tcl`` the ports that the views check times from the
+block's ``views_ports.tcl``.
 ``scripts/check_floorplan.tcl`` takes the SRAM columns and pairs, the pin
 groups with their edges and order, and the pins at the middle of an edge
 from the block's ``floorplan_targets.tcl``, and the SLVT cap from its
@@ -889,6 +903,17 @@ sources, takes the power layers and the landing layer (the top one) from the
 kit settings. Both gave the same results on r5-record's placed and final
 databases as before the change (the floorplan check's verdicts and figures,
 and the drop estimate's reports byte for byte).
+
+The port settings (commits 110e701 and e9e425d) were checked by building
+the layout again in a fresh clone from kit setup to the views at the
+Makefile's thread counts: the synthesized netlist, the final DEF and netlist,
+the abstract, the models and the hand-off SDCs equal run r7-release's byte
+for byte, the GDS equals it by ``strmcmp`` and the SPEF but for its date.
+The equivalence check passes, the clock reports equal run r7-release's byte
+for byte, ``make check-views`` passes with the same extremes (0.15 and
+9.49 ps at SS, 0.05 and 11.09 ps at FF), ``make check-views-fault`` fails on
+the edited input alone, and the views check given a clock pin that the
+models lack fails on each model.
 
 We checked the change (commit bb23e1a) by building the layout again from kit
 setup to GDS at the Makefile's thread counts and comparing every output with
