@@ -175,10 +175,10 @@ Findings of the plan review
        against the 300 ps aimed at. 424.8 ps on close-r3, and 341.2 ps on
        close-r4 with an SLVT tree and a split centre (runs/clock_taps.rst);
        341.1 ps on r5-record, whose latest registers sit behind gates whose
-       trees cross an SRAM pair, and the same on r6-signoff. Gate copies
-       took it to 314.4 ps at the tree stage (copies8-trial); outer taps on
-       trunk buffers of their own gave 342.8 ps (far-trial). Listed in
-       signoff/pending after these attempts, with what limits it.
+       trees cross an SRAM pair, and the same on r6-signoff and r7-release.
+       Gate copies took it to 314.4 ps at the tree stage (copies8-trial);
+       outer taps on trunk buffers of their own gave 342.8 ps (far-trial).
+       Listed in signoff/pending after these attempts, with what limits it.
    * - R14
      - minor
      - No bare RELEASE, so the last line of a burst cannot be released
@@ -199,9 +199,9 @@ Findings of the plan review
        new wire C and the SLVT tree, the two SRAMs of write buffer 3 lead by
        46.0 and 50.2 ps, every other SRAM by 69.5 ps or more
        (runs/clock_taps.rst, Routed); 45.9 ps on r5-record, where sign-off's
-       hold passes with +7.8 ps at FF. Placement regions for the SRAM
-       drivers raised it to 78.2 ps at the tree stage, at 359.5 ps of
-       insertion (lanes03-trial). 45.9 ps again on r6-signoff; listed in
+       hold passes with +7.8 ps at FF. Placement regions for the SRAM drivers
+       raised it to 78.2 ps at the tree stage, at 359.5 ps of insertion
+       (lanes03-trial). 45.9 ps again on r6-signoff and r7-release; listed in
        signoff/pending with the insertion, since the two trade through the
        shared trunk.
 

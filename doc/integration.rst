@@ -23,7 +23,10 @@ final layout has 137,943 cells against close-r3's 141,782
 gave SIGNOFF PASS (Runs, row r5-record). Run r6-signoff, ``make signoff`` of
 commit f5d75d8 from a clean checkout, built the same layout byte for byte and
 gave the same sign-off figures, with the record check passing on all of them
-(Runs, row r6-signoff).
+(Runs, row r6-signoff). Run r7-release, the same from commit 3b2464e with
+the release bars, gave SIGNOFF PASS with the same figures and the same
+picture, abstract and models (Runs, row r7-release).
+
 Two read-only scripts print the figures from the layout's files:
 ``scripts/integration_tables.py`` the pins, supply straps, scan chains and
 model latencies, and ``scripts/port_clock.tcl`` the clock arrivals.

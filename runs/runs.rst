@@ -364,6 +364,16 @@ run was made from and the record that explains it.
      - 0 (sign-off drc and routing pass)
      - SIGNOFF PASS, 30 passed, record check pass on all 19 figures; r5-record's layout byte for byte, 137,943 cells, 60.7%; drop 1.30% VDD, 1.35% VSS; 137.4 mW
      - `Sign-off from a clean checkout <r6_signoff.rst>`_
+   * - r7-release
+     - 3b2464e
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - +93.8 (sign-off)
+     - 0
+     - +20.4 SS, +13.3 TT, +7.8 FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - SIGNOFF PASS with the release bars, 29 passed, lock not applicable (no locked limits beside the clone; passed alone), record check pass on all 19 figures; r6-signoff's layout picture, abstract and models, 137,943 cells, 60.7%; drop 1.30% VDD, 1.35% VSS; 137.4 mW
+     - `Sign-off with the release bars <r7_release.rst>`_
    * - copies8-trial
      - e27784b with ins-trial's gate copies at 8 registers
      - clock tree on close-r4's placement

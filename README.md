@@ -7,7 +7,7 @@ fixed four-cycle frame, so read data returns at a cycle the switch has chosen,
 and each beat is steered into the requester's read buffer with no tag on the
 link. The block is built on ASAP7 at 900 MHz with sixteen 64x256 SRAMs.
 
-![Routed design of run r6-signoff, the layout that the flow now builds](runs/pictures/eco_margin.png)
+![Routed design of run r7-release, the layout that the flow now builds](runs/pictures/eco_margin.png)
 
 The RTL is frozen at commit e620909, and a later RTL change needs a reason
 from a report, a review or a failing test.
@@ -20,16 +20,21 @@ from a report, a review or a failing test.
 Since release 1.0 the kit prices its reference wires with OpenROAD's
 extractor, the clock tree is built of SLVT buffers with two centre buffers,
 and the ECO repairs hold to the block's margin plus 2 ps (commits 6f77739,
-ef12c11 and e27784b). **The head's layout is signed off: one `make signoff`
-in a fresh clone of commit f5d75d8 with an empty build folder gives SIGNOFF
-PASS, with 30 checks passed, the record check among them (all nineteen
-recorded figures equal), and 4 not applicable** (run r6-signoff,
-[runs/r6_signoff.rst](runs/r6_signoff.rst)). The release bars were not
-applied in that run. The layout is run eco-margin's, rebuilt byte for byte,
-and meets the block's 6 ps hold margin at every corner (+7.8 ps at FF).
-Commits since f5d75d8 change checks, records and the hand-off SDCs' driving
-cells, not the layout: synthesis and placement in a fresh clone of 59ff859
-gave the same netlist and placed DEF byte for byte.
+ef12c11 and e27784b). **The head's layout is signed off with the release
+bars: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
+3b2464e with an empty build folder gives SIGNOFF PASS, with 29 checks
+passed, the record check among them (all nineteen recorded figures equal),
+and 5 not applicable** (run r7-release,
+[runs/r7_release.rst](runs/r7_release.rst)). One of the five is the lock
+check, which had no locked limits beside that clone to compare; run on its
+own on the same clone with them in place, it passed. The layout is run
+eco-margin's, rebuilt (its picture, abstract and models equal the committed
+ones), and meets the block's 6 ps hold margin at every corner (+7.8 ps at
+FF). Run r6-signoff (commit f5d75d8) gave the same figures without the
+release bars. Commits since 3b2464e take the block's clock, reset and
+scan-enable ports from its settings and change records, not the layout: a
+rebuild of commit e9e425d gave the same layout and views, the same clock
+report and the same views check results (doc/integration.rst, Flow library).
 
 On that run's layout every one of the project's own checks passes except
 the clock aims: check-final, scan-shift, reset-x, rc-correlation,
@@ -47,49 +52,53 @@ integration needs are in [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-Figures come from run r6-signoff (commit f5d75d8), the clean-checkout
-sign-off of the head's layout, unless the last column names another run.
-That layout is run eco-margin's, whose clock tree, placement and routing
-before the ECO are close-r4's; run r5-record (commit bb3ccad) built the same
-layout and gave the same figures. Release 1.0's figures are in
+Figures come from run r7-release (commit 3b2464e), the clean-checkout
+sign-off of the head's layout with the release bars, unless the last column
+names another run. That layout is run eco-margin's, whose clock tree,
+placement and routing before the ECO are close-r4's; runs r5-record (commit
+bb3ccad) and r6-signoff (commit f5d75d8) built the same layout and gave the
+same figures. Release 1.0's figures are in
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Clock at SS, both modes | 900 MHz, setup met | met, +93.8 ps at SS (func), +6518.5 ps (shift) | r6-signoff, f5d75d8 |
-| Hold at SS, TT and FF, both modes | met | met, +20.4 ps SS, +13.3 ps TT, +7.8 ps FF (func) | r6-signoff, f5d75d8 |
-| Block hold margin (plan, Clock tree) | 6 ps at every corner | met, +7.8 ps at FF | r6-signoff, f5d75d8 |
-| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r6-signoff, f5d75d8 |
-| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r6-signoff, f5d75d8 |
-| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r6-signoff, f5d75d8 |
-| Coverage of lines and branches | at least 90% | 99.86% and 98.94% | r6-signoff, f5d75d8 |
-| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 and 18 (mutants check pass) | r6-signoff, f5d75d8 |
-| Four streams over every channel, 25% gaps (R8) | recorded | 96.26 GB/s | r6-signoff, f5d75d8 |
+| Clock at SS, both modes | 900 MHz, setup met | met, +93.8 ps at SS (func), +6518.5 ps (shift) | r7-release, 3b2464e |
+| Hold at SS, TT and FF, both modes | met | met, +20.4 ps SS, +13.3 ps TT, +7.8 ps FF (func) | r7-release, 3b2464e |
+| Block hold margin (plan, Clock tree) | 6 ps at every corner | met, +7.8 ps at FF | r7-release, 3b2464e |
+| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r7-release, 3b2464e |
+| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r7-release, 3b2464e |
+| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r7-release, 3b2464e |
+| Coverage of lines and branches | at least 90% | 99.86% and 98.94% | r7-release, 3b2464e |
+| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 and 18 (mutants check pass) | r7-release, 3b2464e |
+| Four streams over every channel, 25% gaps (R8) | recorded | 96.26 GB/s | r7-release, 3b2464e |
 | Protocol models | pass within five minutes each | pass, longest 169 s | `make model`, 88ddfb8 |
-| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,712 at synthesis, 137,943 routed | r6-signoff, f5d75d8, and its final report |
-| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r6-signoff, f5d75d8 |
+| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,712 at synthesis, 137,943 routed | r7-release, 3b2464e, and its final report |
+| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r7-release, 3b2464e |
 | `QUEUE_DEPTH` | 6 to 12 | 6 | close-r3, 895d379 |
-| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.7% placed, 60.7% routed | r6-signoff, f5d75d8 |
-| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | met, -7 ps | r6-signoff, f5d75d8 |
-| SLVT share | at most 25% | 5.5% of the cells (check-final) | r6-signoff, f5d75d8 |
-| Global-route overflow | 0 | 0 on every layer | r6-signoff, f5d75d8 |
-| Router violations and DRC | 0 | 0: routing and drc checks pass | r6-signoff, f5d75d8 |
-| Equivalence, LVS | pass | equiv pass, lvs pass | r6-signoff, f5d75d8 |
-| Power at TT, workload activity | recorded | 137.4 mW | r6-signoff, f5d75d8 |
-| Static IR drop | within 2% per rail | 1.30% VDD, 1.35% VSS (ir check pass) | r6-signoff, f5d75d8 |
+| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.7% placed, 60.7% routed | r7-release, 3b2464e |
+| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | met, -7 ps | r7-release, 3b2464e |
+| SLVT share | at most 25% | 5.5% of the cells (check-final) | r7-release, 3b2464e |
+| Global-route overflow | 0 | 0 on every layer | r7-release, 3b2464e |
+| Router violations and DRC | 0 | 0: routing and drc checks pass | r7-release, 3b2464e |
+| Equivalence, LVS | pass | equiv pass, lvs pass | r7-release, 3b2464e |
+| Release bars: exceptions, constraints, SDC | pass | exceptions (2, both with reasons, 0 excepted endpoints), constrained and sdc checks pass | r7-release, 3b2464e |
+| Power at TT, workload activity | recorded | 137.4 mW | r7-release, 3b2464e |
+| Static IR drop | within 2% per rail | 1.30% VDD, 1.35% VSS (ir check pass) | r7-release, 3b2464e |
 | Flow's drop estimate against sign-off | within about 10% | 3% to 12% high on the routed layouts | base-ir and grid-trial, 2d36777 and 7d3353b |
-| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 14.0 ps at SS and 20.7 ps at FF by our report | r6-signoff, f5d75d8 |
-| Clock insertion at SS | aim under 300 ps | 341.1 ps (open) | r6-signoff, f5d75d8 |
-| SRAM clock advance at FF | aim at least 60 ps | 45.9 ps (open) | r6-signoff, f5d75d8 |
-| Wire R and C of M2 to M7 against extraction | within 5% | C 0.981 to 1.031 of the flow's, R within 0.1% (rc-correlation pass) | r6-signoff, f5d75d8; also close-r4 and wirec2-trial |
-| Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | all within, worst loss 20.6 ps (slack-correlation pass) | r6-signoff, f5d75d8 |
-| Scan shift through every chain, four-state reset | pass | pass | r6-signoff, f5d75d8 |
-| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 0.15 ps optimistic and 11.09 ps pessimistic | r6-signoff, f5d75d8 |
-| Sign-off record | main figures within 2% of `runs/signoff.csv` | all 19 figures equal to those recorded by r5-record (record check pass) | r6-signoff, f5d75d8 |
+| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 14.0 ps at SS and 20.7 ps at FF by our report | r7-release, 3b2464e |
+| Clock insertion at SS | aim under 300 ps | 341.1 ps (open) | r7-release, 3b2464e |
+| SRAM clock advance at FF | aim at least 60 ps | 45.9 ps (open) | r7-release, 3b2464e |
+| Wire R and C of M2 to M7 against extraction | within 5% | C 0.981 to 1.031 of the flow's, R within 0.1% (rc-correlation pass) | r7-release, 3b2464e; also close-r4 and wirec2-trial |
+| Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | all within, worst loss 20.6 ps (slack-correlation pass) | r7-release, 3b2464e |
+| Scan shift through every chain, four-state reset | pass | pass | r7-release, 3b2464e |
+| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 0.15 ps optimistic and 11.09 ps pessimistic | r7-release, 3b2464e |
+| Sign-off record | main figures within 2% of `runs/signoff.csv` | all 19 figures equal to those recorded by r5-record (record check pass) | r7-release, 3b2464e |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a short
-record. [runs/r6_signoff.rst](runs/r6_signoff.rst) covers the sign-off of
-the head's layout, [runs/r5_record.rst](runs/r5_record.rst) the run that
+record. [runs/r7_release.rst](runs/r7_release.rst) covers the sign-off of
+the head's layout with the release bars,
+[runs/r6_signoff.rst](runs/r6_signoff.rst) the same layout's sign-off
+without them, [runs/r5_record.rst](runs/r5_record.rst) the run that
 wrote the record, [runs/clock_taps.rst](runs/clock_taps.rst) close-r4 and
 its clock tree trials, [runs/hold_margin.rst](runs/hold_margin.rst) close-r3
 and the ECO margin, and [runs/closure.rst](runs/closure.rst) the runs before
@@ -124,12 +133,9 @@ the one the run was made from.
 - Equivalence in the flow is proved with an unknown of the RTL taken as
   either value, since the stricter setting gave no answer (tools/README.rst).
   Sign-off's own equivalence check passes.
-- The flow library, synthesis, the floorplan check, the drop estimate, the
-  GDS merge and the views check take the block from `BLOCK_DIR`, `TOP` and
-  the top Makefile (doc/integration.rst, Flow library). The equivalence job
-  (tools/) still names the block's clock, reset and scan-enable ports, and
-  the clock report, the views check and its timing scripts and the
-  integration tables name the clock port `clk_core`.
+- Run r7-release judged the lock check not applicable, since no locked
+  limits stood beside its clone; the lock check run alone on that clone, and
+  `signoff lock` in the working checkout, passed.
 - The review findings still open are marked in doc/design_review.rst, among
   them R31, where the link hold of the pick order never engages with
   RL1 = RL0 + 1 or + 2 (within the specification's bounds), and R13 and R15
@@ -159,7 +165,9 @@ The test command is `bash .ci/run`. It runs, on a clean checkout:
 The placement stage stops on those faults, and the early sign-off run fails
 on an unconstrained endpoint or a constraint that matches nothing.
 
-`make model` checks the two protocol models (outside CI).
+`make model` checks the two protocol models (outside CI), and `make
+integration-tables` prints the integration notes' tables of pins, supply
+pins, scan chains and model clock paths from a built layout.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, ECO stage
 included, and the hand-off views (`make views`), runs the sign-off command on
