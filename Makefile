@@ -7,14 +7,16 @@ BLOCK_DIR := flow/$(TOP)
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-# The block's clock, reset and scan-enable ports, from its layout settings
-block_setting = $(shell printf 'source %s\nputs $$%s\n' $(BLOCK_DIR)/setup.tcl '$(1)' | tclsh)
-CLOCK_PORT := $(call block_setting,design(clock))
-RESET_PORT := $(call block_setting,design(reset))
-SCAN_ENABLE_PORT := $(call block_setting,scan(enable))
-ifeq ($(and $(CLOCK_PORT),$(RESET_PORT),$(SCAN_ENABLE_PORT)),)
+# The block's clock, reset and scan-enable ports, from its layout settings,
+# read in one session
+BLOCK_PORTS := $(shell printf 'source %s\nputs "$$design(clock) $$design(reset) $$scan(enable)"\n' \
+                 $(BLOCK_DIR)/setup.tcl | tclsh)
+ifneq ($(words $(BLOCK_PORTS)),3)
 $(error $(BLOCK_DIR)/setup.tcl gives no clock, reset or scan-enable port)
 endif
+CLOCK_PORT := $(word 1,$(BLOCK_PORTS))
+RESET_PORT := $(word 2,$(BLOCK_PORTS))
+SCAN_ENABLE_PORT := $(word 3,$(BLOCK_PORTS))
 
 # Names of this block in the flow's fault checks
 IR_FAULT_UNIT ?= u_sched0

@@ -1,7 +1,6 @@
 # Port registers of the block, shared by the clock report and the views' port
 # clock, and the clock that the loaded constraints create on a port
 
-
 proc is_register {cell} {
   return [expr {[get_full_name $cell] ne "" && [string match $::scan(flop_pattern) [get_property $cell ref_name]]}]
 }
