@@ -57,7 +57,8 @@ write_netlist $out_dir/$top.gates.v
 
 # Test enables
 # Synthesis ties the test enable of the gates it adds to 0. We move each to
-# the scan enable, as the RTL's own gates have it, and drop tie cells left unread.
+# the scan enable, as the RTL's own gates have it, and drop tie cells left
+# unread.
 set netlist [open $out_dir/$top.gates.v r]
 set lines [split [read $netlist] \n]
 close $netlist
