@@ -598,10 +598,7 @@ can overtake each other on the link.
 Two channels landing on one port never write the buffer in the same cycle.
 A read whose landing would collide at its port is held back and offered
 again. While it stays its channel's oldest ready read for its port, it is
-granted within 13 frames of its first refusal. Under the traffic of design
-review finding R3 every READ's completion report comes within 200 cycles of
-its acceptance.
-
+granted within 13 frames of its first refusal.
 
 
 Latency and throughput
@@ -610,10 +607,11 @@ Latency and throughput
 The bounds below count from the cycle H in which a READ header is accepted to
 the cycle D of its completion report. They hold while no refresh of the READ's
 rank falls between H and D, and while the READ's landing meets no landing of
-another channel at its port. The frame rounding, the frame pipeline and the
-return path are in the constants. A request waits a full tRCD in the channel
-queue even when its row is open, and the flags see that wait at most six
-cycles ahead, so the bounds use max(tRCD, 6).
+another channel at its port. Each refresh of another rank of the channel
+between H and D adds at most 8 cycles. The frame rounding, the frame pipeline
+and the return path are in the constants. A request waits a full tRCD in the
+channel queue even when its row is open, and the flags see that wait at most
+six cycles ahead, so the bounds use max(tRCD, 6).
 
 .. list-table::
    :header-rows: 1
@@ -631,15 +629,23 @@ A WRITE of the same row accepted just after the READ does not change these
 bounds. Among the column requests that are ready, the oldest goes first, so a
 WRITE does not pass an older READ that is ready, and the READ does not wait for
 tWTR or tWRRD. On a channel that serves one port, a WRITE is sent before an
-older READ of its own row only while an earlier WR to the rank or its cascade
-position holds that READ back, which ends max(tWTR, tWRRD(k)) + 12 cycles after
-that WR.
+older READ of its own row only while one of the following holds that READ
+back:
+
+- an earlier WR to the rank or its cascade position, until
+  max(tWTR, tWRRD(k)) + 12 cycles after that WR,
+- a read of the other position that takes the READ's link cycles, or an older
+  read of the other position that waits for its own,
+- an older request of the READ's line that is still queued,
+- a landing conflict at the READ's port.
 
 Row hits do not starve a READ to another row of the same bank. While other
-requests keep hitting the open row, such a READ is reported within its
-other-row bound plus tRTP + 32 cycles, because the oldest request of the queue
-is never passed at its bank. A request queued ahead of a READ for a bank of
-another rank delays it by at most 8 cycles, two frames for its row commands.
+READs keep hitting the open row, such a READ is reported within its other-row
+bound plus tRTP + 32 cycles, because the oldest request of the queue is never
+passed at its bank. With WRITE hits among them only the W bound below
+applies, because the PRE then waits for tWR and the hits pay tRDWR and tWRRD
+in turn. A request queued ahead of a READ for a bank of another rank delays
+it by at most 8 cycles, two frames for its row commands.
 
 Ageing
 ~~~~~~
