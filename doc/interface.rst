@@ -606,12 +606,12 @@ Latency and throughput
 
 The bounds below count from the cycle H in which a READ header is accepted to
 the cycle D of its completion report. They hold while no refresh of the READ's
-rank falls between H and D, and while the READ's landing meets no landing of
-another channel at its port. Each refresh of another rank of the channel
-between H and D adds at most 8 cycles. The frame rounding, the frame pipeline
-and the return path are in the constants. A request waits a full tRCD in the
-channel queue even when its row is open, and the flags see that wait at most
-six cycles ahead, so the bounds use max(tRCD, 6).
+rank (see Ageing) falls between H and D, and while the READ's landing meets no
+landing of another channel at its port. Each refresh of another rank of the
+channel between H and D adds at most 8 cycles. The frame rounding, the frame
+pipeline and the return path are in the constants. A request waits a full
+tRCD in the channel queue even when its row is open, and the flags see that
+wait at most six cycles ahead, so the bounds use max(tRCD, 6).
 
 .. list-table::
    :header-rows: 1
@@ -674,6 +674,10 @@ they are what the old request waits out. With equal read latencies a read of
 the other position takes only the link cycles of its own slot, so it is not
 held back. From the same point on, the oldest request's ACT also goes ahead of
 the ACTs for the cascade position with the shorter RL.
+
+At the pins, a rank is refreshing from at most 130 cycles before the PREA of
+its refresh, and 8 cycles earlier for each refresh of another rank of the
+channel whose PREA or REF comes in between, until tRFC after its REF.
 
 A request leaves its channel queue, with its column command on the pins,
 within W = 64 + QUEUE_DEPTH x S cycles of entering it. QUEUE_DEPTH is 6, and
@@ -757,13 +761,17 @@ cycles), and six frames in which the forced refreshes of up to three other
 ranks go first. It assumes that tRFC + D is at most tREFI. The DRAM needs a REF at least once
 in every 9 x tREFI cycles, so a reset keeps the DRAM contents when the rank's
 last REF before E and its recovery REF are at most 9 x tREFI apart. That holds
-for every reset with::
+for every reset that begins after the recovery REFs of the previous one (its
+R+574) and meets::
 
   R - E <= tREFI - D - 574 = tREFI - 734
 
 where 574 is the recovery REF of rank 3 counted from R and tREFI is the value
-in use before the reset. For tREFI = 3500 a reset of up to 2766 cycles
-(3.07 us) keeps the contents. After a longer reset they are undefined.
+in use before the reset. A reset that begins before the recovery REFs of the
+previous one cuts them out, so it counts together with the previous one, and
+the limit then applies from the first E to the last R. For tREFI = 3500 a
+reset of up to 2766 cycles (3.07 us) keeps the contents. Beyond the limit
+they are undefined.
 
 After reset the timing parameters have their reset values, no CONFIG has
 taken effect (READs are refused), every slot is empty and every port expects
