@@ -207,7 +207,9 @@ Header layout
      - ``params``
      - CONFIG: timing parameters, see below
 
-Bits 15, 47:46 and, for commands other than CONFIG, 255:48 are ignored.
+Bits 15 and 47:46 are ignored. So are the fields that a command does not use
+(such as ``slot`` of a WRITE and ``params`` of every command but CONFIG) and
+the unused bits of the CONFIG lanes.
 
 Framing
 ~~~~~~~
@@ -300,7 +302,9 @@ the port falls in cycle H+4, beat 0 is presented in cycle H+4 and beat 1 in
 cycle H+5. Each completion report that falls in the way (in cycle H+4, then
 H+5 and so on) delays the line by one cycle, because landing writes always
 win the buffer's SRAMs. A RELEASE of a line that has not landed yet is served
-in the same way from the cycle of its completion report.
+in the same way from the cycle of its completion report. Beat 0 is never
+presented before cycle H+4, or D+4 for a line whose completion report is in
+a cycle D after H.
 
 When several released lines wait, the order in which they are returned is not
 specified. Each is returned exactly once.
@@ -386,7 +390,7 @@ use bits [13:8] of lanes 0 to 3, which are header bits 61:56 (``tRDWR0``),
      - 5
      - 2 to 31
      - 31
-     - PRE or PREA to ACT, same bank; PREA to REF, same rank
+     - PRE or PREA to ACT or REF, same bank
    * - 4
      - ``tRAS``
      - 6
@@ -398,7 +402,7 @@ use bits [13:8] of lanes 0 to 3, which are header bits 61:56 (``tRDWR0``),
      - 7
      - 6 to 127
      - 127
-     - ACT to ACT, same bank
+     - ACT to ACT or REF, same bank
    * - 6
      - ``tRTP``
      - 4
@@ -469,11 +473,11 @@ use bits [13:8] of lanes 0 to 3, which are header bits 61:56 (``tRDWR0``),
 A rule "X to Y is at least t" means that Y's command cycle minus X's command
 cycle is at least t. The command cycle of a row command and of a column
 command in slot 0 is the frame's first cycle, and that of a column command
-in slot 1 is the frame's third cycle. tWR, tWTR and tWRRD count from the WR's
-command cycle and include the write data frame. Values outside the legal
-range are loaded as given, and DRAM behaviour is then undefined. No RL value
-is safe, so READs are refused until the first CONFIG after reset has taken
-effect.
+in slot 1 is the frame's third cycle. A PREA and a REF count as commands to
+every bank of their rank. tWR, tWTR and tWRRD count from the WR's command
+cycle and include the write data frame. Values outside the legal range are
+loaded as given, and DRAM behaviour is then undefined. No RL value is safe, so
+READs are refused until the first CONFIG after reset has taken effect.
 
 The two ranks of a DIMM buffer share its data bus, so tRDWR(k) and tWRRD(k)
 hold between any two column commands to cascade position k, whichever their
@@ -492,13 +496,16 @@ complete and drain. If the requester sends a header there instead, framing
 drops it and abandons the WRITE, as it always does. A second CONFIG taken on
 port 0 in cycle C+1 replaces the parameters of the first, and the two take
 effect together with one ``config_done`` report. The switch waits until every
+WRITE begun before C+2 has its data beats or has been abandoned, every
 channel queue is empty, every granted read has landed, and every bank, rank
 and bus turnaround timer has run out, then loads the parameters and reports
 ``config_done`` on port 0 in some cycle X. Headers are taken again from cycle
-X+1. While a CONFIG waits, a rank that owes fewer than eight refreshes (see
-Reset) starts no new one, so a refresh already under way delays the CONFIG by
-at most tRP + tRFC and a few frames. The refresh interval counters keep running and compare
-against the new tREFI.
+X+1. Commands on the pins up to cycle X are timed with the old parameters and
+later ones with the new. A rule between two commands uses the parameters of
+the earlier command. While a CONFIG waits, a rank that owes fewer than eight
+refreshes (see Reset) starts no new one, so a refresh already under way delays
+the CONFIG by at most tRP + tRFC and a few frames. The refresh interval
+counters keep running and compare against the new tREFI.
 
 
 Downstream frames
@@ -574,11 +581,11 @@ With one port per channel and reads to one cascade position, a channel
 returns one line every two cycles, 28.8 GB/s at 900 MHz, and four channels
 115.2 GB/s. With two ports on one channel, one per cascade position, and RL0
 and RL1 differing by a multiple of four, the channel returns at least
-27.6 GB/s. The two streams then share a queue of six entries, and the oldest
-read now and then blocks the link for a cycle. With any other difference the
-two positions cannot share the link without gaps, because a read can only
-start in a frame's first or third cycle, and the channel returns at least one
-line every three cycles (19.2 GB/s).
+27.6 GB/s. The two streams then share a queue of QUEUE_DEPTH entries, and the
+oldest read now and then blocks the link for a cycle. With any other
+difference the two positions cannot share the link without gaps, because a
+read can only start in a frame's first or third cycle, and the channel returns
+at least one line every three cycles (19.2 GB/s).
 
 
 Ordering
@@ -680,8 +687,9 @@ its refresh, and 8 cycles earlier for each refresh of another rank of the
 channel whose PREA or REF comes in between, until tRFC after its REF.
 
 A request leaves its channel queue, with its column command on the pins,
-within W = 64 + QUEUE_DEPTH x S cycles of entering it. QUEUE_DEPTH is 6, and
-S is the longest that an aged oldest request needs to its column command::
+within W = 64 + QUEUE_DEPTH x S cycles of entering it. QUEUE_DEPTH is the
+build parameter, 6 to 12, and 6 in the delivered block. S is the longest that
+an aged oldest request needs to its column command::
 
   S = max(tRAS, tRC - tRP, tWR, tRTP + 2) + tRP + max(tRRD, tFAW) + max(tRCD, 6)
       + max(tWTR, tWRRD(0), tWRRD(1), tRDWR(0), tRDWR(1), abs(RL1 - RL0) + 2)
@@ -702,9 +710,10 @@ port's queue and the channel queue have room, so such a READ is reported
 within W + RL(k) + 9 cycles of H. A request that finds the channel queue full
 first waits for an entry, which every earlier request frees within W.
 
-With the reset values S = 340 and W = 2104. With tRCD = tRP = 2, tRAS = 4,
-tRC = 6, tRTP = 1, tWR = tWTR = 8, tRRD = 1, tFAW = 4, RL0 = 20, RL1 = 24 and
-turnarounds of at most 11, S = 87 and W = 586.
+With QUEUE_DEPTH = 6 and the reset values, S = 340 and W = 2104. With
+tRCD = tRP = 2, tRAS = 4, tRC = 6, tRTP = 1, tWR = tWTR = 8, tRRD = 1,
+tFAW = 4, RL0 = 20, RL1 = 24 and turnarounds of at most 11, S = 87 and
+W = 586.
 
 Reset
 -----
