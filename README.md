@@ -70,7 +70,7 @@ same figures. Release 1.0's figures are in
 | Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r7-release, 3b2464e |
 | Coverage of lines and branches | at least 90% | 99.86% and 98.94% | r7-release, 3b2464e |
 | Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 and 18 (mutants check pass) | r7-release, 3b2464e |
-| Four streams over every channel, 25% gaps (R8) | recorded | 96.26 GB/s | r7-release, 3b2464e |
+| Four streams over every channel, 25% gaps (R8): port p sends only READs, to channels p, p+1, p+2 and p+3 (mod 4) in turn, and reads consecutive lines at cascade position p mod 2 from bank 0 of rank 0 of row 100 + channel (ports 0 and 2 read the same lines, and so do 1 and 3), with RL0 = RL1 = 16, the bench's fast timings and a 25% chance of one idle cycle before each header, over 1000 cycles of bench test `collide` | recorded | 96.26 GB/s | r7-release, 3b2464e |
 | Protocol models | pass within five minutes each | pass, longest 169 s | `make model`, 88ddfb8 |
 | Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,712 at synthesis, 137,943 routed | r7-release, 3b2464e, and its final report |
 | Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r7-release, 3b2464e |
