@@ -242,7 +242,10 @@ the normal logic pays them back while the rank has no queued hits. We do not
 want a CONFIG after reset to wait for seven refreshes at the reset tRFC, so
 ``cms_config`` tells the schedulers when a CONFIG is waiting
 (``config_wait``), and while it does a rank that owes fewer than eight starts
-no refresh. A forced refresh still goes ahead.
+no refresh. Such a rank's pending refresh goes back to idle unless its PREA has
+been picked, so the CONFIG waits for at most the refreshes already under way.
+The return is held off in the row pick cycle, because a PREA picked there still
+reaches the pins and needs its REF. A forced refresh still goes ahead.
 
 The longest REF-to-REF distance is 8 x tREFI + D. From the end of the eighth
 interval, the rank is blocked in the flags two cycles later, an ACT picked in

@@ -416,9 +416,13 @@ module cms_chan_sched
               refresh_q[r] <= REFRESH_PENDING;
             end
           end
+          // A waiting CONFIG takes back a refresh that can wait. We keep it in the row pick cycle,
+          // since a PREA picked there still reaches the pins and needs its REF.
           REFRESH_PENDING: begin
             if (prea_issued[r]) begin
               refresh_q[r] <= REFRESH_PRECHARGED;
+            end else if (config_wait && !forced[r] && !row_form) begin
+              refresh_q[r] <= REFRESH_IDLE;
             end
           end
           default: begin

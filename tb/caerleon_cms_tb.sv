@@ -346,6 +346,7 @@ module caerleon_cms_tb;
     int bound_checks = 0;
     int order_checks = 0;
     longint refresh_seen [CHANNELS][4];
+    link_event_t refresh_log [CHANNELS][$];
 
     // End of the timers of each channel's last row command, for the CONFIG idle run
     longint row_timer_end [CHANNELS];
@@ -439,6 +440,7 @@ module caerleon_cms_tb;
             end
             EV_PREA, EV_REF: begin
               refresh_seen[c][ev.rank] = ev.at;
+              refresh_log[c].push_back(ev);
               note_row_timer(c, ev);
             end
             EV_ACT, EV_PRE: note_row_timer(c, ev);
@@ -2778,6 +2780,132 @@ module caerleon_cms_tb;
     drain(10000);
   endtask
 
+  // Refreshes in a CONFIG wait. A rank that owes fewer than eight may still get a PREA on the
+  // pins up to PREA_LEAD cycles after the CONFIG is taken, and none later until config_done.
+  localparam int PREA_LEAD = 4;
+  localparam int WAIT_FRAMES = 6;
+
+  // Refresh steps of one kind to a rank of channel c on the pins in cycles from to to
+  function automatic int refresh_steps(int c, int rank, link_event_kind_e kind, longint from, longint to);
+    int count;
+    count = 0;
+    foreach (bench.refresh_log[c][i])
+      if (bench.refresh_log[c][i].kind == kind && bench.refresh_log[c][i].rank == rank
+          && bench.refresh_log[c][i].at >= from && bench.refresh_log[c][i].at <= to)
+        count++;
+    return count;
+  endfunction
+
+  // In the wait of a CONFIG, no PREA to a rank other than forced_rank after PREA_LEAD, and a REF after every PREA
+  function automatic void check_refresh_wait(longint taken, longint done, int forced_rank, string what);
+    $display("%s: CONFIG in cycle %0d, config_done in cycle %0d", what, taken, done);
+    for (int c = 0; c < CHANNELS; c++) begin
+      foreach (bench.refresh_log[c][i]) begin
+        link_event_t ev;
+        ev = bench.refresh_log[c][i];
+        if (ev.kind != EV_PREA || ev.at < taken || ev.at > done)
+          continue;
+        if (ev.rank != forced_rank && ev.at > taken + PREA_LEAD)
+          bench.bench_fail($sformatf("%s: PREA to channel %0d rank %0d in cycle %0d, in the wait of the CONFIG of cycle %0d",
+                                     what, c, ev.rank, ev.at, taken));
+        if (refresh_steps(c, ev.rank, EV_REF, ev.at, done) == 0)
+          bench.bench_fail($sformatf("%s: PREA to channel %0d rank %0d in cycle %0d has no REF before config_done",
+                                     what, c, ev.rank, ev.at));
+      end
+    end
+  endfunction
+
+  task automatic test_config_refresh();
+    cms_params params;
+    longint taken;
+    longint done;
+    longint target;
+    longint last_wr;
+    longint streamed;
+    start_phase("config_refresh", 20000);
+    params = new();
+    params.set_fast(20, 24, 3500);
+    params.value[P_TRFC] = 100;
+
+    // CONFIG in the first ready cycle after a reset. Rank 0 owes eight again when its first
+    // interval ends, inside the wait, and its forced REF must go ahead at the reset tRFC.
+    bench.reset_request = 5;
+    wait_for(WAIT_RESET_RELEASED, 1000, "reset release");
+    for (int c = 0; c < CHANNELS; c++)
+      bench.refresh_log[c].delete();
+    bench.config_mark = bench.config_count;
+    bench.push_config(0, params, 0);
+    wait_for(WAIT_CONFIG_DONE, 3000, "config_done of the CONFIG after reset");
+    taken = bench.config_cycle;
+    done = bench.ready_required_at - 1;
+    check_refresh_wait(taken, done, 0, "CONFIG after reset");
+    $display("CONFIG at R+%0d, config_done at R+%0d", taken - bench.last_r, done - bench.last_r);
+    for (int c = 0; c < CHANNELS; c++)
+      if (refresh_steps(c, 0, EV_REF, taken, done) != 1)
+        bench.bench_fail($sformatf("channel %0d rank 0 owed eight in the wait of the CONFIG of cycle %0d but got %0d REFs",
+                                   c, taken, refresh_steps(c, 0, EV_REF, taken, done)));
+
+    // A CONFIG while the ranks pay back what they owe from the reset, each in the tRFC of a REF
+    wait_cycles(150);
+    bench.config_mark = bench.config_count;
+    bench.push_config(0, params, 0);
+    wait_for(WAIT_CONFIG_DONE, 3000, "config_done of a CONFIG with refreshes owed");
+    taken = bench.config_cycle;
+    done = bench.ready_required_at - 1;
+    check_refresh_wait(taken, done, -1, "CONFIG with refreshes owed");
+    if (done - taken > params.value[P_TRP] + params.value[P_TRFC] + 4 * WAIT_FRAMES)
+      bench.bench_fail($sformatf("config_done in cycle %0d, %0d cycles after the CONFIG", done, done - taken));
+
+    // The same, taken PREA_LEAD cycles before rank 0's next PREA is due, which still goes out
+    while (refresh_steps(0, 0, EV_REF, done, bench.cycle) == 0)
+      @(cycle_done);
+    target = bench.refresh_seen[0][0] + params.value[P_TRFC] - PREA_LEAD;
+    while (bench.cycle < target - 1)
+      @(cycle_done);
+    bench.config_mark = bench.config_count;
+    bench.push_config(0, params, 0);
+    wait_for(WAIT_CONFIG_DONE, 3000, "config_done of a CONFIG as a PREA is picked");
+    taken = bench.config_cycle;
+    done = bench.ready_required_at - 1;
+    check_refresh_wait(taken, done, -1, "CONFIG as a PREA is picked");
+    if (taken != target || refresh_steps(0, 0, EV_PREA, taken + PREA_LEAD, taken + PREA_LEAD) != 1)
+      bench.bench_fail($sformatf("CONFIG in cycle %0d for cycle %0d, and no PREA to channel 0 rank 0 in cycle %0d",
+                                 taken, target, target + PREA_LEAD));
+    if (done - taken > PREA_LEAD + params.value[P_TRP] + params.value[P_TRFC] + 4 * WAIT_FRAMES)
+      bench.bench_fail($sformatf("config_done in cycle %0d, %0d cycles after the CONFIG", done, done - taken));
+
+    // A refresh held by its rank's banks rather than by tRFC. Row hits postpone rank 1's refresh
+    // past an interval end, and the CONFIG comes in the tWR of the last WR.
+    params.set_fast(20, 24, 400);
+    params.value[P_TRFC] = 20;
+    params.value[P_TWR] = 63;
+    configure(params);
+    wait_cycles(800);
+    for (int p = 1; p < 3; p++) begin
+      bench.add_fixed_target(p, 0, 0, 1, 2 + p, 40);
+      bench.start_write_stream(p, 0);
+    end
+    streamed = bench.cycle;
+    while (bench.cycle - bench.refresh_seen[0][1] < 600 && bench.cycle - streamed < 3000)
+      @(cycle_done);
+    if (bench.cycle - bench.refresh_seen[0][1] < 600)
+      bench.bench_fail("the row hits of rank 1 never held its refresh back for 600 cycles");
+    bench.stop_generators();
+    wait_scripts_empty(1000);
+    while (bench.cycle - bench.last_command_at[EV_WR] < 8)
+      @(cycle_done);
+    last_wr = bench.last_command_at[EV_WR];
+    bench.config_mark = bench.config_count;
+    bench.push_config(0, params, 0);
+    wait_for(WAIT_CONFIG_DONE, 3000, "config_done of a CONFIG in a tWR");
+    taken = bench.config_cycle;
+    done = bench.ready_required_at - 1;
+    check_refresh_wait(taken, done, -1, "CONFIG in a tWR");
+    if (done - last_wr > params.value[P_TWR] + 4 * WAIT_FRAMES)
+      bench.bench_fail($sformatf("config_done in cycle %0d, %0d cycles after the last WR", done, done - last_wr));
+    drain(2000);
+  endtask
+
   // A READ refused in slot 0 for a landing at its port, with a WRITE of its rank taking slot 0
   // instead. With tWRRD of 1 a RD may follow a WR of the other rank two cycles later, so only the
   // rank's tWTR keeps the READ out of slot 1 of the same frame, and the DIMM model checks it.
@@ -3019,7 +3147,7 @@ module caerleon_cms_tb;
       "errors": test_errors();
       "reset": test_reset();
       "turnaround", "starvation", "hold_order", "claims", "claim_pairs", "fallback", "config_write", "double_config",
-      "config_drain", "refresh_reset": ;
+      "config_drain", "refresh_reset", "config_refresh": ;
       default: bench.bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3045,6 +3173,8 @@ module caerleon_cms_tb;
       test_config_drain();
     if (test_name == "refresh" || test_name == "refresh_reset")
       test_refresh_reset();
+    if (test_name == "refresh" || test_name == "config_refresh")
+      test_config_refresh();
     finish_run();
   end
 
