@@ -502,10 +502,16 @@ and bus turnaround timer has run out, then loads the parameters and reports
 ``config_done`` on port 0 in some cycle X. Headers are taken again from cycle
 X+1. Commands on the pins up to cycle X are timed with the old parameters and
 later ones with the new. A rule between two commands uses the parameters of
-the earlier command. While a CONFIG waits, a rank that owes fewer than eight
-refreshes (see Reset) starts no new one, so a refresh already under way delays
-the CONFIG by at most tRP + tRFC and a few frames. The refresh interval
-counters keep running and compare against the new tREFI.
+the earlier command. A refresh starts with its PREA on the pins. While a
+CONFIG taken in cycle C waits, a rank that owes fewer than eight refreshes
+(see Reset) gets no PREA after cycle C+4. A refresh whose PREA went out by
+then completes with its REF, so it delays the CONFIG by at most tRP + tRFC and
+a few frames. A rank that owes eight still gets its forced refresh, and each
+forced refresh that falls due in the wait delays the CONFIG by up to
+tRP + tRFC more. For example, a CONFIG taken at R+600 waits for the recovery
+REFs and then for rank 0's forced refresh at the reset tRFC (PREA at R+1074,
+REF at R+1106), and takes effect at R+1621. The refresh interval counters keep
+running and compare against the new tREFI.
 
 
 Downstream frames
@@ -759,7 +765,7 @@ keeps its own. So after a reset every rank is taken to owe eight, the most the
 switch ever lets a rank owe. The recovery REF leaves seven, and the switch pays
 them back whenever the rank has no queued row hits, and forces a REF once eight
 are owed again. While a CONFIG waits, a rank that owes fewer than eight starts
-no refresh.
+no refresh (see Configuration).
 
 Between resets and CONFIGs, the switch sends a rank's REFs at most
 8 x tREFI + D cycles apart, where D = 160 cycles is the longest from the end
