@@ -3111,6 +3111,111 @@ module caerleon_cms_tb;
     $display("%0d READs behind a stream to the other position checked for the hold order", checked);
   endtask
 
+  // Three requests to one bank, each from its own port: a hit to row 3, a request to row 76 and
+  // another hit to row 3. Once the first has its column command, the second is the oldest
+  // request of the queue and needs another row, so the third must wait for the second's column
+  // command. Every triple has a bank of its own, closed at the start or, with a READ from port 3
+  // first, open on row 3. The first one's column command then goes in slot 1 or slot 0 of its
+  // frame, and the third request reaches the queue one to four cycles after the second. With
+  // the eight mixes of READs and WRITEs these make 64 triples.
+  task automatic test_bank_order();
+    cms_params params;
+    int waited;
+    start_phase("bank_order", 20000);
+    params = new();
+    params.set_fast(20, 24, 16383);
+    params.value[P_TRFC] = 40;
+    configure(params);
+    wait_cycles(600);
+    waited = 0;
+    for (int triple = 0; triple < 64; triple++) begin
+      int c;
+      int rank;
+      int bank;
+      bit row_open;
+      bit is_write [3];
+      int unsigned line [3];
+      int sent [3];
+      int queued [3];
+      longint queue_at [3];
+      longint command_at [3];
+      longint start;
+      c = triple % CHANNELS;
+      rank = (triple / 4) % 2;
+      bank = (triple / 8 + 5) % 8;
+      row_open = (triple % 8) >= 4;
+      for (int k = 0; k < 3; k++) begin
+        is_write[k] = ((triple / 8) >> k) & 1;
+        line[k] = line_address(c, 0, rank, bank, k == 1 ? 76 : 3, k + 1);
+      end
+
+      if (row_open) begin
+        bench.push_header(3, CMD_READ, triple, 1'b0, 0, line_address(c, 0, rank, bank, 3, 0), 0);
+        wait_landed(3, triple, 1000);
+      end
+
+      // A WRITE holds the channel's intake for its header and both data beats, so each request
+      // starts after the one before it has ended, and the queue takes them in this order. A
+      // READ reaches the queue with its header and a WRITE with its second data beat.
+      sent[0] = 0;
+      sent[1] = is_write[0] ? 3 : 1;
+      sent[2] = sent[1] + (is_write[1] ? 3 : 1) + triple % 4;
+      for (int k = 0; k < 3; k++)
+        queued[k] = sent[k] + (is_write[k] ? 2 : 0);
+      while ((bench.cycle - bench.last_r - (row_open ? 4 : 3)) % 4 != 0)
+        @(cycle_done);
+      start = bench.cycle + 3;
+      bench.read_header_at.delete();
+      bench.rd_at.delete();
+      bench.wr_at.delete();
+      bench.track_order = 1;
+      for (int k = 0; k < 3; k++) begin
+        if (is_write[k]) begin
+          bench.push_header(k, CMD_WRITE, 0, 1'b0, 0, line[k], sent[k] + 2);
+          bench.push_beat(k, 1'b0, bench.rng.bits256(), 0);
+          bench.push_beat(k, 1'b0, bench.rng.bits256(), 0);
+        end else begin
+          bench.push_header(k, CMD_READ, triple, 1'b0, 0, line[k], sent[k] + 2);
+        end
+      end
+      wait_scripts_empty(1000);
+
+      for (int k = 0; k < 3; k++) begin
+        while (!(is_write[k] ? bench.wr_at.exists(line[k]) : bench.rd_at.exists(line[k])) && bench.cycle - start < 500)
+          @(cycle_done);
+        queue_at[k] = is_write[k] ? bench.write_queued_at[k] : bench.read_header_at[line[k]];
+        command_at[k] = NEVER;
+        if (is_write[k] ? bench.wr_at.exists(line[k]) : bench.rd_at.exists(line[k]))
+          command_at[k] = is_write[k] ? bench.wr_at[line[k]] : bench.rd_at[line[k]];
+      end
+      bench.track_order = 0;
+      for (int k = 0; k < 3; k++) begin
+        if (queue_at[k] != start + queued[k])
+          bench.bench_fail($sformatf("%s of line %h queued in cycle %0d, not %0d",
+                                     is_write[k] ? "WRITE" : "READ", line[k], queue_at[k], start + queued[k]));
+        if (command_at[k] == NEVER)
+          bench.bench_fail($sformatf("%s of line %h on channel %0d had no column command",
+                                     is_write[k] ? "WRITE" : "READ", line[k], c));
+      end
+
+      // From the first one's column command on, the second is the oldest request
+      if (command_at[0] != NEVER && command_at[1] != NEVER && command_at[2] > command_at[0]) begin
+        waited++;
+        if (command_at[2] < command_at[1])
+          bench.bench_fail($sformatf("%s of line %h queued in cycle %0d had its column command in cycle %0d, before the oldest request, the %s of line %h, in cycle %0d",
+                                     is_write[2] ? "WRITE" : "READ", line[2], queue_at[2], command_at[2],
+                                     is_write[1] ? "WRITE" : "READ", line[1], command_at[1]));
+      end
+      drain(2000);
+    end
+    bench.read_header_at.delete();
+    bench.rd_at.delete();
+    bench.wr_at.delete();
+    $display("64 triples to one bank: in %0d the third request waited behind the second as the oldest", waited);
+    if (waited < 48)
+      bench.bench_fail($sformatf("only %0d triples had the third request wait behind the second as the oldest", waited));
+  endtask
+
   initial begin
     int value;
     if ($value$plusargs("period_ns=%f", period_ns))
@@ -3147,7 +3252,7 @@ module caerleon_cms_tb;
       "errors": test_errors();
       "reset": test_reset();
       "turnaround", "starvation", "hold_order", "claims", "claim_pairs", "fallback", "config_write", "double_config",
-      "config_drain", "refresh_reset", "config_refresh": ;
+      "config_drain", "refresh_reset", "config_refresh", "bank_order": ;
       default: bench.bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3165,6 +3270,8 @@ module caerleon_cms_tb;
       test_claim_pairs();
     if (test_name == "hazard" || test_name == "fallback")
       test_fallback();
+    if (test_name == "hazard" || test_name == "bank_order")
+      test_bank_order();
     if (test_name == "config" || test_name == "config_write")
       test_config_write();
     if (test_name == "config" || test_name == "double_config")
