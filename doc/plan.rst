@@ -279,7 +279,10 @@ Within the oldest-first rule a few choices keep the link and the banks busy.
   cycles are taken. This bounds how long a read of the longer position waits.
 * The oldest request in the queue is never passed at its bank. A PRE waits for
   younger row hits to drain unless it belongs to the oldest request, so a
-  stream of hits cannot starve a miss.
+  stream of hits cannot starve a miss. The column flags hold back the hits
+  behind the oldest request a cycle late, so when the oldest request leaves in
+  a cycle in which candidates are formed, that cycle's picks also leave out
+  the hits behind the next oldest, which are registered a cycle ahead.
 * Idle banks are closed. Once per frame one bank is checked, and it is
   precharged if it is open, has no queued request and has had no command since
   its last check. This keeps rows left open by earlier traffic from delaying

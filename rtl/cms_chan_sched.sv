@@ -447,6 +447,9 @@ module cms_chan_sched
   logic [N-1:0] bank_has_hit;
   logic [N-1:0] behind_oldest;
   logic [N-1:0] oldest_entry;
+  logic [N-1:0] without_oldest;
+  logic [N-1:0] next_entry;
+  logic [N-1:0] behind_next;
 
   // The oldest request of the queue is never passed at its bank, so every request is served
   cms_sched_oldest #(.N(N)) u_oldest_entry (
@@ -455,12 +458,22 @@ module cms_chan_sched
     .select  (oldest_entry)
   );
 
+  // The request that becomes the oldest when the oldest leaves
+  assign without_oldest = valid_q & ~oldest_entry;
+
+  cms_sched_oldest #(.N(N)) u_oldest_next (
+    .request (without_oldest),
+    .older   (older),
+    .select  (next_entry)
+  );
+
   always_comb begin
     for (int e = 0; e < N; e++) begin
       oldest_to_bank[e] = 1'b1;
       older_same_line[e] = 1'b0;
       bank_has_hit[e] = 1'b0;
       behind_oldest[e] = 1'b0;
+      behind_next[e] = 1'b0;
       for (int j = 0; j < N; j++) begin
         if (j != e && valid_q[j] && older[j][e] && same_bank[e][j]) begin
           oldest_to_bank[e] = 1'b0;
@@ -473,6 +486,9 @@ module cms_chan_sched
         end
         if (j != e && oldest_entry[j] && !hit_q[j] && same_bank[e][j]) begin
           behind_oldest[e] = 1'b1;
+        end
+        if (j != e && next_entry[j] && !hit_q[j] && same_bank[e][j]) begin
+          behind_next[e] = 1'b1;
         end
       end
       col_flag[e] = valid_q[e]
@@ -504,6 +520,8 @@ module cms_chan_sched
 
   logic [NUM_RANKS-1:0] rank_prea_ok_q;
   logic [NUM_RANKS-1:0] rank_ref_ok_q;
+  logic [N-1:0]         oldest_q;
+  logic [N-1:0]         behind_next_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -512,12 +530,16 @@ module cms_chan_sched
       act_flag_q <= '0;
       rank_prea_ok_q <= '0;
       rank_ref_ok_q <= '0;
+      oldest_q <= '0;
+      behind_next_q <= '0;
     end else begin
       col_flag_q <= col_flag;
       pre_flag_q <= pre_flag;
       act_flag_q <= act_flag;
       rank_prea_ok_q <= rank_prea_ok;
       rank_ref_ok_q <= rank_row_ok;
+      oldest_q <= oldest_entry;
+      behind_next_q <= behind_next;
     end
   end
 
@@ -769,7 +791,7 @@ module cms_chan_sched
 
   // Commands picked for this frame that the flags do not show yet
   logic [N-1:0]         granted_entry;
-  logic [N-1:0]         removed_now;
+  logic [N-1:0]         withheld;
   logic [N-1:0]         bank_block;
   logic [NUM_RANKS-1:0] rank_read_block;
   logic [NUM_RANKS-1:0] rank_write_block;
@@ -841,7 +863,7 @@ module cms_chan_sched
       ready_write[e] = col_flag_q[e]
                      && valid_q[e]
                      && entry_write[e]
-                     && !removed_now[e]
+                     && !withheld[e]
                      && !bank_block[e]
                      && !rank_write_block[entry_rank[e]]
                      && !pos_write_block[entry_pos[e]]
@@ -874,26 +896,40 @@ module cms_chan_sched
   logic [N-1:0] slot0_pick;
   logic         slot0_pick_write;
   logic         slot0_take;
+  logic         fallback_ready;
   logic         fallback_take;
 
-  assign fallback_take = slot1_form
-                      && !slot0_valid_q
-                      && !grant_valid
-                      && fallback_valid_q
-                      && |(fallback_entry_q & valid_q);
+  assign fallback_ready = !slot0_valid_q && fallback_valid_q && |(fallback_entry_q & valid_q);
+  assign fallback_take = slot1_form && !grant_valid && fallback_ready;
   assign slot0_take = (slot1_form && !slot0_valid_q && grant_valid) || fallback_take;
   assign slot0_pick = fallback_take ? fallback_entry_q : granted_entry;
   assign slot0_pick_write = fallback_take;
 
+  // An entry that leaves the queue in a form cycle is left out of that cycle's picks. The flags
+  // still see it, so when it is the oldest, the hits behind the next oldest are left out with it.
+  // We take both from registers, which is exact because no entry leaves in the cycle before.
+  logic [NUM_PORTS-1:0][N-1:0] cand_leaving;
+  logic [N-1:0]                fallback_leaving;
+
   always_comb begin
-    removed_now = '0;
-    if (slot1_form && slot0_take) begin
-      removed_now = slot0_pick;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      cand_leaving[p] = cand_entry_q[p];
+      if (|(cand_entry_q[p] & oldest_q)) begin
+        cand_leaving[p] = cand_entry_q[p] | behind_next_q;
+      end
     end
-    if (slot0_form) begin
-      removed_now = granted_entry;
+    fallback_leaving = '0;
+    if (fallback_ready) begin
+      fallback_leaving = fallback_entry_q;
+      if (|(fallback_entry_q & oldest_q)) begin
+        fallback_leaving = fallback_entry_q | behind_next_q;
+      end
     end
   end
+
+  // Only the form cycles read withheld. A grant comes only in one, and fallback_valid_q is clear
+  // in the slot 0 form cycle.
+  assign withheld = grant_valid ? cand_leaving[grant_port] : fallback_leaving;
 
   // Slot 1 must not read a rank that slot 0 writes, nor its position within tWRRD
   logic [NUM_RANKS-1:0] slot1_rank_block;
@@ -933,7 +969,7 @@ module cms_chan_sched
       ready_read[e] = col_flag_q[e]
                     && valid_q[e]
                     && !entry_write[e]
-                    && !removed_now[e]
+                    && !withheld[e]
                     && !bank_block[e]
                     && !rank_read_block[entry_rank[e]]
                     && !slot1_rank_block[entry_rank[e]]
