@@ -104,9 +104,14 @@ read buffer at the end of the decode cycle, so the next header already sees
 the change.
 
 Decoded requests (READ header, WRITE header, data beat, or the abort of a
-WRITE cut short) enter a queue of three entries toward the crossbar.
+WRITE cut short) enter a queue of three entries toward the crossbar, which
+serves them in order. A WRITE header is offered to the crossbar only once
+both its data beats, or its abort, are in the queue behind it. A requester
+that holds back its data therefore stalls its own port and no channel.
 ``req_ready`` is a register, so the port drops it early enough that the beats
-already on their way always fit, counting a pop in the same cycle.
+already on their way always fit, counting a pop in the same cycle. Because a
+WRITE fills the queue before its header can leave, a port takes back-to-back
+WRITEs at one beat every other cycle.
 
 During a CONFIG hold a port that is in the middle of a WRITE opens
 ``req_ready`` every other cycle, so that the WRITE can finish. A registered
@@ -119,7 +124,9 @@ Request crossbar
 ~~~~~~~~~~~~~~~~
 
 Each channel has a round-robin arbiter over the four ports' queue heads. A
-WRITE keeps its grant for the header and both data beats. The crossbar keeps
+WRITE keeps its grant for the header and both data beats, which are already
+queued, so it holds the channel for three cycles, or up to five when its beats
+wait out the SRAM read phases described below. The crossbar keeps
 one credit per free queue entry of each channel and grants a header only with
 a credit in hand. At a WRITE header it takes a line from the channel's
 write-buffer free list. The two data beats go to the write buffer's SRAM 0
@@ -130,6 +137,16 @@ abandoned WRITE returns its line to the free list and pushes nothing.
 Write-buffer SRAMs are read for outgoing data in fixed phases (SRAM 0 in
 phase 2, SRAM 1 in phase 0), and the crossbar never writes an SRAM in its
 read phase. A data beat waits for the next cycle instead.
+
+With nothing else in the way, a READ enters its channel queue 4 cycles after
+its header and a WRITE 6 to 8 cycles after its second data beat. A queue head
+waits at most 13 cycles for its grant, the case where each of the other three
+ports has a WRITE granted first and the first of them starts in phase 0. A
+READ can also wait behind two earlier requests of its own port, each served
+within the same 13 cycles, so it enters its channel queue at most 43 cycles
+after its header. A WRITE has nothing of its port ahead of it and enters at
+most 20 cycles after its second data beat. These figures assume that the
+channel queue has a free entry and the write buffer a free line.
 
 
 Channel scheduler

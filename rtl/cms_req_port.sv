@@ -252,12 +252,17 @@ module cms_req_port
   slot_t      queue [DEPTH];
   logic [1:0] write_pointer_q;
   logic [1:0] read_pointer_q;
+  logic [1:0] behind_pointer;
   logic [2:0] count_q;
   logic       pop;
   slot_t      head;
+  slot_t      behind;
+  logic       head_complete;
 
   assign pop = req_valid & req_take;
   assign head = queue[read_pointer_q];
+  assign behind_pointer = (read_pointer_q == 2'(DEPTH - 1)) ? 2'd0 : read_pointer_q + 2'd1;
+  assign behind = queue[behind_pointer];
 
   logic [DEPTH-1:0] queue_clock;
 
@@ -294,7 +299,13 @@ module cms_req_port
     end
   end
 
-  assign req_valid = (count_q != 3'd0);
+  // We offer a WRITE header only once both its data beats, or its abort, sit
+  // behind it in the queue, so that a requester holding back its data keeps
+  // the channel from no other port.
+  assign head_complete = (head.kind != KIND_WRITE) || (count_q >= 3'd3)
+                       || (count_q >= 3'd2 && behind.kind == KIND_ABORT);
+
+  assign req_valid = (count_q != 3'd0) && head_complete;
   assign req_kind = head.kind;
   assign req_channel = head.channel;
   assign req_entry = entry_t'(head.payload[ENTRY_BITS-1:0]);
@@ -304,9 +315,11 @@ module cms_req_port
 
   // Ready for the next cycle. The beat in decode, one more taken in this
   // cycle and one in the next must fit, counting this cycle's pop, so that a
-  // queue of three runs at one beat per cycle. During a header hold only a
-  // WRITE's data beats may come in, and only when no beat can be on its way,
-  // since we cannot tell a data beat from a header before it is taken.
+  // queue of three runs at one beat per cycle. A WRITE fills the queue before
+  // its header leaves, so WRITEs come in at one beat every other cycle. During
+  // a header hold only a WRITE's data beats may come in, and only when no beat
+  // can be on its way, since we cannot tell a data beat from a header before
+  // it is taken.
   logic [3:0] room_needed;
   logic       room;
   logic       open;

@@ -2,8 +2,10 @@
 // channel grants queue heads round-robin. A header needs a free entry in the
 // channel's queue, counted by credits, and a WRITE header also takes a line
 // from the channel's write-buffer free list and then keeps the channel until
-// its two data beats have gone to the write buffer, or until its abort. A
-// data beat waits while its SRAM would be in the write buffer's read phase.
+// its two data beats have gone to the write buffer, or until its abort. The
+// port offers the header only with those beats queued behind it, so the hold
+// is short. A data beat waits while its SRAM would be in the write buffer's
+// read phase.
 module cms_req_xbar
   import cms_pkg::*;
 #(
