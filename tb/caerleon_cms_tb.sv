@@ -3214,6 +3214,94 @@ module caerleon_cms_tb;
     $display("64 triples to one bank: in %0d the third request waited behind the second as the oldest", waited);
     if (waited < 48)
       bench.bench_fail($sformatf("only %0d triples had the third request wait behind the second as the oldest", waited));
+  function automatic int larger(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // W of the interface specification, the longest stay of a request in its channel queue
+  function automatic int channel_queue_wait(cms_params params);
+    int turnaround;
+    int step;
+    turnaround = larger(larger(params.value[P_TWTR], larger(params.twrrd(0), params.twrrd(1))),
+                        larger(larger(params.trdwr(0), params.trdwr(1)),
+                               larger(params.rl(1) - params.rl(0), params.rl(0) - params.rl(1)) + 2));
+    step = larger(larger(params.value[P_TRAS], params.value[P_TRC] - params.value[P_TRP]),
+                  larger(params.value[P_TWR], params.value[P_TRTP] + 2))
+         + params.value[P_TRP] + larger(params.value[P_TRRD], params.value[P_TFAW])
+         + larger(params.value[P_TRCD], 6) + turnaround + 4 * CHANNEL_QUEUE_ENTRIES + 32;
+    return 64 + CHANNEL_QUEUE_ENTRIES * step;
+  endfunction
+
+  // A WRITE on port 0 of channel 0 whose data beats come long after its header.
+  // Port 2 reads channel 0 meanwhile, and port 3 reads channels 0 and 1 in turn.
+  // A READ of the WRITE's line on port 1 between the header and the second data
+  // beat reaches the channel queue first, so it returns the old line.
+  localparam int HELD_DATA_CYCLES = 1200;
+
+  task automatic test_held_write();
+    cms_params params;
+    int unsigned line;
+    logic [255:0] beat [2];
+    logic [511:0] old_line;
+    longint header_at;
+    int bound;
+    int checks;
+    start_phase("held_write", 20000);
+    params = new();
+    params.set_fast(20, 24, 16383);
+    configure(params);
+    bound = channel_queue_wait(params) + params.rl(0) + 9;
+    $display("W %0d cycles, READs of ports 1 to 3 bounded by W + RL0 + 9 = %0d cycles", channel_queue_wait(params), bound);
+
+    line = line_address(0, 0, 1, 6, 4000, 3);
+    old_line = bench.model.line_content(line);
+    beat[0] = bench.rng.bits256();
+    beat[1] = bench.rng.bits256();
+    bench.add_fixed_target(2, 0, 0, 0, 1, 4001);
+    bench.add_fixed_target(3, 0, 0, 0, 2, 4002);
+    bench.add_fixed_target(3, 1, 0, 0, 2, 4003);
+    for (int p = 2; p < PORTS; p++) begin
+      bench.start_stream(p, 32, 0);
+      bench.stream_bound[p] = bound;
+    end
+    wait_cycles(200);
+
+    // Header now, data beats after the hold
+    bench.push_header(0, CMD_WRITE, 0, 1'b0, 0, line, 0);
+    wait_port_taken(0, 100);
+    header_at = bench.cycle;
+    checks = bench.bound_checks;
+    bench.start_measure(HELD_DATA_CYCLES);
+    bench.read_bound[1][0] = bound;
+    bench.push_header(1, CMD_READ, 0, 1'b0, 0, line, 10);
+    while (bench.cycle < header_at + HELD_DATA_CYCLES)
+      @(cycle_done);
+    bench.push_beat(0, 1'b0, beat[0], 0);
+    bench.push_beat(0, 1'b0, beat[1], 0);
+    wait_port_taken(0, 100);
+    $display("WRITE data held %0d cycles: ports 2 and 3 landed %0d and %0d lines, channel 1 returned %0d",
+             HELD_DATA_CYCLES, bench.window_dones[2], bench.window_dones[3], bench.window_lines[1]);
+    if (bench.window_dones[2] < HELD_DATA_CYCLES / 10 || bench.window_dones[3] < HELD_DATA_CYCLES / 10
+        || bench.window_lines[1] < HELD_DATA_CYCLES / 20)
+      bench.bench_fail("READs of other ports stalled while a WRITE's data were held back");
+    if (bench.bound_checks - checks < HELD_DATA_CYCLES / 5)
+      bench.bench_fail($sformatf("only %0d READs were checked against their bound while a WRITE's data were held back",
+                                 bench.bound_checks - checks));
+
+    // The READ in between returns the old line, one after the WRITE the new line
+    wait_landed(1, 0, 2 * bound);
+    if (!bench.model.slot[1][0].landed)
+      bench.bench_fail("READ of port 1 between a WRITE header and its data was never reported");
+    else if (bench.model.slot[1][0].line !== old_line)
+      bench.bench_fail($sformatf("READ of line %h accepted in cycle %0d, before the second data beat, returned the written line",
+                                 line, bench.model.slot[1][0].header_cycle));
+    bench.read_bound[1][1] = bound;
+    bench.push_header(1, CMD_READ, 1, 1'b0, 0, line, 0);
+    wait_landed(1, 1, 2 * bound);
+    if (bench.model.slot[1][1].line !== {beat[1], beat[0]})
+      bench.bench_fail($sformatf("READ of line %h after the WRITE's second data beat did not return the written line", line));
+    drain(5000);
+    bench.quiet_ports();
   endtask
 
   initial begin
@@ -3252,7 +3340,7 @@ module caerleon_cms_tb;
       "errors": test_errors();
       "reset": test_reset();
       "turnaround", "starvation", "hold_order", "claims", "claim_pairs", "fallback", "config_write", "double_config",
-      "config_drain", "refresh_reset", "config_refresh", "bank_order": ;
+      "config_drain", "refresh_reset", "config_refresh", "bank_order", "held_write": ;
       default: bench.bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3272,6 +3360,8 @@ module caerleon_cms_tb;
       test_fallback();
     if (test_name == "hazard" || test_name == "bank_order")
       test_bank_order();
+    if (test_name == "hazard" || test_name == "held_write")
+      test_held_write();
     if (test_name == "config" || test_name == "config_write")
       test_config_write();
     if (test_name == "config" || test_name == "double_config")
