@@ -3232,10 +3232,11 @@ module caerleon_cms_tb;
     return 64 + CHANNEL_QUEUE_ENTRIES * step;
   endfunction
 
-  // A WRITE on port 0 of channel 0 whose data beats come long after its header.
-  // Port 2 reads channel 0 meanwhile, and port 3 reads channels 0 and 1 in turn.
-  // A READ of the WRITE's line on port 1 between the header and the second data
-  // beat reaches the channel queue first, so it returns the old line.
+  // A WRITE on port 0 of channel 0 whose second data beat comes long after the
+  // first. Port 2 reads channel 0 meanwhile, and port 3 reads channels 0 and 1 in
+  // turn. A READ of the WRITE's line on port 1 between the header and the second
+  // data beat reaches the channel queue first, so it returns the old line. Last,
+  // WRITEs cut short right after their headers must not hold up a CONFIG.
   localparam int HELD_DATA_CYCLES = 1200;
 
   task automatic test_held_write();
@@ -3266,8 +3267,9 @@ module caerleon_cms_tb;
     end
     wait_cycles(200);
 
-    // Header now, data beats after the hold
+    // Header and first data beat now, second data beat after the hold
     bench.push_header(0, CMD_WRITE, 0, 1'b0, 0, line, 0);
+    bench.push_beat(0, 1'b0, beat[0], 0);
     wait_port_taken(0, 100);
     header_at = bench.cycle;
     checks = bench.bound_checks;
@@ -3276,7 +3278,6 @@ module caerleon_cms_tb;
     bench.push_header(1, CMD_READ, 0, 1'b0, 0, line, 10);
     while (bench.cycle < header_at + HELD_DATA_CYCLES)
       @(cycle_done);
-    bench.push_beat(0, 1'b0, beat[0], 0);
     bench.push_beat(0, 1'b0, beat[1], 0);
     wait_port_taken(0, 100);
     $display("WRITE data held %0d cycles: ports 2 and 3 landed %0d and %0d lines, channel 1 returned %0d",
@@ -3302,6 +3303,16 @@ module caerleon_cms_tb;
       bench.bench_fail($sformatf("READ of line %h after the WRITE's second data beat did not return the written line", line));
     drain(5000);
     bench.quiet_ports();
+
+    // Three rounds put each port's cut WRITE header in every entry of its queue
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        bench.push_header(p, CMD_WRITE, 0, 1'b0, 0, line_address(p, 1, 0, 2, 4010, round), 0);
+        bench.push_header(p, CMD_NONE, 0, 1'b0, 0, 0, 0);
+      end
+      wait_scripts_empty(100);
+      configure(params);
+    end
   endtask
 
   initial begin
