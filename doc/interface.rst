@@ -257,6 +257,10 @@ Flow control
 ``req_ready`` may be low in any cycle, and a requester must hold its beat
 until it is taken. The port stops taking beats when its queue toward the
 crossbar is full, while a CONFIG is pending, and during reset and recovery.
+The queue holds three beats, and a WRITE header waits in it until both data
+beats have come in, so a port takes back-to-back WRITEs at one beat every
+other cycle. A requester that holds back its data beats delays no request of
+another port.
 
 
 Read-data buffer slots
@@ -710,10 +714,18 @@ one after the other, each within S.
 The bound holds while no refresh of the request's rank falls in the wait and
 its read meets no port conflict at the checker. Each refresh of another rank
 of the channel in the wait adds at most 8 cycles, and a READ refused for a port
-conflict adds the 13 frames of the checker's bound. A request enters its queue
-4 cycles after its header (a READ) or its second data beat (a WRITE) when its
-port's queue and the channel queue have room, so such a READ is reported
-within W + RL(k) + 9 cycles of H. A request that finds the channel queue full
+conflict adds the 13 frames of the checker's bound.
+
+Each port passes its requests to the request crossbar in their order, and the
+crossbar grants each channel to one port per cycle in rotating order. A WRITE
+header is offered only once both its data beats have been taken, and the
+WRITE then holds its channel for three to five cycles. While the channel
+queue has an entry free, a READ enters it 4 to 43 cycles after its header and
+a WRITE 6 to 20 cycles after its second data beat. With no other request in
+the crossbar's way these are 4 cycles and 6 to 8 cycles. Requests of
+different ports to one channel enter in the order of their grants. A READ is
+therefore reported within W + RL(k) + 48 cycles of H, or W + RL(k) + 9 when it
+entered 4 cycles after its header. A request that finds the channel queue full
 first waits for an entry, which every earlier request frees within W.
 
 With QUEUE_DEPTH = 6 and the reset values, S = 340 and W = 2104. With
