@@ -3214,6 +3214,8 @@ module caerleon_cms_tb;
     $display("64 triples to one bank: in %0d the third request waited behind the second as the oldest", waited);
     if (waited < 48)
       bench.bench_fail($sformatf("only %0d triples had the third request wait behind the second as the oldest", waited));
+  endtask
+
   function automatic int larger(int a, int b);
     return a > b ? a : b;
   endfunction
