@@ -455,3 +455,42 @@ fix.
        close-r3; 0.980 to 1.033 on wirec2-trial and 0.981 to 1.031 on
        close-r4, R within 0.1%. The new wire C moved the least SRAM advance
        (R15), which close-r4 misses at 46.0 ps.
+   * - R34
+     - critical
+     - A WRITE header kept its channel until its data beats came, and a
+       requester may hold them back. Port 0's WRITE to channel 0 with its
+       data 2,000 cycles after the header stopped every column command of
+       channel 0 for that time, and port 2's first READ on the channel was
+       reported 2,041 cycles after its header, against W + RL + 9 = 615.
+       Port 3, reading channels 0 and 1 in turn, stopped on both.
+     - A port offers a WRITE header to the crossbar only with both data
+       beats, or the abort, queued behind it, so a WRITE holds its channel
+       for three to five cycles. Back-to-back WRITEs of one port then come
+       in at one beat every other cycle.
+     - Bench: phase ``held_write`` of the hazard run.
+     - Passes. On the port before the fix the READs were reported about
+       1,245 cycles after their headers and a READ between the WRITE's
+       header and second data beat returned the new line.
+   * - R35
+     - minor
+     - A refresh that a rank could postpone, decided before a CONFIG, still
+       ran in the wait. With tRFC = 100 a second CONFIG waited for one REF
+       of rank 0 and then for another (PREA 62 cycles after the CONFIG), and
+       took effect 194 cycles after it.
+     - While a CONFIG waits, a pending refresh of a rank that owes fewer
+       than eight returns to idle unless its PREA has been picked.
+     - Bench: phase ``config_refresh`` of the refresh run.
+     - Passes (the CONFIG takes effect after 90 cycles). All four of its
+       cases fail on the scheduler before the fix.
+   * - R36
+     - major
+     - In the frame right after the oldest request left, the column
+       candidates still saw it as the oldest. A younger hit to row 3 then
+       went before the new oldest request, a READ of row 76 in the same
+       bank, which needed a PRE and an ACT first.
+     - A pick made in the cycle in which the oldest request leaves also
+       leaves out the hits behind the next oldest, taken from registers set
+       a cycle ahead, so the flags' timing is kept.
+     - Bench: phase ``bank_order`` of the hazard run (64 triples to one
+       bank, READs and WRITEs mixed).
+     - Passes. 13 of the 64 triples fail on the scheduler before the fix.
