@@ -9,23 +9,25 @@ M7, and its supply mesh on M8 and M9 is open for the host to land on. These
 notes give what the top needs beyond the Caerleon-CMS interface
 specification, which defines every port and its behaviour.
 
-The layout figures below come from the layout of run r5-record and its
-views, unless a row names another source. That run is ``make signoff`` of
-commit bb3ccad from a clean checkout. Its layout is run close-r4's
-placement, clock tree and routing (commit ef12c11) with the ECO's hold
-repair at the block's margin plus 2 ps (commit e27784b), and equals run
-eco-margin's byte for byte. Against close-r3, the layout of release 1.0, its
-kit prices the reference wires with OpenROAD's extractor, synthesis wrote a
-new netlist from that kit, and the clock tree is built of SLVT buffers with
-two centre buffers, one for the west taps and one for the east taps. The
-final layout has 137,943 cells against close-r3's 141,782
-(``reports/6_final.rpt``). Sign-off's figures come from run r5-record, which
-gave SIGNOFF PASS (Runs, row r5-record). Run r6-signoff, ``make signoff`` of
-commit f5d75d8 from a clean checkout, built the same layout byte for byte and
-gave the same sign-off figures, with the record check passing on all of them
-(Runs, row r6-signoff). Run r7-release, the same from commit 3b2464e with
-the release bars, gave SIGNOFF PASS with the same figures and the same
-picture, abstract and models (Runs, row r7-release).
+The layout figures below come from the layout of run r8-record and its
+views, unless a row names another source. That layout was built from kit
+setup to the views in a clean clone of commit bfedd33, whose RTL carries the
+repairs of design review findings R34 to R36, with the same flow and layout
+settings as run r7-release. Run r8-record is
+``make signoff SIGNOFF_FLAGS=--record`` in the same clone at commit 42d886d,
+which adds only the rebuilt views. Against close-r3, the layout of release
+1.0, the kit prices the reference wires with OpenROAD's extractor, synthesis
+writes its netlist from that kit, the clock tree is built of SLVT buffers
+with two centre buffers, one for the west taps and one for the east taps,
+and the ECO repairs hold to the block's margin plus 2 ps. The final layout
+has 136,329 cells against close-r3's 141,782 (``reports/6_final.rpt``).
+
+Figures of sign-off and of the views check that a paragraph gives for run
+r5-record belong to the layout of the RTL before those repairs. That run
+gave SIGNOFF PASS (Runs, row r5-record), and runs r6-signoff (commit
+f5d75d8) and r7-release (commit 3b2464e, with the release bars) rebuilt its
+layout byte for byte and gave the same figures (Runs, rows r6-signoff and
+r7-release).
 
 Two read-only scripts print the figures from the layout's files:
 ``scripts/integration_tables.py`` the pins, supply straps, scan chains and
@@ -93,7 +95,7 @@ clock-to-output arcs.
 
 The abstract and the three models are the views the top reads from a
 checkout. ``make views-commit`` copies them into ``views/``, which is
-committed and holds those of r5-record (commit bb3ccad). Sign-off's
+committed and holds those of run r8-record (commit 42d886d). Sign-off's
 ``rebuilt`` check compares the committed files with the ones built in the
 same ``make signoff`` run, Liberty figures within 1%.
 The GDS, netlists, SPEF and SDC are rebuilt from the commit with
@@ -111,7 +113,7 @@ each group under or over its own slice of the block, p0 and c0 in the west.
 between ports 1 and 2. The scan inputs and ``scan_en`` are on the west edge
 and the scan outputs on the east edge.
 
-.. list-table:: Signal pins of run r5-record (``final.def``)
+.. list-table:: Signal pins of run r8-record (``final.def``)
    :header-rows: 1
    :widths: 16 9 8 15 26 26
 
@@ -125,7 +127,7 @@ and the scan outputs on the east edge.
      - south
      - M5
      - 538 (259, 279)
-     - 3.468, 80.796
+     - 2.748, 80.076
      - ``rp0_req_valid``, ``rp0_stat_code[5]``
    * - Requester 1
      - south
@@ -161,13 +163,13 @@ and the scan outputs on the east edge.
      - north
      - M5
      - 438 (257, 181)
-     - 20.172, 83.100
+     - 24.204, 87.132
      - ``ch0_dn_frame``, ``ch0_up_data[255]``
    * - Channel 1
      - north
      - M5
      - 438 (257, 181)
-     - 105.420, 168.348
+     - 108.012, 170.940
      - ``ch1_dn_frame``, ``ch1_up_data[255]``
    * - Channel 2
      - north
@@ -179,25 +181,25 @@ and the scan outputs on the east edge.
      - north
      - M5
      - 438 (257, 181)
-     - 263.100, 326.028
+     - 262.812, 325.740
      - ``ch3_dn_frame``, ``ch3_up_data[255]``
    * - Scan inputs
      - west
      - M4
      - 16 (16, 0)
-     - 132.636, 134.796
+     - 128.172, 130.332
      - ``scan_in[0]``, ``scan_in[15]``
    * - Scan enable
      - west
      - M4
      - 1 (1, 0)
-     - 134.940
+     - 130.476
      - ``scan_en``
    * - Scan outputs
      - east
      - M4
      - 16 (0, 16)
-     - 114.348, 116.508
+     - 114.204, 116.364
      - ``scan_out[0]``, ``scan_out[15]``
 
 Positions are pin centres from the die's lower left corner, in x on the south
@@ -205,9 +207,8 @@ and north edges and in y on the west and east edges. The 3,939 signal pins
 stand 0.144 um apart within every group, and ``clk_core`` and ``rst_n``
 0.48 um apart. The table is the output of
 ``python3 scripts/integration_tables.py pins build/layout/final.def`` on
-r5-record's build folder, and equals close-r4's. ``make integration-tables``
-prints it with the supply, chain and latency tables, and gave the same pins
-table on run r7-release's layout.
+r8-record's build folder. ``make integration-tables`` prints it with the
+supply, chain and latency tables.
 
 Within a group the pins follow the order of the port table of the interface
 specification, and each bus runs from bit 0 upward. Along the south and north
@@ -222,7 +223,7 @@ neighbouring pins.
 The abstract makes pins of the supply straps on M8 and M9, so the host can
 land on either layer.
 
-.. list-table:: Supply pins of run r5-record (``views/caerleon_cms.lef``)
+.. list-table:: Supply pins of run r8-record (``views/caerleon_cms.lef``)
    :header-rows: 1
    :widths: 8 8 13 9 26 36
 
@@ -313,7 +314,7 @@ and the whole tree is built of SLVT buffers. The register taps are balanced
 on the mean arrival of the port registers under each of them (Caerleon-CMS
 plan, Clocking and Clock tree).
 
-.. list-table:: Clock arrival after the ``clk_core`` pin, run r5-record (ps)
+.. list-table:: Clock arrival after the ``clk_core`` pin, run r8-record (ps)
    :header-rows: 1
    :widths: 10 18 24 14 34
 
@@ -323,41 +324,41 @@ plan, Clocking and Clock tree).
      - Window
      - Latest register or SRAM (insertion)
    * - SS
-     - 283.7
-     - 272.9, 297.7
-     - 14.0
-     - 316.8
+     - 310.3
+     - 296.5, 318.6
+     - 13.8
+     - 367.1
    * - TT
-     - 228.2
-     - 214.8, 246.0
-     - 17.8
-     - 259.6
+     - 250.4
+     - 235.2, 258.9
+     - 15.2
+     - 309.1
    * - FF
-     - 199.1
-     - 182.4, 219.7
-     - 20.7
-     - 233.8
+     - 218.8
+     - 202.4, 228.9
+     - 16.4
+     - 279.6
 
-These figures are timed on the views of r5-record, one corner a run, by
+These figures are timed on the views of r8-record, one corner a run, by
 ``BLOCK_DIR=flow/caerleon_cms VIEWS_DIR=build/layout/views VIEWS_CORNER=SS
 sta -no_init -exit scripts/port_clock.tcl``. They count from the pin with no
-driver and no derates, over the 3,954 port registers. The window is the
-larger distance of a port register from the mean. The insertion equals the
-models' ``max_clock_tree_path`` at 0 ps of input slew, which at 20 ps reads
-321.4, 263.5 and 237.1 ps. The clock report of the layout
-(``make clock-report``) drives the pin through the ``BUFx4_ASAP7_75t_L`` of
-the port budgets and applies the derates. On r5-record it reads a mean of
-291.5 and 203.1 ps, a window of 14.0 and 20.7 ps and an insertion of 341.1
-and 249.8 ps at SS and FF, the same in both modes. The window is within the
-plan's aim of 30 ps, and the insertion stays above its aim of 300 ps at SS.
-The least SRAM advance is 45.9 ps at FF, at an SRAM of write buffer 3,
-which misses the aim of at least 60 ps.
+driver and no derates, over the 3,955 port registers. The window is the
+larger distance of a port register from the mean. The insertion agrees
+within 0.2 ps with the models' ``max_clock_tree_path`` at 0 ps of input
+slew, which at 20 ps reads 371.9, 313.1 and 282.9 ps. The clock report of
+the layout (``make clock-report``) drives the pin through the
+``BUFx4_ASAP7_75t_L`` of the port budgets and applies the derates. On
+r8-record it reads a mean of 318.3 and 222.9 ps, a window of 13.7 and
+16.4 ps and an insertion of 394.2 and 297.9 ps at SS and FF, the same in
+both modes. The window is within the plan's aim of 30 ps, and the insertion
+is above its aim of 300 ps at SS. The least SRAM advance is 63.8 ps at FF,
+at SRAM 0 of write buffer 0, which meets the aim of at least 60 ps.
 
 Against close-r3, whose LVT tree had a single centre buffer, the tree of
-close-r4, which r5-record keeps, takes 84 ps off the insertion at SS and
-keeps the window within its aim, but the least SRAM advance falls from 62.8
-to 45.9 ps (Clock taps for
-each logic column, sections SLVT tree and split centre and Routed).
+close-r4, whose settings the flow keeps, took 84 ps off the insertion at SS
+and kept the window within its aim, but the least SRAM advance fell from
+62.8 to 45.9 ps (Clock taps for each logic column, sections SLVT tree and
+split centre and Routed).
 
 The port budgets count from the mean arrival at the port registers, not from
 the latest register. The top must therefore clock the registers that face
@@ -391,9 +392,9 @@ register is picked again on the new wires; with 1 ps, close-r4 ended at
 +7.2 ps by the flow and +5.9 ps by sign-off. It then runs in rounds, each
 repairing on the last extraction and routing again what it changed, until
 hold keeps the margin at every corner, with three rounds at most. Run
-r5-record took one.
+r8-record took one.
 
-.. list-table:: ECO rounds of run r5-record (``5_3_eco.log``)
+.. list-table:: ECO rounds of run r8-record (``5_3_eco.log``)
    :header-rows: 1
    :widths: 12 30 22 36
 
@@ -402,18 +403,19 @@ r5-record took one.
      - Nets routed again
      - Worst hold at FF once extracted
    * - 1
-     - 2,910
-     - 4,574
-     - 7.9 ps
+     - 2,430
+     - 3,804
+     - 8.9 ps
 
-The final report of r5-record reads +20 ps of hold at SS and +8 ps at FF,
-with +93 ps of setup at SS (``reports/6_final.rpt``). The hand-off SDC read
-on the final database with its SPEF gives +20.5 ps at SS, +13.3 ps at TT and
-+7.8 ps at FF (the ``sdc_func`` step of ``make views``, in its log).
-OpenSTA reading the same SDC with the final netlist and SPEF of the views
-(the views check's read-back, at SS) gives +93.8 ps of setup and +20.4 ps of
-hold. The hand-off SDCs of r5-record named the SS library for their driving
-cells, so a session with the FF libraries alone stopped on them (STA-0115).
+The final report of r8-record reads +19 ps of hold at SS and +9 ps at FF,
+with +75 ps of setup at SS (``reports/6_final.rpt``). The hand-off SDC read
+on the final database with its SPEF gives +19.3 ps of hold at SS, +16.9 ps
+at TT and +8.2 ps at FF (the ``sdc_func`` step of ``make views``, in its
+log). On r5-record, OpenSTA reading the same SDC with the final netlist and
+SPEF of the views (the views check's read-back, at SS) gave +93.8 ps of
+setup and +20.4 ps of hold. The hand-off SDCs of r5-record named the SS
+library for their driving cells, so a session with the FF libraries alone
+stopped on them (STA-0115).
 The views step now writes the driving cells without a
 library, and the views check reads each hand-off SDC at SS and at FF, each
 corner's libraries alone. On r5-record's final database that read gives
@@ -480,7 +482,7 @@ Every flip-flop of the block is on one of 16 chains, from ``scan_in[i]`` to
 by leaf after the clock tree, so their order comes from the layout and is
 listed in ``scan_chains.txt`` of the layout folder.
 
-.. list-table:: Scan chains of run r5-record (``scan_chains.txt``)
+.. list-table:: Scan chains of run r8-record (``scan_chains.txt``)
    :header-rows: 1
    :widths: 14 20 36 30
 
@@ -489,9 +491,9 @@ listed in ``scan_chains.txt`` of the layout folder.
      - Length
      - One load at 100 MHz
    * - 16
-     - 28,611
-     - 1,789 (chains 0 to 2), 1,788 (chains 3 to 15)
-     - 1,789 cycles, 17.9 us
+     - 28,659
+     - 1,792 (chains 0 to 2), 1,791 (chains 3 to 15)
+     - 1,792 cycles, 17.9 us
 
 In mode ``shift`` ``scan_en`` is high and the tester clock ``clk_shift``
 runs at 100 MHz on the ``clk_core`` pin. Every clock gate takes ``scan_en``
