@@ -35,7 +35,7 @@ $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_DIR)/2_scan.def &: flow/stages/scan.tcl \
 	$(call run_stage,scan,2_scan)
 	grep "^scan:" $(LAYOUT_DIR)/2_scan.log
 
-$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/reports/3_place.rpt $(LAYOUT_DIR)/scan_chains_place.txt &: \
+$(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/reports/3_place.rpt $(LAYOUT_DIR)/scan_chains_place.txt &: \
     flow/stages/place.tcl $(BLOCK_DIR)/scan_chains.tcl flow/lib/report.tcl flow/lib/checks.tcl $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_INPUTS)
 	$(call run_stage,place,3_place)
 	grep "^scan:" $(LAYOUT_DIR)/3_place.log

@@ -34,4 +34,5 @@ check_supplies
 
 estimate_parasitics -placement
 save_stage 3_place
+write_verilog -remove_cells $final(physical_cells) $design(out)/3_place.v
 report_stage 3_place
