@@ -7,16 +7,20 @@ BLOCK_DIR := flow/$(TOP)
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-# The block's clock, reset and scan-enable ports, from its layout settings,
-# read in one session
-BLOCK_PORTS := $(shell printf 'source %s\nputs "$$design(clock) $$design(reset) $$scan(enable)"\n' \
-                 $(BLOCK_DIR)/setup.tcl | tclsh)
-ifneq ($(words $(BLOCK_PORTS)),3)
-$(error $(BLOCK_DIR)/setup.tcl gives no clock, reset or scan-enable port)
+# The block's clock, reset and scan-enable ports and its cell flavours, from
+# its layout settings, read in one session
+BLOCK_SETTINGS := $(shell printf 'source %s\nputs "$$design(clock) $$design(reset) $$scan(enable) [join $$design(vts) ,]"\n' \
+                    $(BLOCK_DIR)/setup.tcl | tclsh)
+ifneq ($(words $(BLOCK_SETTINGS)),4)
+$(error $(BLOCK_DIR)/setup.tcl gives no clock, reset or scan-enable port or no cell flavour)
 endif
-CLOCK_PORT := $(word 1,$(BLOCK_PORTS))
-RESET_PORT := $(word 2,$(BLOCK_PORTS))
-SCAN_ENABLE_PORT := $(word 3,$(BLOCK_PORTS))
+comma := ,
+CLOCK_PORT := $(word 1,$(BLOCK_SETTINGS))
+RESET_PORT := $(word 2,$(BLOCK_SETTINGS))
+SCAN_ENABLE_PORT := $(word 3,$(BLOCK_SETTINGS))
+LAYOUT_VTS := $(subst $(comma), ,$(word 4,$(BLOCK_SETTINGS)))
+# Scan outputs, which the chains drive and the RTL ties to 0
+SCAN_OUTPUT_PORT := scan_out
 
 # Names of this block in the flow's fault checks
 IR_FAULT_UNIT ?= u_sched0
@@ -25,6 +29,8 @@ FLOORPLAN_FAULT_PIN = rst_n
 VIEWS_FAULT_PIN = rp0_req_valid
 VIEWS_FAULT_GROUP = requester
 VIEWS_PORT_GROUPS = requester|channel|config|reset|scan|clock
+EQUIVALENCE_FAULT_OUTPUT = rp0_done_valid
+EQUIVALENCE_FAULT_INPUT = rp0_req_valid
 # The views check's interfaces, by port prefix; header bits 48 and 56 of
 # port 0 carry the CONFIG parameters RL0 and tRDWR0
 VIEWS_GROUP_ARGS = --group rp=requester --group ch=channel --group scan=scan --group clk=clock \
