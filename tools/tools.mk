@@ -30,23 +30,66 @@ $(SYNTH_DIR)/$(TOP).v: tools/synth.tcl $(RTL_FILES) constraints/func.sdc constra
 .PHONY: synth
 synth: $(SYNTH_DIR)/$(TOP).v
 
-# Equivalence of the synthesized netlist against the RTL. eqcheck refuses
-# paths through a symbolic link and inputs in its own folder, so it runs in the
-# real folder with its inputs one level down.
-EQCHECK_REAL = $(realpath $(BUILD_DIR))/$(notdir $(EQCHECK_DIR))
+# Equivalence against the RTL
+# eqcheck refuses paths through a symbolic link and inputs in its own folder,
+# so each proof runs in a real folder below build with its inputs one level
+# down. Only exit 0 passes.
+# Both proofs pass in about 35 s. A faulty netlist can take the whole budget
+# and end with no answer, so the budget bounds what a fault costs CI.
+EQUIVALENCE_BUDGET ?= 600
+PLACE_NETLIST ?= $(LAYOUT_DIR)/3_place.v
+PLACE_LIBS := $(foreach vt,$(LAYOUT_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+                  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+              $(LIB_DIR)/fakeram7_64x256.lib
 
-.PHONY: equivalence
-equivalence: $(SYNTH_DIR)/$(TOP).v tools/eqcheck/job.yaml
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
-	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) -o $(EQCHECK_DIR)/in/ref.v \
-	    --findings $(EQCHECK_DIR)/in/ref.findings $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || (cat $(EQCHECK_DIR)/ref.log; exit 1)
-	cp $(SYNTH_DIR)/$(TOP).v $(EQCHECK_DIR)/in/
-	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/hints
-	sed -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|; s|@TOP@|$(TOP)|g; s|@CLOCK@|$(CLOCK_PORT)|; s|@RESET@|$(RESET_PORT)|; s|@SCAN_ENABLE@|$(SCAN_ENABLE_PORT)|" \
-	    tools/eqcheck/job.yaml > $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_REAL) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
-	    tail -1 run.log; exit $$status
+# $(1) run folder, $(2) Liberty files, $(3) reference options
+define equivalence_inputs
+	@test -d $(SYNTH_DIR)/hints || { echo "equivalence: FAIL hints $(SYNTH_DIR)/hints not found"; exit 1; }
+	rm -rf $(EQCHECK_DIR)/$(1)
+	mkdir -p $(EQCHECK_DIR)/$(1)/in
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(2)) $(3) -o $(EQCHECK_DIR)/$(1)/in/ref.v \
+	    --findings $(EQCHECK_DIR)/$(1)/in/ref.findings $(RTL_FILES) > $(EQCHECK_DIR)/$(1)/ref.log 2>&1 \
+	    || (cat $(EQCHECK_DIR)/$(1)/ref.log; exit 1)
+	cp -r $(SYNTH_DIR)/hints $(EQCHECK_DIR)/$(1)/in/hints
+	sed -e "s|@LIBERTY@|$(foreach lib,$(2),'$(lib)',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|; s|@TOP@|$(TOP)|g; s|@CLOCK@|$(CLOCK_PORT)|; s|@RESET@|$(RESET_PORT)|; s|@SCAN_ENABLE@|$(SCAN_ENABLE_PORT)|; s|@BUDGET@|$(EQUIVALENCE_BUDGET)|" \
+	    tools/eqcheck/job.yaml > $(EQCHECK_DIR)/$(1)/job.yaml
+endef
+
+# $(1) run folder
+equivalence_run = cd $(realpath $(BUILD_DIR))/$(notdir $(EQCHECK_DIR))/$(1) && $(EQCHECK) --config job.yaml > run.log 2>&1
+
+.PHONY: equivalence equivalence-synth equivalence-place equivalence-fault
+equivalence: equivalence-synth equivalence-place
+
+# The synthesized netlist
+equivalence-synth: $(SYNTH_DIR)/$(TOP).v tools/eqcheck/job.yaml
+	$(call equivalence_inputs,synth,$(SYNTH_LIBS))
+	cp $(SYNTH_DIR)/$(TOP).v $(EQCHECK_DIR)/synth/in/
+	$(call equivalence_run,synth); status=$$?; tail -1 run.log; exit $$status
+
+# The placed netlist, with every flavour that placement may use. The chains
+# drive the scan outputs, which the RTL ties to 0, so both sides lose them.
+equivalence-place: tools/eqcheck/job.yaml scripts/equivalence_netlist.py
+	@test -f $(PLACE_NETLIST) || { echo "equivalence: FAIL netlist $(PLACE_NETLIST) not found"; exit 1; }
+	$(call equivalence_inputs,place,$(PLACE_LIBS),--remove-port $(SCAN_OUTPUT_PORT))
+	python3 scripts/equivalence_netlist.py --netlist $(PLACE_NETLIST) --out $(EQCHECK_DIR)/place/in/$(TOP).v \
+	    --remove-port $(SCAN_OUTPUT_PORT)
+	$(call equivalence_run,place); status=$$?; tail -1 run.log; exit $$status
+
+# The placed proof on a copy whose buffer of one output port takes an input
+# port (EQUIVALENCE_FAULT_OUTPUT and EQUIVALENCE_FAULT_INPUT, from the top
+# Makefile), which it must find as a difference at that output
+equivalence-fault: tools/eqcheck/job.yaml scripts/equivalence_netlist.py
+	@test -f $(PLACE_NETLIST) || { echo "equivalence: FAIL netlist $(PLACE_NETLIST) not found"; exit 1; }
+	$(call equivalence_inputs,fault,$(PLACE_LIBS),--remove-port $(SCAN_OUTPUT_PORT))
+	python3 scripts/equivalence_netlist.py --netlist $(PLACE_NETLIST) --out $(EQCHECK_DIR)/fault/in/$(TOP).v \
+	    --remove-port $(SCAN_OUTPUT_PORT) --wrong-input $(EQUIVALENCE_FAULT_OUTPUT) $(EQUIVALENCE_FAULT_INPUT)
+	$(call equivalence_run,fault); status=$$?; tail -1 run.log | cut -c1-160; \
+	    if [ $$status -eq 1 ] && grep -q "Found difference for PO: $(EQUIVALENCE_FAULT_OUTPUT) " run.log; then \
+	        echo "equivalence: the wrong input of $(EQUIVALENCE_FAULT_OUTPUT) was found, as it should be"; \
+	    else \
+	        echo "equivalence: the wrong input of $(EQUIVALENCE_FAULT_OUTPUT) was not found (exit $$status)"; exit 1; \
+	    fi
 
 # Simulation of the testbench, with the models of the SRAM and the clock gate
 bench_key = $(shell python3 -c 'import json; v = json.load(open("design.json"))["bench"]["$(1)"]; print(v if isinstance(v, str) else " ".join(v))' 2>/dev/null)
