@@ -48,8 +48,10 @@ include flow/correlation.mk
 include flow/views.mk
 -include protocol/model.mk
 
-# The steps that CI runs, in order
-CI_STEPS := place function equivalence early check-floorplan check-floorplan-fault check-place-faults
+# The steps that CI runs, in order. The placed netlist is the last that CI's
+# flow writes, and equivalence-place proves it against the RTL.
+CI_STEPS := place function equivalence-synth equivalence-place early check-floorplan check-floorplan-fault \
+            check-place-faults
 
 .PHONY: help function early ci ci-steps
 

@@ -861,20 +861,24 @@ stages source every hook without condition.
 The block's clock and reset ports are settings of ``setup.tcl``
 (``design(clock)`` and ``design(reset)``), beside its scan enable
 (``scan(enable)``). The top Makefile reads the three from there into
-``CLOCK_PORT``, ``RESET_PORT`` and ``SCAN_ENABLE_PORT``, and stops when one
-is missing. Synthesis, the equivalence job, the views check and the
-integration tables take them from those variables, and the clock report, the
-views' timing scripts and ``scripts/port_clock.tcl`` from ``setup.tcl``; the
-scripts that time the views take the clock's name from the constraints, as
-the one clock whose source is the clock port.
+``CLOCK_PORT``, ``RESET_PORT`` and ``SCAN_ENABLE_PORT``, together with the
+cell flavours of the layout (``design(vts)``) into ``LAYOUT_VTS``, and stops
+when one is missing. It names the scan outputs, which the chains drive and the
+RTL ties to 0, in ``SCAN_OUTPUT_PORT``. Synthesis, the equivalence jobs, the
+views check and the integration tables take them from those variables, and the
+clock report, the views' timing scripts and ``scripts/port_clock.tcl`` from
+``setup.tcl``; the scripts that time the views take the clock's name from the
+constraints, as the one clock whose source is the clock port.
 
 The top Makefile also names what the fault checks break, because those
 names are the block's own. They are the unit whose registers ``make
 ir-estimate-fault`` drops from the toggle table (``IR_FAULT_UNIT``), the case
 and pin of ``make check-floorplan-fault`` (``FLOORPLAN_FAULT`` and
-``FLOORPLAN_FAULT_PIN``), and the model input and port groups of ``make
+``FLOORPLAN_FAULT_PIN``), the model input and port groups of ``make
 check-views-fault`` (``VIEWS_FAULT_PIN``, ``VIEWS_FAULT_GROUP`` and
-``VIEWS_PORT_GROUPS``). It also names the macros (``MACRO_CELLS``), the
+``VIEWS_PORT_GROUPS``), and the output port whose buffer ``make
+equivalence-fault`` feeds from an input port (``EQUIVALENCE_FAULT_OUTPUT`` and
+``EQUIVALENCE_FAULT_INPUT``). It also names the macros (``MACRO_CELLS``), the
 views check's interfaces (``VIEWS_GROUP_ARGS``) and those of the integration
 tables (``INTEGRATION_INTERFACES``). A tile then calls the same targets as
 this block: ``make layout`` for the stages, the GDS, the picture and the clock report,

@@ -150,7 +150,10 @@ The test command is `bash .ci/run`. It runs, on a clean checkout:
 - `make function`: sign-off's lock, design, bench, coverage, mutants,
   placement and goals checks on the RTL and the placed design (the outline
   goal needs the placed die area),
-- `make equivalence`: equivalence of the synthesized netlist with the RTL,
+- `make equivalence-synth` and `make equivalence-place`: equivalence with the
+  RTL of the synthesized netlist and of the placed one, which the scan swap,
+  the stitching and placement's port buffers and repairs have rewritten, with
+  the scan enable held at 0 and the scan outputs left out,
 - `make early`: sign-off's early checks (constraints, exceptions, taps) on
   the placed design,
 - `make check-floorplan` and `make check-floorplan-fault`: the project's own
@@ -163,7 +166,12 @@ The test command is `bash .ci/run`. It runs, on a clean checkout:
   database, which they must stop.
 
 The placement stage stops on those faults, and the early sign-off run fails
-on an unconstrained endpoint or a constraint that matches nothing.
+on an unconstrained endpoint or a constraint that matches nothing. The
+equivalence proofs take under a minute each. `make equivalence-fault` runs the
+placed proof on a copy whose buffer of one output port is fed by an input
+port, and passes only when the proof finds the difference at that output. It
+takes about 4 minutes, so it runs outside CI. The Equivalence section of the
+tools notes in `tools/` describes the proofs and their runs.
 
 `make model` checks the two protocol models (outside CI), and `make
 integration-tables` prints the integration notes' tables of pins, supply
