@@ -179,6 +179,8 @@ Findings of the plan review
        Gate copies took it to 314.4 ps at the tree stage (copies8-trial);
        outer taps on trunk buffers of their own gave 342.8 ps (far-trial).
        Listed in signoff/pending after these attempts, with what limits it.
+       394.2 ps on r8-record, the layout of the RTL with R34 to R36 fixed,
+       whose latest registers are those of lane 3 of the return crossbar.
    * - R14
      - minor
      - No bare RELEASE, so the last line of a burst cannot be released
@@ -203,7 +205,7 @@ Findings of the plan review
        raised it to 78.2 ps at the tree stage, at 359.5 ps of insertion
        (lanes03-trial). 45.9 ps again on r6-signoff and r7-release; listed in
        signoff/pending with the insertion, since the two trade through the
-       shared trunk.
+       shared trunk. 63.8 ps on r8-record (met), at 394.2 ps of insertion.
 
 Findings since
 --------------
