@@ -3216,6 +3216,106 @@ module caerleon_cms_tb;
       bench.bench_fail($sformatf("only %0d triples had the third request wait behind the second as the oldest", waited));
   endtask
 
+  // First RD or WR of a line on the link, with a time limit
+  task automatic wait_command(int unsigned line, bit is_write, longint limit);
+    longint start;
+    start = bench.cycle;
+    while (!(is_write ? bench.wr_at.exists(line) : bench.rd_at.exists(line)) && bench.cycle - start < limit)
+      @(cycle_done);
+  endtask
+
+  // The triples of bank_order, sitting in other queue entries. Two READs at position 1 take the
+  // queue ahead of each triple. One of them waits out tWTR after a WR of its rank and the other
+  // leaves at once, so the second request of the triple takes the entry that the quick one frees
+  // and the third takes the slow one's. Half the rounds send the slow one first, so that the
+  // second and third requests land in entries 1 and 0, and half send it second. The triple's
+  // READs follow a WR to their row and wait out tWRRD0 of 48, so the first and the third become
+  // ready in the same cycle, after both fillers have left.
+  task automatic test_bank_entries();
+    cms_params params;
+    int placed;
+    start_phase("bank_entries", 20000);
+    params = new();
+    params.set_fast(20, 24, 16383);
+    params.value[P_TRFC] = 40;
+    params.value[P_TWTR] = 32;
+    params.value[P_TWRRD0] = 48;
+    configure(params);
+    wait_cycles(600);
+    placed = 0;
+    for (int round = 0; round < 2 * CHANNELS; round++) begin
+      int c;
+      int rank;
+      int bank;
+      bit slow_first;
+      int unsigned opener;
+      int unsigned slow_opener;
+      int unsigned slow_line;
+      int unsigned quick_line;
+      int unsigned line [3];
+      longint command_at [3];
+      c = round % CHANNELS;
+      rank = (round / 2) % 2;
+      bank = 4 + round % 4;
+      slow_first = round < CHANNELS;
+      opener = line_address(c, 0, rank, bank, 3, 0);
+      for (int k = 0; k < 3; k++)
+        line[k] = line_address(c, 0, rank, bank, k == 1 ? 76 : 3, k + 1);
+      slow_opener = line_address(c, 1, 0, 2, 40 + round, 0);
+      slow_line = line_address(c, 1, 0, 2, 40 + round, 1);
+      quick_line = line_address(c, 1, 1, 3, 60 + round, 0);
+      bench.read_header_at.delete();
+      bench.rd_at.delete();
+      bench.wr_at.delete();
+      bench.track_order = 1;
+
+      // WRs that open the rows of the slow filler and of the triple
+      bench.push_write(0, slow_opener, 0);
+      bench.push_write(1, opener, 0);
+      wait_scripts_empty(200);
+      wait_command(slow_opener, 1, 200);
+      wait_command(opener, 1, 200);
+
+      // Fillers in entries 0 and 1, then the first request of the triple
+      bench.push_header(2, CMD_READ, round, 1'b0, 0, slow_line, slow_first ? 0 : 2);
+      bench.push_header(3, CMD_READ, round, 1'b0, 0, quick_line, slow_first ? 2 : 0);
+      bench.push_header(0, CMD_READ, round, 1'b0, 0, line[0], 4);
+      wait_command(quick_line, 0, 200);
+      bench.push_header(1, CMD_READ, round, 1'b0, 0, line[1], 0);
+      wait_command(slow_line, 0, 200);
+      bench.push_header(2, CMD_READ, 32 + round, 1'b0, 0, line[2], 0);
+      for (int k = 0; k < 3; k++) begin
+        wait_command(line[k], 0, 500);
+        command_at[k] = bench.rd_at.exists(line[k]) ? bench.rd_at[line[k]] : NEVER;
+      end
+      bench.track_order = 0;
+
+      for (int k = 0; k < 3; k++)
+        if (command_at[k] == NEVER)
+          bench.bench_fail($sformatf("READ of line %h on channel %0d had no column command", line[k], c));
+      if (command_at[0] != NEVER && command_at[1] != NEVER && command_at[2] != NEVER) begin
+        // A READ enters the queue four cycles after its header, and the flags see it two cycles later
+        if (bench.rd_at.exists(quick_line) && bench.rd_at.exists(slow_line)
+            && bench.read_header_at[line[1]] > bench.rd_at[quick_line]
+            && bench.read_header_at[line[1]] + 8 <= bench.rd_at[slow_line]
+            && bench.read_header_at[line[2]] > bench.rd_at[slow_line]
+            && bench.read_header_at[line[2]] + 6 <= command_at[0])
+          placed++;
+        if (command_at[2] < command_at[1])
+          bench.bench_fail($sformatf("READ of line %h queued in cycle %0d had its RD in cycle %0d, before the oldest request, the READ of line %h, in cycle %0d",
+                                     line[2], bench.read_header_at[line[2]], command_at[2], line[1], command_at[1]));
+      end
+      drain(2000);
+    end
+    bench.read_header_at.delete();
+    bench.rd_at.delete();
+    bench.wr_at.delete();
+    $display("%0d of %0d triples behind two fillers had the second request queued between the fillers' RDs and the third ready when the first left",
+             placed, 2 * CHANNELS);
+    if (placed < 2 * CHANNELS)
+      bench.bench_fail($sformatf("only %0d of %0d triples were placed behind the fillers as intended", placed, 2 * CHANNELS));
+  endtask
+
   function automatic int larger(int a, int b);
     return a > b ? a : b;
   endfunction
@@ -3353,7 +3453,7 @@ module caerleon_cms_tb;
       "errors": test_errors();
       "reset": test_reset();
       "turnaround", "starvation", "hold_order", "claims", "claim_pairs", "fallback", "config_write", "double_config",
-      "config_drain", "refresh_reset", "config_refresh", "bank_order", "held_write": ;
+      "config_drain", "refresh_reset", "config_refresh", "bank_order", "bank_entries", "held_write": ;
       default: bench.bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3373,6 +3473,8 @@ module caerleon_cms_tb;
       test_fallback();
     if (test_name == "hazard" || test_name == "bank_order")
       test_bank_order();
+    if (test_name == "hazard" || test_name == "bank_entries")
+      test_bank_entries();
     if (test_name == "hazard" || test_name == "held_write")
       test_held_write();
     if (test_name == "config" || test_name == "config_write")
