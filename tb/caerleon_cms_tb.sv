@@ -3111,6 +3111,61 @@ module caerleon_cms_tb;
     $display("%0d READs behind a stream to the other position checked for the hold order", checked);
   endtask
 
+  // A READ to position 0 behind a stream to position 1 of one read per frame, with
+  // RL1 = RL0 + 4. Each stream read takes the link cycles that the READ would need one frame
+  // later, so the READ can find its link free in one decision and taken in the next, and the
+  // plan's hold can be set in the cycle in which the READ is granted. The hold ends with that
+  // grant, so the stream resumes in the decision after the READ's own. The READ waits out a tWTR
+  // of 25 after a WR of its row, and the four start phases of the stream put the READ's first
+  // ready cycle before either kind of decision.
+  task automatic test_hold_grant();
+    cms_params params;
+    start_phase("hold_grant", 20000);
+    params = new();
+    params.set_fast(20, 24, 16383);
+    params.value[P_TWTR] = 25;
+    configure(params);
+    for (int round = 0; round < 4 * CHANNELS; round++) begin
+      int c;
+      int unsigned line;
+      longint resumed;
+      c = round / 4;
+      bench.quiet_ports();
+      while ((bench.cycle - bench.last_r - 6) % 4 != round % 4)
+        @(cycle_done);
+      bench.stream_targets[1].delete();
+      bench.add_fixed_target(1, c, 1, 0, 1, 50);
+      bench.start_stream(1, 32, 3);
+      wait_cycles(60);
+
+      line = line_address(c, 0, 0, 2, 60, 1 + round);
+      bench.rd_at.delete();
+      bench.track_order = 1;
+      bench.push_write(0, line_address(c, 0, 0, 2, 60, 0), 0);
+      bench.push_header(0, CMD_READ, round, 1'b0, 0, line, 0);
+      wait_landed(0, round, 1000);
+      wait_cycles(12);
+      bench.track_order = 0;
+      if (!bench.rd_at.exists(line)) begin
+        bench.bench_fail($sformatf("READ of line %h on channel %0d had no RD", line, c));
+        drain(3000);
+        continue;
+      end
+
+      resumed = NEVER;
+      foreach (bench.rd_at[a])
+        if (bench.rd_at[a] > bench.rd_at[line] && (resumed == NEVER || bench.rd_at[a] < resumed))
+          resumed = bench.rd_at[a];
+      if (resumed != bench.rd_at[line] + 2)
+        bench.bench_fail($sformatf("channel %0d: a stream of one read per frame resumed in cycle %0d after the READ of line %h in cycle %0d",
+                                   c, resumed, line, bench.rd_at[line]));
+      drain(3000);
+    end
+    bench.quiet_ports();
+    bench.rd_at.delete();
+    $display("%0d READs behind a stream of one read per frame checked for the end of the hold", 4 * CHANNELS);
+  endtask
+
   // Three requests to one bank, each from its own port: a hit to row 3, a request to row 76 and
   // another hit to row 3. Once the first has its column command, the second is the oldest
   // request of the queue and needs another row, so the third must wait for the second's column
@@ -3452,7 +3507,7 @@ module caerleon_cms_tb;
       "config": test_config();
       "errors": test_errors();
       "reset": test_reset();
-      "turnaround", "starvation", "hold_order", "claims", "claim_pairs", "fallback", "config_write", "double_config",
+      "turnaround", "starvation", "hold_order", "hold_grant", "claims", "claim_pairs", "fallback", "config_write", "double_config",
       "config_drain", "refresh_reset", "config_refresh", "bank_order", "bank_entries", "held_write": ;
       default: bench.bench_fail($sformatf("unknown test %s", test_name));
     endcase
@@ -3465,6 +3520,8 @@ module caerleon_cms_tb;
       test_starvation();
     if (test_name == "cascade" || test_name == "hold_order")
       test_hold_order();
+    if (test_name == "cascade" || test_name == "hold_grant")
+      test_hold_grant();
     if (test_name == "collide" || test_name == "claims")
       test_claims();
     if (test_name == "collide" || test_name == "claim_pairs")
