@@ -2391,6 +2391,53 @@ module caerleon_cms_tb;
                                  bus_checks(1) - checks_before));
   endtask
 
+  // Write recovery in every bank of every channel: a WRITE, then a READ of another row of its bank,
+  // one pair per channel at a time. Each WR thus has no WR behind it in the next frame, and the
+  // READ's PRE waits for tWR alone, which the DIMM model checks. We take a tWR of 21, one cycle
+  // over five frames, so that a PRE allowed one cycle early comes a whole frame early.
+  localparam int WRITE_RECOVERY = 21;
+
+  task automatic test_write_recovery();
+    cms_params params;
+    int pressed;
+    start_phase("write_recovery", 20000);
+    params = new();
+    params.set_fast(20, 24, 16383);
+    params.value[P_TWR] = WRITE_RECOVERY;
+    configure(params);
+    pressed = 0;
+    for (int b = 0; b < 32; b++) begin
+      int unsigned write_line [CHANNELS];
+      int unsigned read_line [CHANNELS];
+      bench.rd_at.delete();
+      bench.wr_at.delete();
+      bench.track_order = 1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        write_line[c] = line_address(c, b / 16, (b / 8) % 2, b % 8, 20, b);
+        read_line[c] = line_address(c, b / 16, (b / 8) % 2, b % 8, 21, b);
+        bench.push_write(c, write_line[c], 0);
+        bench.push_header(c, CMD_READ, b, 1'b0, 0, read_line[c], 0);
+      end
+      for (int c = 0; c < CHANNELS; c++)
+        wait_landed(c, b, 1000);
+      bench.track_order = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!bench.wr_at.exists(write_line[c]) || !bench.rd_at.exists(read_line[c]))
+          bench.bench_fail($sformatf("channel %0d bank %0d: WRITE of line %h or READ of line %h had no column command",
+                                     c, b, write_line[c], read_line[c]));
+        else if (bench.rd_at[read_line[c]] - bench.wr_at[write_line[c]] <= WRITE_RECOVERY + 24)
+          pressed++;
+      end
+    end
+    bench.rd_at.delete();
+    bench.wr_at.delete();
+    drain(3000);
+    $display("%0d of %0d READs to another row had their RD within tWR + 24 cycles of the WR before them", pressed, 32 * CHANNELS);
+    if (pressed < 32 * CHANNELS)
+      bench.bench_fail($sformatf("only %0d of %0d READs to another row followed the WR before them within tWR + 24 cycles",
+                                 pressed, 32 * CHANNELS));
+  endtask
+
   // One READ to position k whose row is open, timed against the starvation bound
   task automatic starved_reads(int k, int row, int first_slot, int count, output int checked, output int longest);
     checked = 0;
@@ -3507,7 +3554,7 @@ module caerleon_cms_tb;
       "config": test_config();
       "errors": test_errors();
       "reset": test_reset();
-      "turnaround", "starvation", "hold_order", "hold_grant", "claims", "claim_pairs", "fallback", "config_write", "double_config",
+      "turnaround", "write_recovery", "starvation", "hold_order", "hold_grant", "claims", "claim_pairs", "fallback", "config_write", "double_config",
       "config_drain", "refresh_reset", "config_refresh", "bank_order", "bank_entries", "held_write": ;
       default: bench.bench_fail($sformatf("unknown test %s", test_name));
     endcase
@@ -3516,6 +3563,8 @@ module caerleon_cms_tb;
     // because the simulator build grows with every call of a task that waits
     if (test_name == "cascade" || test_name == "turnaround")
       test_turnaround();
+    if (test_name == "cascade" || test_name == "write_recovery")
+      test_write_recovery();
     if (test_name == "cascade" || test_name == "starvation")
       test_starvation();
     if (test_name == "cascade" || test_name == "hold_order")
