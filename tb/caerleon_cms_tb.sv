@@ -2412,6 +2412,8 @@ module caerleon_cms_tb;
       bench.rd_at.delete();
       bench.wr_at.delete();
       bench.track_order = 1;
+
+      // One pair per channel
       for (int c = 0; c < CHANNELS; c++) begin
         write_line[c] = line_address(c, b / 16, (b / 8) % 2, b % 8, 20, b);
         read_line[c] = line_address(c, b / 16, (b / 8) % 2, b % 8, 21, b);
@@ -2421,6 +2423,8 @@ module caerleon_cms_tb;
       for (int c = 0; c < CHANNELS; c++)
         wait_landed(c, b, 1000);
       bench.track_order = 0;
+
+      // PRE held by tWR alone
       for (int c = 0; c < CHANNELS; c++) begin
         if (!bench.wr_at.exists(write_line[c]) || !bench.rd_at.exists(read_line[c]))
           bench.bench_fail($sformatf("channel %0d bank %0d: WRITE of line %h or READ of line %h had no column command",
@@ -3159,12 +3163,12 @@ module caerleon_cms_tb;
   endtask
 
   // A READ to position 0 behind a stream to position 1 of one read per frame, with
-  // RL1 = RL0 + 4. Each stream read takes the link cycles that the READ would need one frame
-  // later, so the READ can find its link free in one decision and taken in the next, and the
-  // plan's hold can be set in the cycle in which the READ is granted. The hold ends with that
+  // RL1 = RL0 + 4. Each stream read takes the link cycles that the READ would need a frame later,
+  // so the READ can find its link free in one decision and taken in the next. The hold of the
+  // pick order can then still be set in the cycle that grants the READ, and it must end with that
   // grant, so the stream resumes in the decision after the READ's own. The READ waits out a tWTR
-  // of 25 after a WR of its row, and the four start phases of the stream put the READ's first
-  // ready cycle before either kind of decision.
+  // of 25 after a WR of its row, and the stream starts in each of the four cycles of a frame, so
+  // that the READ turns ready ahead of both kinds of decision.
   task automatic test_hold_grant();
     cms_params params;
     start_phase("hold_grant", 20000);
@@ -3178,6 +3182,8 @@ module caerleon_cms_tb;
       longint resumed;
       c = round / 4;
       bench.quiet_ports();
+
+      // Stream of one read per frame
       while ((bench.cycle - bench.last_r - 6) % 4 != round % 4)
         @(cycle_done);
       bench.stream_targets[1].delete();
@@ -3185,6 +3191,7 @@ module caerleon_cms_tb;
       bench.start_stream(1, 32, 3);
       wait_cycles(60);
 
+      // WRITE and READ of one row
       line = line_address(c, 0, 0, 2, 60, 1 + round);
       bench.rd_at.delete();
       bench.track_order = 1;
@@ -3199,6 +3206,7 @@ module caerleon_cms_tb;
         continue;
       end
 
+      // First stream read after the READ
       resumed = NEVER;
       foreach (bench.rd_at[a])
         if (bench.rd_at[a] > bench.rd_at[line] && (resumed == NEVER || bench.rd_at[a] < resumed))
