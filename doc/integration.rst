@@ -373,10 +373,11 @@ Hold margin
 The plan gives the block 6 ps of hold margin at every corner, as sign-off
 reads it, because a top that times the block flat reads hold inside a block
 4 to 6 ps worse than the block alone (Caerleon-CMS plan, Clock tree).
-On r5-record sign-off's slack check passes with +20.4 ps of hold at SS,
-+13.3 ps at TT and +7.8 ps at FF, and with +93.8 ps of setup at SS (Runs,
-row r5-record), so the margin is met. The worst hold path at FF runs from
-``rp3_req_data[155]`` to its pin register. On close-r4, with the ECO's
+On r8-record sign-off's slack check passes with +19.3 ps of hold at SS,
++16.9 ps at TT and +8.6 ps at FF, and with +76.6 ps of setup at SS (Runs,
+row r8-record), so the margin is met. The worst hold path at FF runs from
+``rp3_req_data[52]`` to its pin register. On r5-record, before the repairs,
+it read +20.4, +13.3 and +7.8 ps. On close-r4, with the ECO's
 earlier guard of 1 ps, it read +5.9 ps at FF, and on close-r3, the layout
 of release 1.0, +17.8, +11.8 and +7.6 ps.
 
@@ -552,7 +553,11 @@ the core, and by the estimate below that band no longer sets the block's drop.
      - ``VDD``
      - ``VSS``
      - Power at TT
-   * - Sign-off, r5-record
+   * - Sign-off, r8-record
+     - 1.27% (8.9 mV)
+     - 1.37% (9.6 mV)
+     - 138.7 mW
+   * - Sign-off, r5-record, before the repairs
      - 1.30% (9.1 mV)
      - 1.35% (9.5 mV)
      - 137.4 mW
@@ -580,9 +585,9 @@ points as sign-off. On close-r2 its worst node is an SRAM clock buffer at
 37.4) um on ``VSS``.
 
 The host's own drop, from its bumps to the landings, comes on top of the
-block's, and the two share the 2%. By sign-off's figure on r5-record the
-block leaves the host 0.70% (4.9 mV) on ``VDD`` and 0.65%
-(4.5 mV) on ``VSS``. By the estimate on close-r2 it leaves 0.58% (4.1 mV) and 0.61%
+block's, and the two share the 2%. By sign-off's figure on r8-record the
+block leaves the host 0.73% (5.1 mV) on ``VDD`` and 0.63%
+(4.4 mV) on ``VSS``. By the estimate on close-r2 it leaves 0.58% (4.1 mV) and 0.61%
 (4.3 mV).
 
 SRAM view

@@ -567,7 +567,8 @@ the margin, since the first round on close-r3 ended at 4.0 ps at FF and the
 second at 7.1 ps. With 1 ps over the margin sign-off read +7.6 ps at FF on
 close-r3 (run r3-slack) but +5.9 ps on close-r4, 0.1 ps short, where the
 ECO read +7.2 ps. With 2 ps (commit e27784b) the same routed database reads
-+7.8 ps (runs eco-margin and r5-record, runs/hold_margin.rst).
++7.8 ps (runs eco-margin and r5-record, runs/hold_margin.rst), and the
+layout of the repaired RTL +8.6 ps after one round (run r8-record).
 
 Data that crosses an SRAM pair now goes from one tree to another, and the
 clock paths of the two ends part at the centre buffer, so the 5% derates
