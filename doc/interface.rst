@@ -506,11 +506,11 @@ and bus turnaround timer has run out, then loads the parameters and reports
 ``config_done`` on port 0 in some cycle X. Headers are taken again from cycle
 X+1. Commands on the pins up to cycle X are timed with the old parameters and
 later ones with the new. A rule between two commands uses the parameters of
-the earlier command. A refresh starts with its PREA on the pins. While a
-CONFIG taken in cycle C waits, a rank that owes fewer than eight refreshes
-(see Reset) gets no PREA after cycle C+4. A refresh whose PREA went out by
-then completes with its REF, so it delays the CONFIG by at most tRP + tRFC and
-a few frames. A rank that owes eight still gets its forced refresh, and each
+the earlier command. For the following rule a refresh starts with its PREA on
+the pins. While a CONFIG taken in cycle C waits, a rank that owes fewer than
+eight refreshes (see Reset) gets no PREA after cycle C+4. A refresh whose PREA
+went out by then completes with its REF, so it delays the CONFIG by at most
+tRP + tRFC and a few frames. A rank that owes eight still gets its forced refresh, and each
 forced refresh that falls due in the wait delays the CONFIG by up to
 tRP + tRFC more. For example, a CONFIG taken at R+600 waits for the recovery
 REFs and then for rank 0's forced refresh at the reset tRFC (PREA at R+1074,
