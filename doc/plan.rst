@@ -1028,6 +1028,11 @@ ends at 81.1 ps.
      - a tap for each logic column
      - 31.3
      - 0
+   * - r8-record
+     - extraction rules
+     - a tap for each logic column
+     - 45.9
+     - 48
 
 With the four central taps, more data paths ran between trees, and the hold
 buffers that global routing and the ECO stage added cost up to 61 ps (three
@@ -1036,3 +1041,11 @@ tree keep each logic column's paths inside one tree, which brought the worst
 loss under the margin without a larger one. Global routing ended at +30 ps and
 the routed block at +81 ps (run close-r1), so the 20 ps and 10 ps margins of
 the later stages are not the binding ones.
+
+On r8-record, the layout of the RTL with review findings R34 to R36 fixed,
+the margin does not hold. Its worst loss is not a hold buffer. After
+routing, the worst path to the endpoint starts at the slot checker's grant
+register in the centre and ends in channel 1's bank table, 18 ps later than
+its worst path after the tree, and its capture clock comes 10 ps earlier. The
+routed worst slack (+74.7 ps) still equals that after the tree, and the miss
+stands in ``signoff/pending``.
