@@ -374,6 +374,16 @@ run was made from and the record that explains it.
      - 0 (sign-off drc and routing pass)
      - SIGNOFF PASS with the release bars, 29 passed, lock not applicable (no locked limits beside the clone; passed alone), record check pass on all 19 figures; r6-signoff's layout picture, abstract and models, 137,943 cells, 60.7%; drop 1.30% VDD, 1.35% VSS; 137.4 mW
      - `Sign-off with the release bars <r7_release.rst>`_
+   * - r8-record
+     - layout at bfedd33, sign-off at 42d886d
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the repaired RTL (review findings R34 to R36), layout built in a fresh clone
+     - +76.6 (sign-off)
+     - 0
+     - +19.3 SS, +16.9 TT, +8.6 FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - SIGNOFF PASS, 29 passed, record written; 136,329 cells, 60.4%; drop 1.27% VDD, 1.37% VSS; 138.7 mW; insertion 394.2 ps, SRAM advance 63.8 ps
+     - `Sign-off of the repaired RTL <r8_record.rst>`_
    * - copies8-trial
      - e27784b with ins-trial's gate copies at 8 registers
      - clock tree on close-r4's placement

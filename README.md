@@ -7,43 +7,49 @@ fixed four-cycle frame, so read data returns at a cycle the switch has chosen,
 and each beat is steered into the requester's read buffer with no tag on the
 link. The block is built on ASAP7 at 900 MHz with sixteen 64x256 SRAMs.
 
-![Routed design of run r7-release, the layout that the flow now builds](runs/pictures/eco_margin.png)
+![Routed design of run r8-record, the layout that the flow now builds from the head](runs/pictures/r8_record.png)
 
-The RTL is frozen at commit e620909, and a later RTL change needs a reason
-from a report, a review or a failing test.
+The RTL was frozen at commit e620909. It has since changed only to mend the
+three faults of review findings R34 to R36 (doc/design_review.rst), found by
+testing the block at its ports against the interface specification: a
+requester that held back a WRITE's data beats kept the WRITE's channel from
+every other port, a refresh that a rank could postpone still ran in a CONFIG
+wait, and a younger row hit could pass the new oldest request at its bank
+(commits f9c239b, 319ad6b and 2258064). Each has a bench phase that fails on
+the RTL before the change and passes after it. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 **Release 1.0 is commit bbc24e0, and the block is signed off on it:
 `signoff run signoff/caerleon_cms.toml --release` gives SIGNOFF PASS, with
 30 checks passed and 4 not applicable (run release-1.0,
 [runs/release_1_0.rst](runs/release_1_0.rst)).**
 
-Since release 1.0 the kit prices its reference wires with OpenROAD's
-extractor, the clock tree is built of SLVT buffers with two centre buffers,
-and the ECO repairs hold to the block's margin plus 2 ps (commits 6f77739,
-ef12c11 and e27784b). **The head's layout is signed off with the release
-bars: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit
-3b2464e with an empty build folder gives SIGNOFF PASS, with 29 checks
-passed, the record check among them (all nineteen recorded figures equal),
-and 5 not applicable** (run r7-release,
-[runs/r7_release.rst](runs/r7_release.rst)). One of the five is the lock
-check, which had no locked limits beside that clone to compare; run on its
-own on the same clone with them in place, it passed. The layout is run
-eco-margin's, rebuilt (its picture, abstract and models equal the committed
-ones), and meets the block's 6 ps hold margin at every corner (+7.8 ps at
-FF). Run r6-signoff (commit f5d75d8) gave the same figures without the
-release bars. Commits since 3b2464e take the block's clock, reset and
-scan-enable ports from its settings and change records, not the layout: a
-rebuild of commit e9e425d gave the same layout and views, the same clock
-report and the same views check results (doc/integration.rst, Flow library).
+**On the layout of the repaired RTL the sign-off command passes: one `make
+signoff SIGNOFF_FLAGS=--record` gives SIGNOFF PASS, with 29 checks passed and
+5 not applicable** (run r8-record, [runs/r8_record.rst](runs/r8_record.rst)).
+The design is not signed off on this layout, because two of the project's
+own checks fail (below). Its
+layout and views were built in a fresh clone of commit bfedd33 with an empty
+build folder, the views were committed as 42d886d, and the sign-off ran at
+42d886d, where make found the layout up to date. With `--record` the record
+check writes the figures to `runs/signoff.csv` and compares none. The
+layout meets the block's 6 ps hold margin at every corner (+8.6 ps at FF).
+The head builds the same layout: a rebuild at bf2f8a9 gave the same final
+DEF, netlist, abstract, models and picture byte for byte. Run r7-release
+gave SIGNOFF PASS with the release bars on the layout before the repairs
+([runs/r7_release.rst](runs/r7_release.rst)).
 
-On that run's layout every one of the project's own checks passes except
-the clock aims: check-final, scan-shift, reset-x, rc-correlation,
-slack-correlation and check-views pass, and clock-aims fails with an
-insertion of 341.1 ps at SS against 300 ps and a least SRAM advance of
-45.9 ps at FF against 60 ps. These are the plan's aims for the tree, not
-sign-off limits (sign-off's clocks check passes); they stand in
-`signoff/pending` with the attempts made and what limits them. Both kit-setup
-results hold on this layout.
+On r8-record's layout the project's own checks check-final, scan-shift,
+reset-x, rc-correlation and check-views pass, and two fail, so `make
+signoff` exits 1. Clock-aims fails with an insertion of 394.2 ps at SS
+against 300 ps, while the least SRAM advance, 63.8 ps at FF, meets its 60 ps
+aim. These are the plan's aims for the tree, not sign-off limits (sign-off's
+clocks check passes). Slack-correlation fails because 48 of the 1,000 worst
+endpoints after the clock tree lose more than the tree stage's 40 ps margin
+by the routed layout (worst 45.9 ps), though the routed worst slack equals
+that after the tree. Both stand in `signoff/pending` with their causes. The
+wire check holds on this layout (C 0.962 to 1.037 of the flow's values, R
+equal).
 
 The core outline is fixed at 340.416 x 226.800 um (die 344.736 x 231.120 um,
 79,675.4 um2), 3:2 from 56% starting utilization of the frozen netlist, as
@@ -52,94 +58,95 @@ integration needs are in [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-Figures come from run r7-release (commit 3b2464e), the clean-checkout
-sign-off of the head's layout with the release bars, unless the last column
-names another run. That layout is run eco-margin's, whose clock tree,
-placement and routing before the ECO are close-r4's; runs r5-record (commit
-bb3ccad) and r6-signoff (commit f5d75d8) built the same layout and gave the
-same figures. Release 1.0's figures are in
-[runs/release_1_0.rst](runs/release_1_0.rst).
+Figures come from run r8-record, the sign-off of the repaired RTL's layout
+(layout built at commit bfedd33, sign-off at 42d886d, named 42d886d below),
+unless the last column names another run. Release 1.0's figures are in
+[runs/release_1_0.rst](runs/release_1_0.rst), and the figures of the layout
+before the repairs in [runs/r7_release.rst](runs/r7_release.rst).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Clock at SS, both modes | 900 MHz, setup met | met, +93.8 ps at SS (func), +6518.5 ps (shift) | r7-release, 3b2464e |
-| Hold at SS, TT and FF, both modes | met | met, +20.4 ps SS, +13.3 ps TT, +7.8 ps FF (func) | r7-release, 3b2464e |
-| Block hold margin (plan, Clock tree) | 6 ps at every corner | met, +7.8 ps at FF | r7-release, 3b2464e |
-| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r7-release, 3b2464e |
-| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r7-release, 3b2464e |
-| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r7-release, 3b2464e |
-| Coverage of lines and branches | at least 90% | 99.86% and 98.94% | r7-release, 3b2464e |
-| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 and 18 (mutants check pass) | r7-release, 3b2464e |
-| Four streams over every channel, 25% gaps (R8): port p sends only READs, to channels p, p+1, p+2 and p+3 (mod 4) in turn, and reads consecutive lines at cascade position p mod 2 from bank 0 of rank 0 of row 100 + channel (ports 0 and 2 read the same lines, and so do 1 and 3), with RL0 = RL1 = 16, the bench's fast timings and a 25% chance of one idle cycle before each header, over 1000 cycles of bench test `collide` | recorded | 96.26 GB/s | r7-release, 3b2464e |
+| Clock at SS, both modes | 900 MHz, setup met | met, +76.6 ps at SS (func), +6489.6 ps (shift) | r8-record, 42d886d |
+| Hold at SS, TT and FF, both modes | met | met, +19.3 ps SS, +16.9 ps TT, +8.6 ps FF | r8-record, 42d886d |
+| Block hold margin (plan, Clock tree) | 6 ps at every corner | met, +8.6 ps at FF | r8-record, 42d886d |
+| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r8-record, 42d886d |
+| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r8-record, 42d886d |
+| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r8-record, 42d886d |
+| Coverage of lines and branches | at least 90% | 99.86% and 98.95% | r8-record, 42d886d |
+| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 and 17 (mutants check pass); 30 and 19 with the bench phases of commits 1fe5220 to 5cf2c66, the one survivor changing nothing at the ports | r8-record, 42d886d; CI dry run, bf2f8a9 |
+| Four streams over every channel, 25% gaps (R8): port p sends only READs, to channels p, p+1, p+2 and p+3 (mod 4) in turn, and reads consecutive lines at cascade position p mod 2 from bank 0 of rank 0 of row 100 + channel (ports 0 and 2 read the same lines, and so do 1 and 3), with RL0 = RL1 = 16, tRCD = tRP = 2, tRAS = 4, tRC = 6, tRTP = 1, tWR = tWTR = 8, tRRD = 1, tFAW = 4, tRFC = 16, tREFI = 16000, the bus turnarounds that those latencies need and a 25% chance of one idle cycle before each header, over 1000 cycles of bench test `collide` | recorded | 93.72 GB/s | r8-record, 42d886d |
 | Protocol models | pass within five minutes each | pass, longest 169 s | `make model`, 88ddfb8 |
-| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,712 at synthesis, 137,943 routed | r7-release, 3b2464e, and its final report |
-| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r7-release, 3b2464e |
+| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,677 at synthesis, 136,329 routed | r8-record, 42d886d, and its final report |
+| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r8-record, 42d886d |
 | `QUEUE_DEPTH` | 6 to 12 | 6 | close-r3, 895d379 |
-| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.7% placed, 60.7% routed | r7-release, 3b2464e |
-| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | met, -7 ps | r7-release, 3b2464e |
-| SLVT share | at most 25% | 5.5% of the cells (check-final) | r7-release, 3b2464e |
-| Global-route overflow | 0 | 0 on every layer | r7-release, 3b2464e |
-| Router violations and DRC | 0 | 0: routing and drc checks pass | r7-release, 3b2464e |
-| Equivalence, LVS | pass | equiv pass, lvs pass | r7-release, 3b2464e |
-| Release bars: exceptions, constraints, SDC | pass | exceptions (2, both with reasons, 0 excepted endpoints), constrained and sdc checks pass | r7-release, 3b2464e |
-| Power at TT, workload activity | recorded | 137.4 mW | r7-release, 3b2464e |
-| Static IR drop | within 2% per rail | 1.30% VDD, 1.35% VSS (ir check pass) | r7-release, 3b2464e |
+| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.4% placed, 60.4% routed | r8-record, 42d886d |
+| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | met, +34 ps | r8-record, 42d886d |
+| SLVT share | at most 25% | 3.5% of the cells (check-final) | r8-record, 42d886d |
+| Global-route overflow | 0 | 0 on every layer | r8-record, 42d886d |
+| Router violations and DRC | 0 | 0: routing and drc checks pass | r8-record, 42d886d |
+| Equivalence, LVS | pass | equiv pass, lvs pass | r8-record, 42d886d |
+| Exceptions, constraints, SDC | pass | exceptions (2, both with reasons, 0 excepted endpoints), constrained and sdc checks pass | r8-record, 42d886d |
+| Power at TT, workload activity | recorded | 138.7 mW | r8-record, 42d886d |
+| Static IR drop | within 2% per rail | 1.27% VDD, 1.37% VSS (ir check pass) | r8-record, 42d886d |
 | Flow's drop estimate against sign-off | within about 10% | 3% to 12% high on the routed layouts | base-ir and grid-trial, 2d36777 and 7d3353b |
-| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 14.0 ps at SS and 20.7 ps at FF by our report | r7-release, 3b2464e |
-| Clock insertion at SS | aim under 300 ps | 341.1 ps (open) | r7-release, 3b2464e |
-| SRAM clock advance at FF | aim at least 60 ps | 45.9 ps (open) | r7-release, 3b2464e |
-| Wire R and C of M2 to M7 against extraction | within 5% | C 0.981 to 1.031 of the flow's, R within 0.1% (rc-correlation pass) | r7-release, 3b2464e; also close-r4 and wirec2-trial |
-| Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | all within, worst loss 20.6 ps (slack-correlation pass) | r7-release, 3b2464e |
-| Scan shift through every chain, four-state reset | pass | pass | r7-release, 3b2464e |
-| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 0.15 ps optimistic and 11.09 ps pessimistic | r7-release, 3b2464e |
-| Sign-off record | main figures within 2% of `runs/signoff.csv` | all 19 figures equal to those recorded by r5-record (record check pass) | r7-release, 3b2464e |
+| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 13.7 ps at SS and 16.4 ps at FF by our report | r8-record, 42d886d |
+| Clock insertion at SS | aim under 300 ps | 394.2 ps (open) | r8-record, 42d886d |
+| SRAM clock advance at FF | aim at least 60 ps | 63.8 ps | r8-record, 42d886d |
+| Wire R and C of M2 to M7 against extraction | within 5% | C 0.962 to 1.037 of the flow's, R within 0.1% (rc-correlation pass) | r8-record, 42d886d |
+| Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | 48 beyond it, worst loss 45.9 ps (slack-correlation fails, open) | r8-record, 42d886d |
+| Scan shift through every chain, four-state reset | pass | pass | r8-record, 42d886d |
+| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 0.12 ps optimistic and 9.80 ps pessimistic | r8-record, 42d886d |
+| Sign-off record | main figures within 2% of `runs/signoff.csv` | written by this run (`--record`), compared by none yet | r8-record, 42d886d |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a short
-record. [runs/r7_release.rst](runs/r7_release.rst) covers the sign-off of
-the head's layout with the release bars,
-[runs/r6_signoff.rst](runs/r6_signoff.rst) the same layout's sign-off
-without them, [runs/r5_record.rst](runs/r5_record.rst) the run that
-wrote the record, [runs/clock_taps.rst](runs/clock_taps.rst) close-r4 and
-its clock tree trials, [runs/hold_margin.rst](runs/hold_margin.rst) close-r3
-and the ECO margin, and [runs/closure.rst](runs/closure.rst) the runs before
-them. The commit named is
-the one the run was made from.
+record. [runs/r8_record.rst](runs/r8_record.rst) covers the sign-off of the
+repaired RTL's layout, [runs/r7_release.rst](runs/r7_release.rst) the
+sign-off of the layout before the repairs with the release bars,
+[runs/r5_record.rst](runs/r5_record.rst) the run that wrote the record before
+them, [runs/clock_taps.rst](runs/clock_taps.rst) close-r4 and its clock tree
+trials, [runs/hold_margin.rst](runs/hold_margin.rst) close-r3 and the ECO
+margin, and [runs/closure.rst](runs/closure.rst) the runs before them. The
+commit named is the one the run was made from.
 
 ## What is open
 
 - The open items stand in `signoff/pending`, each with its figure and
-  attempts. The clock aims miss on the head's layout: insertion 341.1 ps at
-  SS against 300 ps, and the least SRAM advance 45.9 ps at FF against
-  60 ps, at the two SRAMs of write buffer 3, whose clock pins lie at the far
-  end of the east SRAM tap's wire while their driving registers sit in the
-  centre region. The clock branch report (`make clock-branches`) shows the
-  latest registers behind clock gates whose trees cross an SRAM pair (73 of
-  912 gates). Tree-stage trials on close-r4's placement cut the insertion
-  with gate copies (314.4 ps at the tree stage) or raised the advance with
-  placement regions for the SRAM drivers (78.2 ps), but none met both, and
-  none was routed (runs/clock_taps.rst, Where the insertion and the advance
-  go). The SRAM clocks and the registers share the trunk, so the two aims
-  trade against each other; outer taps on trunk buffers of their own
-  (far-trial) gained neither. After more than three such attempts the class
-  stays listed, with its best figures, in `signoff/pending`.
-- The views check passes, but its FF setup row at `rp3_rsp_ready` (fall)
-  reads 11.09 ps pessimistic against the 11.1 ps allowed. The gap is the
-  difference between the router's timer, which writes the models, and
-  OpenSTA on that port's path (doc/integration.rst, Model against flat
-  timing).
+  attempts. The clock insertion misses its aim on the head's layout: 394.2 ps
+  at SS against 300 ps, with the latest registers in lane 3 of the return
+  crossbar, whose clock crosses the east SRAM pair twice. The least SRAM
+  advance, 63.8 ps at FF, meets its aim on this layout, where it was 45.9 ps
+  on the layout before the repairs. Tree-stage trials on close-r4's
+  placement cut the insertion with gate copies (314.4 ps at the tree stage)
+  or raised the advance with placement regions for the SRAM drivers
+  (78.2 ps), but none met both, and none was routed (runs/clock_taps.rst,
+  Where the insertion and the advance go). The SRAM clocks and the
+  registers share the trunk, so the two aims trade against each other.
+  After more than three such attempts the class stays listed, with its best
+  figures, in `signoff/pending`.
+- A port takes back-to-back WRITEs at one beat every other cycle, since a
+  WRITE header waits in the port's queue of three entries for its data beats
+  (interface specification, Flow control). In a simulator trial a fourth
+  entry gave back the rate of about three beats in four cycles that
+  back-to-back WRITEs had before R34 was mended, at the cost of a 262-bit
+  entry a port. No document states a WRITE rate, so the queue stays at
+  three.
+- Slack correlation misses on r8-record's layout: 48 of the 1,000 worst
+  endpoints after the clock tree lose more than the 40 ps margin of that
+  stage, the worst 45.9 ps on a path from the slot checker's grant register
+  to channel 1's bank table, which carries no hold buffer. No attempt has
+  been made yet. The margin comes from close-r1's losses (doc/plan.rst,
+  Stage margins), and the next step is to derive it again from this layout
+  and rebuild (`signoff/pending`).
 - The flow's static drop estimate reads a fifth low on the placed design,
   which lacks the clock tree and the hold buffers, so a grid is judged after
   the clock tree.
 - Equivalence in the flow is proved with an unknown of the RTL taken as
   either value, since the stricter setting gave no answer (tools/README.rst).
   Sign-off's own equivalence check passes.
-- Run r7-release judged the lock check not applicable, since no locked
-  limits stood beside its clone; the lock check run alone on that clone, and
-  `signoff lock` in the working checkout, passed.
 - The review findings still open are marked in doc/design_review.rst, among
   them R31, where the link hold of the pick order never engages with
-  RL1 = RL0 + 1 or + 2 (within the specification's bounds), and R13 and R15
-  on the clock insertion and the SRAM advance.
+  RL1 = RL0 + 1 or + 2 (within the specification's bounds), and R13 on the
+  clock insertion.
 
 ## Building and testing
 
