@@ -412,17 +412,16 @@ The final report of r8-record reads +19 ps of hold at SS and +9 ps at FF,
 with +75 ps of setup at SS (``reports/6_final.rpt``). The hand-off SDC read
 on the final database with its SPEF gives +19.3 ps of hold at SS, +16.9 ps
 at TT and +8.2 ps at FF (the ``sdc_func`` step of ``make views``, in its
-log). On r5-record, OpenSTA reading the same SDC with the final netlist and
-SPEF of the views (the views check's read-back, at SS) gave +93.8 ps of
-setup and +20.4 ps of hold. The hand-off SDCs of r5-record named the SS
-library for their driving cells, so a session with the FF libraries alone
-stopped on them (STA-0115).
-The views step now writes the driving cells without a
-library, and the views check reads each hand-off SDC at SS and at FF, each
-corner's libraries alone. On r5-record's final database that read gives
-+7.9 ps of hold at FF in both modes and +308.9 ps of setup in the functional
-mode; sign-off reads +7.8 ps at FF. On close-r4 the same kind of read at FF
-had given +4.2 ps, 3 ps under the router's figure.
+log). The hand-off SDCs of r5-record named the SS library for their driving
+cells, so a session with the FF libraries alone stopped on them (STA-0115).
+The views step now writes the driving cells without a library, and the views
+check has OpenSTA read each hand-off SDC with the final netlist and SPEF of
+the views at SS and at FF, with each corner's libraries alone. On r8-record
+that read gives +76.6 ps of setup and +19.3 ps of hold at SS in the
+functional mode, as sign-off does. At FF it gives +8.1 ps of hold in both
+modes, against +8.6 ps by sign-off, and +303.7 ps of setup in the functional
+mode. On close-r4 the same kind of read at FF had given +4.2 ps, 3 ps under
+the router's figure.
 
 A top that times the block flat reads hold inside it a few picoseconds
 worse than sign-off does. By the plan's figure that leaves about 1.6 to
@@ -623,18 +622,23 @@ Model against flat timing
 ``make check-views`` times each model against flat timing of the final
 netlist with its SPEF, at SS and FF, for a sample of ports of every
 interface (94 rows a corner). The table below gives some of them from that
-run on the layout of r5-record (``views/check/check_views.rpt``), which
+run on the layout of r8-record (``views/check/check_views.rpt``), which
 passes. Setup and hold are the model's constraint and the flat path's
 equivalent, late and early are output delays, and the clock rows are the
-insertion. Every row with a value agrees within 1 ps, except the four of
-``rp3_rsp_ready``, which read 5.6 to 9.5 ps higher in the model at SS and
-3.6 to 11.1 ps higher at FF. On close-r3 these rows were traced to the two
-timers, not to the model. The router's timer, which writes the model, read
-the same values flat there, and timed that port's path of 16 stages
-374.4 ps long where OpenSTA timed it 358.7 ps. The model is pessimistic on
-that port. On r5-record, as on close-r4, the setup at the falling edge at
-FF is 11.09 ps pessimistic, just inside the check's limit of 11.1 ps on that
-side.
+insertion. Every row with a value agrees within 1 ps, except the setup rows
+of ``rst_n`` and three rows of ``rp3_rsp_ready``, which the model reads
+higher. Those of ``rst_n`` read 2.9 and 3.9 ps higher at SS and 1.6 and 1.9
+ps higher at FF. Those of ``rp3_rsp_ready``, its two setup rows and its hold
+at the falling edge, read 6.2 to 9.8 ps higher at SS. At FF its setup rows
+read 4.6 and 4.9 ps higher, and that hold row agrees within 1 ps. On
+close-r3 the rows of ``rp3_rsp_ready`` were traced to the two timers, not to
+the model. The router's timer, which writes the model, read the same values
+flat there, and timed that port's path of 16 stages 374.4 ps long where
+OpenSTA timed it 358.7 ps. The model is pessimistic on that port. On
+r8-record the most pessimistic row at FF is the setup of ``rp3_rsp_ready``
+at the falling edge, 4.91 ps, and at SS its setup at the rising edge, 9.80
+ps. The most optimistic rows read 0.12 ps at SS and 0.09 ps at FF. The check
+allows 2 ps on the optimistic side and 11.1 ps on the pessimistic side.
 
 .. list-table:: Model against flat timing
    :header-rows: 1
@@ -648,136 +652,136 @@ side.
      - FF flat (ps)
    * - ``ch0_up_data[5]``
      - setup rise
-     - -114.1
-     - -114.1
-     - -103.8
-     - -103.8
+     - -125.3
+     - -125.2
+     - -118.8
+     - -118.8
    * - ``ch0_up_data[5]``
      - hold rise
-     - 186.1
-     - 186.2
-     - 148.5
-     - 148.5
+     - 203.0
+     - 202.9
+     - 167.5
+     - 167.6
    * - ``ch2_up_data[250]``
      - hold fall
-     - 234.8
-     - 234.8
-     - 162.0
-     - 162.0
+     - 172.3
+     - 172.2
+     - 151.6
+     - 151.6
    * - ``ch1_dn_row[3]``
      - late rise
-     - 538.7
-     - 538.6
-     - 335.6
-     - 335.4
+     - 518.0
+     - 517.8
+     - 333.0
+     - 332.6
    * - ``clk_core``
      - latency_max rise
-     - 316.8
-     - 316.8
-     - 233.8
-     - 233.8
+     - 367.2
+     - 367.1
+     - 279.6
+     - 279.6
    * - ``clk_core``
      - latency_min rise
-     - 139.1
-     - 139.1
-     - 99.7
-     - 99.7
+     - 141.8
+     - 141.7
+     - 101.9
+     - 101.9
    * - ``rp0_req_data[48]``
      - setup fall
-     - -108.1
-     - -108.1
-     - -107.9
-     - -107.9
+     - -112.1
+     - -112.0
+     - -117.7
+     - -117.7
    * - ``rp0_req_valid``
      - setup rise
-     - -88.6
-     - -88.7
-     - -85.7
-     - -85.7
+     - -74.1
+     - -74.1
+     - -90.7
+     - -90.8
    * - ``rp0_req_valid``
      - hold rise
-     - 168.4
-     - 168.5
-     - 134.0
-     - 134.0
+     - 161.7
+     - 161.6
+     - 143.1
+     - 143.2
    * - ``rp2_req_data[77]``
      - setup fall
-     - -111.3
-     - -111.3
-     - -106.4
-     - -106.5
+     - -119.7
+     - -119.6
+     - -113.9
+     - -113.9
    * - ``rp2_req_data[77]``
      - hold fall
-     - 193.4
-     - 193.5
-     - 159.6
-     - 159.6
+     - 207.9
+     - 207.8
+     - 171.0
+     - 171.0
    * - ``rp3_rsp_ready``
      - setup fall
-     - 139.9
-     - 134.2
-     - 52.2
-     - 41.1
+     - 115.0
+     - 107.7
+     - 19.7
+     - 14.7
    * - ``rp3_rsp_ready``
      - setup rise
-     - 136.5
-     - 127.0
-     - 53.5
-     - 48.5
+     - 103.4
+     - 93.6
+     - 16.0
+     - 11.4
    * - ``rp3_rsp_ready``
      - hold fall
-     - 156.6
-     - 149.1
-     - 138.6
-     - 135.0
+     - 173.1
+     - 166.8
+     - 153.8
+     - 153.5
    * - ``rp0_req_ready``
      - late rise
-     - 648.3
-     - 647.7
-     - 380.0
-     - 379.6
+     - 664.4
+     - 663.6
+     - 401.4
+     - 400.8
    * - ``rp0_req_ready``
      - early rise
-     - 557.6
-     - 558.2
-     - 327.9
-     - 328.1
+     - 574.2
+     - 574.7
+     - 348.5
+     - 348.5
    * - ``rst_n``
      - setup fall
-     - 5.0
-     - 4.8
-     - -31.2
-     - -31.3
+     - 58.0
+     - 54.1
+     - -10.3
+     - -12.2
    * - ``rst_n``
      - hold fall
-     - 212.7
-     - 212.7
-     - 155.3
-     - 155.3
+     - 201.0
+     - 201.1
+     - 155.1
+     - 155.0
    * - ``scan_en``
      - setup rise
-     - 1957.1
-     - 1956.6
-     - 1094.2
-     - 1094.0
+     - 1537.9
+     - 1537.6
+     - 811.4
+     - 811.1
    * - ``scan_en``
      - hold rise
-     - 275.2
-     - 275.3
-     - 198.9
-     - 198.9
+     - 266.7
+     - 266.7
+     - 204.6
+     - 204.6
    * - ``scan_in[0]``
      - hold fall
-     - 230.1
-     - 230.1
-     - 163.9
-     - 163.9
+     - 198.1
+     - 198.1
+     - 158.4
+     - 158.5
    * - ``scan_out[3]``
      - late rise
-     - 454.8
-     - 454.7
-     - 300.9
-     - 300.5
+     - 492.0
+     - 491.9
+     - 323.2
+     - 322.9
 
 
 Flow library
