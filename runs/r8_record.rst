@@ -209,6 +209,43 @@ The clock aims miss as before on the insertion, and now meet the SRAM
 advance (What moved). They stay in ``signoff/pending`` with the new figures.
 The views check's largest pessimism at FF fell from 11.09 ps to 4.91 ps.
 
+Margin trial
+------------
+
+To see whether a clock tree margin derived from this layout's losses holds,
+the layout was built again in a fresh clone of commit aed5277 with the tree
+stage's margin raised from 40 to 55 ps in ``flow/kit_setup.tcl`` (45.9 ps
+lost here, plus the 9 ps that close-r1 had spare), and ``make layout`` and
+``make slack-correlation`` were run on it (run margin-trial). Synthesis
+gives the same netlist, and placement the same design. The tree stage then
+repairs to +73 ps, and the layout differs from there on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, by the flow and the own checks
+     - r8-record (40 ps)
+     - margin-trial (55 ps)
+   * - Setup at SS after the ECO, hold at SS and FF
+     - +75 ps, +19 and +9 ps (one ECO round)
+     - +93 ps, +18 and +8 ps (two ECO rounds)
+   * - Routed cells, utilization
+     - 136,329, 60.4%
+     - 137,226, 60.7%
+   * - Worst loss from the tree to the routed layout
+     - 45.9 ps, 48 endpoints beyond 40 ps
+     - 41.5 ps, 3 beyond 40 ps, none beyond 55 ps
+   * - Insertion at SS, least SRAM advance at FF
+     - 394.2 ps, 63.8 ps
+     - 357.1 ps, 60.7 ps
+
+The slack check passes on it with the 55 ps margin. Its worst losses are in
+the response port of port 2, not in channel 1's bank table. Neither the
+sign-off command nor the other own checks ran on margin-trial, and the
+setting is not committed, so the head builds r8-record's layout. Adopting
+the margin needs a full ``make signoff`` of that layout, which is the next
+step for this miss.
+
 .. figure:: pictures/r8_record.png
 
    Run r8-record, the routed and filled layout of the repaired RTL.

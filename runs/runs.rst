@@ -384,6 +384,16 @@ run was made from and the record that explains it.
      - 0 (sign-off drc and routing pass)
      - SIGNOFF PASS, 29 passed, record written; 136,329 cells, 60.4%; drop 1.27% VDD, 1.37% VSS; 138.7 mW; insertion 394.2 ps, SRAM advance 63.8 ps
      - `Sign-off of the repaired RTL <r8_record.rst>`_
+   * - margin-trial
+     - aed5277 with the clock tree stage margin at 55 ps
+     - routed layout and slack correlation
+     - +93 (flow)
+     - 0
+     - +18 SS, +8 FF (flow)
+     - 0
+     - 0 router violations
+     - 137,226 cells, 60.7%; worst loss from the tree 41.5 ps (slack-correlation pass at 55 ps); insertion 357.1 ps, SRAM advance 60.7 ps; not signed off
+     - `Sign-off of the repaired RTL <r8_record.rst>`_
    * - copies8-trial
      - e27784b with ins-trial's gate copies at 8 registers
      - clock tree on close-r4's placement

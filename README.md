@@ -133,10 +133,12 @@ commit named is the one the run was made from.
 - Slack correlation misses on r8-record's layout: 48 of the 1,000 worst
   endpoints after the clock tree lose more than the 40 ps margin of that
   stage, the worst 45.9 ps on a path from the slot checker's grant register
-  to channel 1's bank table, which carries no hold buffer. No attempt has
-  been made yet. The margin comes from close-r1's losses (doc/plan.rst,
-  Stage margins), and the next step is to derive it again from this layout
-  and rebuild (`signoff/pending`).
+  to channel 1's bank table, which carries no hold buffer. The margin comes
+  from close-r1's losses (doc/plan.rst, Stage margins). A trial layout with
+  the margin at 55 ps, derived from this layout's losses, kept every
+  endpoint within it (worst loss 41.5 ps) and gave 357.1 ps of insertion,
+  but it was not signed off, and the setting is not committed
+  (runs/r8_record.rst, Margin trial).
 - The flow's static drop estimate reads a fifth low on the placed design,
   which lacks the clock tree and the hold buffers, so a grid is judged after
   the clock tree.
