@@ -384,6 +384,16 @@ run was made from and the record that explains it.
      - 0 (sign-off drc and routing pass)
      - SIGNOFF PASS, 29 passed, record written; 136,329 cells, 60.4%; drop 1.27% VDD, 1.37% VSS; 138.7 mW; insertion 394.2 ps, SRAM advance 63.8 ps
      - `Sign-off of the repaired RTL <r8_record.rst>`_
+   * - r9-release
+     - layout at bf2f8a9, sign-off at 38c2be4
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+     - +76.6 (sign-off)
+     - 0
+     - +19.3 SS, +16.9 TT, +8.6 FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - SIGNOFF PASS with the release bars, 30 passed, record check pass; r8-record's layout byte for byte; mutants 30 of 30 and 19 of 20
+     - `Sign-off with the release bars at the head <r9_release.rst>`_
    * - margin-trial
      - aed5277 with the clock tree stage margin at 55 ps
      - routed layout and slack correlation

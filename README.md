@@ -35,7 +35,11 @@ build folder, the views were committed as 42d886d, and the sign-off ran at
 check writes the figures to `runs/signoff.csv` and compares none. The
 layout meets the block's 6 ps hold margin at every corner (+8.6 ps at FF).
 The head builds the same layout: a rebuild at bf2f8a9 gave the same final
-DEF, netlist, abstract, models and picture byte for byte. Run r7-release
+DEF, netlist, abstract, models and picture byte for byte. **On that rebuild,
+at commit 38c2be4 (every later bench phase and r8-record's record), `make
+signoff SIGNOFF_FLAGS=--release` gives SIGNOFF PASS with the release bars,
+30 checks passed, the record check among them, and 4 not applicable** (run
+r9-release, [runs/r9_release.rst](runs/r9_release.rst)). Run r7-release
 gave SIGNOFF PASS with the release bars on the layout before the repairs
 ([runs/r7_release.rst](runs/r7_release.rst)).
 
@@ -73,7 +77,7 @@ before the repairs in [runs/r7_release.rst](runs/r7_release.rst).
 | Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r8-record, 42d886d |
 | Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r8-record, 42d886d |
 | Coverage of lines and branches | at least 90% | 99.86% and 98.95% | r8-record, 42d886d |
-| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 29 and 17 (mutants check pass); 30 and 19 with the bench phases of commits 1fe5220 to 5cf2c66, the one survivor changing nothing at the ports | r8-record, 42d886d; CI dry run, bf2f8a9 |
+| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 30 and 19 (mutants check pass), the one survivor changing nothing at the ports; 29 and 17 on r8-record's bench | r9-release, 38c2be4 |
 | Four streams over every channel, 25% gaps (R8): port p sends only READs, to channels p, p+1, p+2 and p+3 (mod 4) in turn, and reads consecutive lines at cascade position p mod 2 from bank 0 of rank 0 of row 100 + channel (ports 0 and 2 read the same lines, and so do 1 and 3), with RL0 = RL1 = 16, tRCD = tRP = 2, tRAS = 4, tRC = 6, tRTP = 1, tWR = tWTR = 8, tRRD = 1, tFAW = 4, tRFC = 16, tREFI = 16000, the bus turnarounds that those latencies need and a 25% chance of one idle cycle before each header, over 1000 cycles of bench test `collide` | recorded | 93.72 GB/s | r8-record, 42d886d |
 | Protocol models | pass within five minutes each | pass, longest 169 s | `make model`, 88ddfb8 |
 | Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,677 at synthesis, 136,329 routed | r8-record, 42d886d, and its final report |
@@ -96,14 +100,15 @@ before the repairs in [runs/r7_release.rst](runs/r7_release.rst).
 | Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | 48 beyond it, worst loss 45.9 ps (slack-correlation fails, open) | r8-record, 42d886d |
 | Scan shift through every chain, four-state reset | pass | pass | r8-record, 42d886d |
 | Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 0.12 ps optimistic and 9.80 ps pessimistic | r8-record, 42d886d |
-| Sign-off record | main figures within 2% of `runs/signoff.csv` | written by this run (`--record`), compared by none yet | r8-record, 42d886d |
+| Sign-off record | main figures within 2% of `runs/signoff.csv` | written by r8-record; every figure within its bar on r9-release (record check pass, 21 of 21) | r9-release, 38c2be4 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a short
 record. [runs/r8_record.rst](runs/r8_record.rst) covers the sign-off of the
 repaired RTL's layout, [runs/r7_release.rst](runs/r7_release.rst) the
 sign-off of the layout before the repairs with the release bars,
-[runs/r5_record.rst](runs/r5_record.rst) the run that wrote the record before
-them, [runs/clock_taps.rst](runs/clock_taps.rst) close-r4 and its clock tree
+[runs/r9_release.rst](runs/r9_release.rst) the same layout's sign-off at the
+head with the release bars, [runs/r5_record.rst](runs/r5_record.rst) the run
+that wrote the record before them, [runs/clock_taps.rst](runs/clock_taps.rst) close-r4 and its clock tree
 trials, [runs/hold_margin.rst](runs/hold_margin.rst) close-r3 and the ECO
 margin, and [runs/closure.rst](runs/closure.rst) the runs before them. The
 commit named is the one the run was made from.
