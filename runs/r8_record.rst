@@ -246,6 +246,10 @@ setting is not committed, so the head builds r8-record's layout. Adopting
 the margin needs a full ``make signoff`` of that layout, which is the next
 step for this miss.
 
+.. figure:: pictures/margin_trial.png
+
+   Run margin-trial, the routed and filled layout with the 55 ps margin.
+
 .. figure:: pictures/r8_record.png
 
    Run r8-record, the routed and filled layout of the repaired RTL.
