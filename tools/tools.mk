@@ -55,6 +55,15 @@ define equivalence_inputs
 	    tools/eqcheck/job.yaml > $(EQCHECK_DIR)/$(1)/job.yaml
 endef
 
+# The placed netlist without its scan outputs, which the chains drive and
+# the RTL ties to 0, on both sides. $(1) run folder, $(2) copy options
+define place_inputs
+	@test -f $(PLACE_NETLIST) || { echo "equivalence: FAIL netlist $(PLACE_NETLIST) not found"; exit 1; }
+	$(call equivalence_inputs,$(1),$(PLACE_LIBS),--remove-port $(SCAN_OUTPUT_PORT))
+	python3 scripts/equivalence_netlist.py --netlist $(PLACE_NETLIST) --out $(EQCHECK_DIR)/$(1)/in/$(TOP).v \
+	    --remove-port $(SCAN_OUTPUT_PORT) $(2)
+endef
+
 # $(1) run folder
 equivalence_run = cd $(realpath $(BUILD_DIR))/$(notdir $(EQCHECK_DIR))/$(1) && $(EQCHECK) --config job.yaml > run.log 2>&1
 
@@ -67,23 +76,16 @@ equivalence-synth: $(SYNTH_DIR)/$(TOP).v tools/eqcheck/job.yaml
 	cp $(SYNTH_DIR)/$(TOP).v $(EQCHECK_DIR)/synth/in/
 	$(call equivalence_run,synth); status=$$?; tail -1 run.log; exit $$status
 
-# The placed netlist, with every flavour that placement may use. The chains
-# drive the scan outputs, which the RTL ties to 0, so both sides lose them.
+# The placed netlist, with every flavour that placement may use
 equivalence-place: tools/eqcheck/job.yaml scripts/equivalence_netlist.py
-	@test -f $(PLACE_NETLIST) || { echo "equivalence: FAIL netlist $(PLACE_NETLIST) not found"; exit 1; }
-	$(call equivalence_inputs,place,$(PLACE_LIBS),--remove-port $(SCAN_OUTPUT_PORT))
-	python3 scripts/equivalence_netlist.py --netlist $(PLACE_NETLIST) --out $(EQCHECK_DIR)/place/in/$(TOP).v \
-	    --remove-port $(SCAN_OUTPUT_PORT)
+	$(call place_inputs,place,)
 	$(call equivalence_run,place); status=$$?; tail -1 run.log; exit $$status
 
 # The placed proof on a copy whose buffer of one output port takes an input
 # port (EQUIVALENCE_FAULT_OUTPUT and EQUIVALENCE_FAULT_INPUT, from the top
 # Makefile), which it must find as a difference at that output
 equivalence-fault: tools/eqcheck/job.yaml scripts/equivalence_netlist.py
-	@test -f $(PLACE_NETLIST) || { echo "equivalence: FAIL netlist $(PLACE_NETLIST) not found"; exit 1; }
-	$(call equivalence_inputs,fault,$(PLACE_LIBS),--remove-port $(SCAN_OUTPUT_PORT))
-	python3 scripts/equivalence_netlist.py --netlist $(PLACE_NETLIST) --out $(EQCHECK_DIR)/fault/in/$(TOP).v \
-	    --remove-port $(SCAN_OUTPUT_PORT) --wrong-input $(EQUIVALENCE_FAULT_OUTPUT) $(EQUIVALENCE_FAULT_INPUT)
+	$(call place_inputs,fault,--wrong-input $(EQUIVALENCE_FAULT_OUTPUT) $(EQUIVALENCE_FAULT_INPUT))
 	$(call equivalence_run,fault); status=$$?; tail -1 run.log | cut -c1-160; \
 	    if [ $$status -eq 1 ] && grep -q "Found difference for PO: $(EQUIVALENCE_FAULT_OUTPUT) " run.log; then \
 	        echo "equivalence: the wrong input of $(EQUIVALENCE_FAULT_OUTPUT) was found, as it should be"; \
