@@ -3291,12 +3291,9 @@ module caerleon_cms_tb;
       wait_scripts_empty(1000);
 
       for (int k = 0; k < 3; k++) begin
-        while (!(is_write[k] ? bench.wr_at.exists(line[k]) : bench.rd_at.exists(line[k])) && bench.cycle - start < 500)
-          @(cycle_done);
+        wait_command(line[k], is_write[k], start + 500 - bench.cycle);
         queue_at[k] = is_write[k] ? bench.write_queued_at[k] : bench.read_header_at[line[k]];
-        command_at[k] = NEVER;
-        if (is_write[k] ? bench.wr_at.exists(line[k]) : bench.rd_at.exists(line[k]))
-          command_at[k] = is_write[k] ? bench.wr_at[line[k]] : bench.rd_at[line[k]];
+        command_at[k] = command_cycle(line[k], is_write[k]);
       end
       bench.track_order = 0;
       for (int k = 0; k < 3; k++) begin
@@ -3333,6 +3330,13 @@ module caerleon_cms_tb;
     while (!(is_write ? bench.wr_at.exists(line) : bench.rd_at.exists(line)) && bench.cycle - start < limit)
       @(cycle_done);
   endtask
+
+  // Cycle of that command, or NEVER
+  function automatic longint command_cycle(int unsigned line, bit is_write);
+    if (is_write)
+      return bench.wr_at.exists(line) ? bench.wr_at[line] : NEVER;
+    return bench.rd_at.exists(line) ? bench.rd_at[line] : NEVER;
+  endfunction
 
   // The triples of bank_order, sitting in other queue entries. Two READs at position 1 take the
   // queue ahead of each triple. One of them waits out tWTR after a WR of its rank and the other
@@ -3396,7 +3400,7 @@ module caerleon_cms_tb;
       bench.push_header(2, CMD_READ, 32 + round, 1'b0, 0, line[2], 0);
       for (int k = 0; k < 3; k++) begin
         wait_command(line[k], 0, 500);
-        command_at[k] = bench.rd_at.exists(line[k]) ? bench.rd_at[line[k]] : NEVER;
+        command_at[k] = command_cycle(line[k], 0);
       end
       bench.track_order = 0;
 
