@@ -988,7 +988,7 @@ Stage margins
 
 Each stage repairs setup to a margin that covers what the later stages lose,
 so that the routed and extracted slack stays within the clock-tree margin of
-the slack after the tree. The margins are 40 ps after the clock tree, 20 ps
+the slack after the tree. The margins are 55 ps after the clock tree, 20 ps
 after global routing and 10 ps in the ECO stage on extracted wires. Placement
 repairs slew and load only, since the clocks are still ideal there and the
 port budgets follow the tree, and its 80 ps is the figure its report is
@@ -1001,9 +1001,12 @@ extraction rules, the estimates before routing are slightly pessimistic, and
 the routed slack is 48.5 ps better on average (run close-r1). An endpoint
 loses slack only where a later stage puts hold buffers on its path, which
 hold repair does only where setup slack is to spare. The worst such loss was
-31.3 ps, at an endpoint that had 117.8 ps after the tree. So the 40 ps margin
-holds with 9 ps to spare, and the worst endpoint of the tree stage (46.3 ps)
-ends at 81.1 ps.
+31.3 ps, at an endpoint that had 117.8 ps after the tree, so a 40 ps margin
+held there with 9 ps to spare, and the worst endpoint of the tree stage
+(46.3 ps) ended at 81.1 ps. The layout of the RTL with review findings R34 to
+R36 fixed lost up to 45.9 ps with that margin (run r8-record), on a path
+without hold buffers, so the margin is now that loss with the same 9 ps to
+spare: 55 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1011,28 +1014,39 @@ ends at 81.1 ps.
    * - Run
      - Wire C
      - Clock tree
+     - Margin (ps)
      - Worst loss (ps)
-     - Endpoints beyond 40 ps
+     - Endpoints beyond the margin
    * - final-r1
      - platform's fit
      - four taps in the centre
+     - 40
      - 45.2
      - 1
    * - exp-c
      - extraction rules
      - four taps in the centre
+     - 40
      - 51.0
      - 5
    * - close-r1
      - extraction rules
      - a tap for each logic column
+     - 40
      - 31.3
      - 0
    * - r8-record
      - extraction rules
      - a tap for each logic column
+     - 40
      - 45.9
      - 48
+   * - margin-trial
+     - extraction rules
+     - a tap for each logic column
+     - 55
+     - 41.5
+     - 0
 
 With the four central taps, more data paths ran between trees, and the hold
 buffers that global routing and the ECO stage added cost up to 61 ps (three
@@ -1043,9 +1057,10 @@ the routed block at +81 ps (run close-r1), so the 20 ps and 10 ps margins of
 the later stages are not the binding ones.
 
 On r8-record, the layout of the RTL with review findings R34 to R36 fixed,
-the margin does not hold. Its worst loss is not a hold buffer. After
+the 40 ps margin did not hold. Its worst loss is not a hold buffer. After
 routing, the worst path to the endpoint starts at the slot checker's grant
 register in the centre and ends in channel 1's bank table, 18 ps later than
 its worst path after the tree, and its capture clock comes 10 ps earlier. The
-routed worst slack (+74.7 ps) still equals that after the tree, and the miss
-stands in ``signoff/pending``.
+routed worst slack (+74.7 ps) still equals that after the tree. A trial
+layout of the same RTL with the 55 ps margin kept every endpoint within it
+(worst loss 41.5 ps, run margin-trial).

@@ -611,8 +611,9 @@ set clock_v [layers_between $routing_layers $layer_direction $min_clock_layer $t
 
 # Setup margin per stage (ps). Each covers what the later stages lose, so the
 # routed and extracted slack should stay within the clock tree margin of the
-# slack after the tree.
-set setup_margin [dict create place 80 cts 40 grt 20 drt 10]
+# slack after the tree. The clock tree's 55 ps is the worst loss seen on a
+# layout of this RTL (45.9 ps) with 9 ps to spare (plan, Stage margins).
+set setup_margin [dict create place 80 cts 55 grt 20 drt 10]
 
 # Tcl for the layout scripts
 set tcl [open [file join $out_dir kit.tcl] w]
