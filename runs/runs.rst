@@ -394,6 +394,16 @@ run was made from and the record that explains it.
      - 0 (sign-off drc and routing pass)
      - SIGNOFF PASS with the release bars, 30 passed, record check pass; r8-record's layout byte for byte; mutants 30 of 30 and 19 of 20
      - `Sign-off with the release bars at the head <r9_release.rst>`_
+   * - r10-record
+     - layout at 7e2bc40, sign-off at 4a913a4
+     - ``make signoff SIGNOFF_FLAGS=--record`` with the 55 ps clock tree stage margin, layout built in a fresh clone
+     - +96.2 (sign-off)
+     - 0
+     - +18.4 SS, +16.1 TT, +9.4 FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - SIGNOFF PASS, 29 passed, record written; margin-trial's layout byte for byte; 137,226 cells, 60.7%; drop 1.26% VDD, 1.39% VSS; 139.5 mW; insertion 357.1 ps, SRAM advance 60.7 ps; slack-correlation pass, check-views fails by 0.2 ps
+     - `Sign-off with the 55 ps margin <r10_record.rst>`_
    * - margin-trial
      - aed5277 with the clock tree stage margin at 55 ps
      - routed layout and slack correlation

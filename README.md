@@ -7,7 +7,7 @@ fixed four-cycle frame, so read data returns at a cycle the switch has chosen,
 and each beat is steered into the requester's read buffer with no tag on the
 link. The block is built on ASAP7 at 900 MHz with sixteen 64x256 SRAMs.
 
-![Routed design of run r8-record, the layout that the flow now builds from the head](runs/pictures/r8_record.png)
+![Routed design of run r10-record, the layout that the flow now builds from the head](runs/pictures/r10_record.png)
 
 The RTL was frozen at commit e620909. It has since changed only to mend the
 three faults of review findings R34 to R36 (doc/design_review.rst), found by
@@ -24,36 +24,37 @@ reason from a report, a review or a failing test.
 30 checks passed and 4 not applicable (run release-1.0,
 [runs/release_1_0.rst](runs/release_1_0.rst)).**
 
-**On the layout of the repaired RTL the sign-off command passes: one `make
-signoff SIGNOFF_FLAGS=--record` gives SIGNOFF PASS, with 29 checks passed and
-5 not applicable** (run r8-record, [runs/r8_record.rst](runs/r8_record.rst)).
-The design is not signed off on this layout, because two of the project's
-own checks fail (below). Its
-layout and views were built in a fresh clone of commit bfedd33 with an empty
-build folder, the views were committed as 42d886d, and the sign-off ran at
-42d886d, where make found the layout up to date. With `--record` the record
-check writes the figures to `runs/signoff.csv` and compares none. The
-layout meets the block's 6 ps hold margin at every corner (+8.6 ps at FF).
-The head builds the same layout: a rebuild at bf2f8a9 gave the same final
-DEF, netlist, abstract, models and picture byte for byte. **On that rebuild,
-at commit 38c2be4 (every later bench phase and r8-record's record), `make
-signoff SIGNOFF_FLAGS=--release` gives SIGNOFF PASS with the release bars,
-30 checks passed, the record check among them, and 4 not applicable** (run
-r9-release, [runs/r9_release.rst](runs/r9_release.rst)). Run r7-release
-gave SIGNOFF PASS with the release bars on the layout before the repairs
+**On the layout that the head builds, with the clock tree stage margin at 55
+ps, one `make signoff SIGNOFF_FLAGS=--record` gives SIGNOFF PASS, with 29
+checks passed and 5 not applicable** (run r10-record,
+[runs/r10_record.rst](runs/r10_record.rst)). The design is not signed off on
+this layout, because two of the project's own checks fail (below). Its
+layout and views were built in a fresh clone of commit 7e2bc40, the views
+were committed as 4a913a4, and the sign-off rebuilt the layout and views in
+a second fresh clone of 4a913a4 with an empty build folder and ran there.
+With `--record` the record check writes the figures to `runs/signoff.csv`
+and compares none; no `--release` run has been made on this layout. The
+layout meets the block's 6 ps hold margin at every corner (+9.4 ps at FF).
+
+Run r8-record signed off the repaired RTL's layout with the 40 ps margin
+([runs/r8_record.rst](runs/r8_record.rst)), and run r9-release gave SIGNOFF
+PASS with the release bars on that layout at commit 38c2be4
+([runs/r9_release.rst](runs/r9_release.rst)). Run r7-release gave SIGNOFF
+PASS with the release bars on the layout before the repairs
 ([runs/r7_release.rst](runs/r7_release.rst)).
 
-On r8-record's layout the project's own checks check-final, scan-shift,
-reset-x, rc-correlation and check-views pass, and two fail, so `make
-signoff` exits 1. Clock-aims fails with an insertion of 394.2 ps at SS
-against 300 ps, while the least SRAM advance, 63.8 ps at FF, meets its 60 ps
+On r10-record's layout the project's own checks check-final, scan-shift,
+reset-x, rc-correlation and slack-correlation pass, and two fail, so `make
+signoff` exits 1. Clock-aims fails with an insertion of 357.1 ps at SS
+against 300 ps, while the least SRAM advance, 60.7 ps at FF, meets its 60 ps
 aim. These are the plan's aims for the tree, not sign-off limits (sign-off's
-clocks check passes). Slack-correlation fails because 48 of the 1,000 worst
-endpoints after the clock tree lose more than the tree stage's 40 ps margin
-by the routed layout (worst 45.9 ps), though the routed worst slack equals
-that after the tree. Both stand in `signoff/pending` with their causes. The
-wire check holds on this layout (C 0.962 to 1.037 of the flow's values, R
-equal).
+clocks check passes). Check-views fails on one row: the model's setup of
+`rp3_rsp_ready` at SS reads 11.3 ps above flat timing, against the check's
+11.1 ps on the pessimistic side, because the router's timer, which writes
+the models, times one cell on that path 11.1 ps slower than OpenSTA. Both
+stand in `signoff/pending` with their causes. Slack-correlation passes: no
+endpoint loses more than the 55 ps margin from the clock tree to the routed
+layout (worst 41.5 ps).
 
 The core outline is fixed at 340.416 x 226.800 um (die 344.736 x 231.120 um,
 79,675.4 um2), 3:2 from 56% starting utilization of the frozen netlist, as
@@ -62,49 +63,51 @@ integration needs are in [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-Figures come from run r8-record, the sign-off of the repaired RTL's layout
-(layout built at commit bfedd33, sign-off at 42d886d, named 42d886d below),
-unless the last column names another run. Release 1.0's figures are in
+Figures come from run r10-record, the sign-off of the layout with the 55 ps
+clock tree stage margin (layout built at commit 7e2bc40, sign-off at
+4a913a4, named 4a913a4 below), unless the last column names another run. Release 1.0's figures are in
 [runs/release_1_0.rst](runs/release_1_0.rst), and the figures of the layout
 before the repairs in [runs/r7_release.rst](runs/r7_release.rst).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Clock at SS, both modes | 900 MHz, setup met | met, +76.6 ps at SS (func), +6489.6 ps (shift) | r8-record, 42d886d |
-| Hold at SS, TT and FF, both modes | met | met, +19.3 ps SS, +16.9 ps TT, +8.6 ps FF | r8-record, 42d886d |
-| Block hold margin (plan, Clock tree) | 6 ps at every corner | met, +8.6 ps at FF | r8-record, 42d886d |
-| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r8-record, 42d886d |
-| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r8-record, 42d886d |
-| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r8-record, 42d886d |
-| Coverage of lines and branches | at least 90% | 99.86% and 98.95% | r8-record, 42d886d |
-| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 30 and 19 (mutants check pass), the one survivor changing nothing at the ports; 29 and 17 on r8-record's bench | r9-release, 38c2be4 |
-| Four streams over every channel, 25% gaps (R8): port p sends only READs, to channels p, p+1, p+2 and p+3 (mod 4) in turn, and reads consecutive lines at cascade position p mod 2 from bank 0 of rank 0 of row 100 + channel (ports 0 and 2 read the same lines, and so do 1 and 3), with RL0 = RL1 = 16, tRCD = tRP = 2, tRAS = 4, tRC = 6, tRTP = 1, tWR = tWTR = 8, tRRD = 1, tFAW = 4, tRFC = 16, tREFI = 16000, the bus turnarounds that those latencies need and a 25% chance of one idle cycle before each header, over 1000 cycles of bench test `collide` | recorded | 93.72 GB/s | r8-record, 42d886d |
+| Clock at SS, both modes | 900 MHz, setup met | met, +96.2 ps at SS (func), +6485.2 ps (shift) | r10-record, 4a913a4 |
+| Hold at SS, TT and FF, both modes | met | met, +18.4 ps SS, +16.1 ps TT, +9.4 ps FF | r10-record, 4a913a4 |
+| Block hold margin (plan, Clock tree) | 6 ps at every corner | met, +9.4 ps at FF | r10-record, 4a913a4 |
+| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r10-record, 4a913a4 |
+| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r10-record, 4a913a4 |
+| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r10-record, 4a913a4 |
+| Coverage of lines and branches | at least 90% | 99.86% and 98.95% | r10-record, 4a913a4 |
+| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 30 and 19 (mutants check pass), the one survivor changing nothing at the ports | r10-record, 4a913a4 |
+| Four streams over every channel, 25% gaps (R8): port p sends only READs, to channels p, p+1, p+2 and p+3 (mod 4) in turn, and reads consecutive lines at cascade position p mod 2 from bank 0 of rank 0 of row 100 + channel (ports 0 and 2 read the same lines, and so do 1 and 3), with RL0 = RL1 = 16, tRCD = tRP = 2, tRAS = 4, tRC = 6, tRTP = 1, tWR = tWTR = 8, tRRD = 1, tFAW = 4, tRFC = 16, tREFI = 16000, the bus turnarounds that those latencies need and a 25% chance of one idle cycle before each header, over 1000 cycles of bench test `collide` | recorded | 93.72 GB/s | r10-record, 4a913a4 |
 | Protocol models | pass within five minutes each | pass, longest 169 s | `make model`, 88ddfb8 |
-| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,677 at synthesis, 136,329 routed | r8-record, 42d886d, and its final report |
-| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r8-record, 42d886d |
+| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,677 at synthesis, 137,226 routed | r10-record, 4a913a4, and its final report |
+| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r10-record, 4a913a4 |
 | `QUEUE_DEPTH` | 6 to 12 | 6 | close-r3, 895d379 |
-| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.4% placed, 60.4% routed | r8-record, 42d886d |
-| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | met, +34 ps | r8-record, 42d886d |
-| SLVT share | at most 25% | 3.5% of the cells (check-final) | r8-record, 42d886d |
-| Global-route overflow | 0 | 0 on every layer | r8-record, 42d886d |
-| Router violations and DRC | 0 | 0: routing and drc checks pass | r8-record, 42d886d |
-| Equivalence, LVS | pass | equiv pass, lvs pass | r8-record, 42d886d |
-| Exceptions, constraints, SDC | pass | exceptions (2, both with reasons, 0 excepted endpoints), constrained and sdc checks pass | r8-record, 42d886d |
-| Power at TT, workload activity | recorded | 138.7 mW | r8-record, 42d886d |
-| Static IR drop | within 2% per rail | 1.27% VDD, 1.37% VSS (ir check pass) | r8-record, 42d886d |
+| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.4% placed, 60.7% routed | r10-record, 4a913a4 |
+| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | met, +34 ps | r10-record, 4a913a4 |
+| SLVT share | at most 25% | 5.2% of the cells (check-final) | r10-record, 4a913a4 |
+| Global-route overflow | 0 | 0 on every layer | r10-record, 4a913a4 |
+| Router violations and DRC | 0 | 0: routing and drc checks pass | r10-record, 4a913a4 |
+| Equivalence, LVS | pass | equiv pass, lvs pass | r10-record, 4a913a4 |
+| Exceptions, constraints, SDC | pass | exceptions (2, both with reasons, 0 excepted endpoints), constrained and sdc checks pass | r10-record, 4a913a4 |
+| Power at TT, workload activity | recorded | 139.5 mW | r10-record, 4a913a4 |
+| Static IR drop | within 2% per rail | 1.26% VDD, 1.39% VSS (ir check pass) | r10-record, 4a913a4 |
 | Flow's drop estimate against sign-off | within about 10% | 3% to 12% high on the routed layouts | base-ir and grid-trial, 2d36777 and 7d3353b |
-| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 13.7 ps at SS and 16.4 ps at FF by our report | r8-record, 42d886d |
-| Clock insertion at SS | aim under 300 ps | 394.2 ps (open) | r8-record, 42d886d |
-| SRAM clock advance at FF | aim at least 60 ps | 63.8 ps | r8-record, 42d886d |
-| Wire R and C of M2 to M7 against extraction | within 5% | C 0.962 to 1.037 of the flow's, R within 0.1% (rc-correlation pass) | r8-record, 42d886d |
-| Post-route slack of the 1,000 worst endpoints | within the 40 ps stage margin of post-CTS | 48 beyond it, worst loss 45.9 ps (slack-correlation fails, open) | r8-record, 42d886d |
-| Scan shift through every chain, four-state reset | pass | pass | r8-record, 42d886d |
-| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 0.12 ps optimistic and 9.80 ps pessimistic | r8-record, 42d886d |
-| Sign-off record | main figures within 2% of `runs/signoff.csv` | written by r8-record; every figure within its bar on r9-release (record check pass, 21 of 21) | r9-release, 38c2be4 |
+| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 15.2 ps at SS and 17.3 ps at FF by our report | r10-record, 4a913a4 |
+| Clock insertion at SS | aim under 300 ps | 357.1 ps (open) | r10-record, 4a913a4 |
+| SRAM clock advance at FF | aim at least 60 ps | 60.7 ps | r10-record, 4a913a4 |
+| Wire R and C of M2 to M7 against extraction | within 5% | C 0.963 to 1.038 of the flow's, R within 0.1% (rc-correlation pass) | r10-record, 4a913a4 |
+| Post-route slack of the 1,000 worst endpoints | within the clock tree stage margin of post-CTS, 55 ps (doc/plan.rst, Stage margins) | met, worst loss 41.5 ps (slack-correlation pass) | r10-record, 4a913a4 |
+| Scan shift through every chain, four-state reset | pass | pass | r10-record, 4a913a4 |
+| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views fails, 11.31 ps pessimistic on one row at SS (open), at most 0.13 ps optimistic | r10-record, 4a913a4 |
+| Sign-off record | main figures within 2% of `runs/signoff.csv` | written by r10-record; not yet compared by a `--release` run on this layout (r9-release compared r8-record's record, 21 of 21) | r10-record, 4a913a4 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a short
-record. [runs/r8_record.rst](runs/r8_record.rst) covers the sign-off of the
-repaired RTL's layout, [runs/r7_release.rst](runs/r7_release.rst) the
+record. [runs/r10_record.rst](runs/r10_record.rst) covers the sign-off of
+the layout with the 55 ps clock tree stage margin,
+[runs/r8_record.rst](runs/r8_record.rst) the sign-off of the repaired RTL's
+layout with the 40 ps margin, [runs/r7_release.rst](runs/r7_release.rst) the
 sign-off of the layout before the repairs with the release bars,
 [runs/r9_release.rst](runs/r9_release.rst) the same layout's sign-off at the
 head with the release bars, [runs/r5_record.rst](runs/r5_record.rst) the run
@@ -116,11 +119,10 @@ commit named is the one the run was made from.
 ## What is open
 
 - The open items stand in `signoff/pending`, each with its figure and
-  attempts. The clock insertion misses its aim on the head's layout: 394.2 ps
-  at SS against 300 ps, with the latest registers in lane 3 of the return
-  crossbar, whose clock crosses the east SRAM pair twice. The least SRAM
-  advance, 63.8 ps at FF, meets its aim on this layout, where it was 45.9 ps
-  on the layout before the repairs. Tree-stage trials on close-r4's
+  attempts. The clock insertion misses its aim on the head's layout: 357.1 ps
+  at SS against 300 ps (394.2 ps with the 40 ps margin, run r8-record). The
+  least SRAM advance, 60.7 ps at FF, meets its aim on this layout, where it
+  was 45.9 ps on the layout before the repairs. Tree-stage trials on close-r4's
   placement cut the insertion with gate copies (314.4 ps at the tree stage)
   or raised the advance with placement regions for the SRAM drivers
   (78.2 ps), but none met both, and none was routed (runs/clock_taps.rst,
@@ -135,15 +137,13 @@ commit named is the one the run was made from.
   back-to-back WRITEs had before R34 was mended, at the cost of a 262-bit
   entry a port. No document states a WRITE rate, so the queue stays at
   three.
-- Slack correlation misses on r8-record's layout: 48 of the 1,000 worst
-  endpoints after the clock tree lose more than the 40 ps margin of that
-  stage, the worst 45.9 ps on a path from the slot checker's grant register
-  to channel 1's bank table, which carries no hold buffer. The margin comes
-  from close-r1's losses (doc/plan.rst, Stage margins). A trial layout with
-  the margin at 55 ps, derived from this layout's losses, kept every
-  endpoint within it (worst loss 41.5 ps) and gave 357.1 ps of insertion,
-  but it was not signed off, and the setting is not committed
-  (runs/r8_record.rst, Margin trial).
+- The views check misses by 0.2 ps on r10-record: the model's setup of
+  `rp3_rsp_ready` at the rising edge at SS reads 11.3 ps above flat timing,
+  where the check allows 11.1 ps (1% of the period) on the pessimistic side.
+  The router's timer, which writes the models, gives the same 111.9 ps flat,
+  and times one OA332x2 on that path 11.1 ps slower than OpenSTA at the same
+  slew and load (runs/r10_record.rst, Own checks). The model errs on the safe
+  side; the check's limit is kept, and the row stands in `signoff/pending`.
 - The flow's static drop estimate reads a fifth low on the placed design,
   which lacks the clock tree and the hold buffers, so a grid is judged after
   the clock tree.
