@@ -51,7 +51,7 @@ aim. These are the plan's aims for the tree, not sign-off limits (sign-off's
 clocks check passes). Check-views fails on one row: the model's setup of
 `rp3_rsp_ready` at SS reads 11.3 ps above flat timing, against the check's
 11.1 ps on the pessimistic side, because the router's timer, which writes
-the models, times one cell on that path 11.1 ps slower than OpenSTA. Both
+the models, times one cell on that path 11.2 ps slower than OpenSTA. Both
 stand in `signoff/pending` with their causes. Slack-correlation passes: no
 endpoint loses more than the 55 ps margin from the clock tree to the routed
 layout (worst 41.5 ps).
@@ -141,7 +141,7 @@ commit named is the one the run was made from.
   `rp3_rsp_ready` at the rising edge at SS reads 11.3 ps above flat timing,
   where the check allows 11.1 ps (1% of the period) on the pessimistic side.
   The router's timer, which writes the models, gives the same 111.9 ps flat,
-  and times one OA332x2 on that path 11.1 ps slower than OpenSTA at the same
+  and times one OA332x2 on that path 11.2 ps slower than OpenSTA at the same
   slew and load (runs/r10_record.rst, Own checks). The model errs on the safe
   side; the check's limit is kept, and the row stands in `signoff/pending`.
 - The flow's static drop estimate reads a fifth low on the placed design,
