@@ -260,7 +260,7 @@ crossbar is full, while a CONFIG is pending, and during reset and recovery.
 The queue holds three beats, and a WRITE header waits in it until both data
 beats have come in, so a port takes back-to-back WRITEs at one beat every
 other cycle. A requester that holds back its data beats delays no request of
-another port.
+another port, except through a waiting CONFIG (see Configuration).
 
 
 Read-data buffer slots
