@@ -297,9 +297,12 @@ Within the oldest-first rule a few choices keep the link and the banks busy.
 * The oldest request in the queue is never passed at its bank. A PRE waits for
   younger row hits to drain unless it belongs to the oldest request, so a
   stream of hits cannot starve a miss. The column flags hold back the hits
-  behind the oldest request a cycle late, so when the oldest request leaves in
-  a cycle in which candidates are formed, that cycle's picks also leave out
-  the hits behind the next oldest, which are registered a cycle ahead.
+  behind the oldest request, and each request behind an older one of its
+  line, a cycle late. So the older requests of each line are registered as a
+  set, from which a pick drops the request that leaves in its own cycle, and
+  when the oldest request leaves in a cycle in which candidates are formed,
+  that cycle's picks also leave out the hits behind the next oldest, which
+  are registered a cycle ahead.
 * Idle banks are closed. Once per frame one bank is checked, and it is
   precharged if it is open, has no queued request and has had no command since
   its last check. This keeps rows left open by earlier traffic from delaying
@@ -312,7 +315,9 @@ Within the oldest-first rule a few choices keep the link and the banks busy.
   rank is not refreshing, registered flags stop the column commands that would
   push it back. For a READ to position k these are WRITEs to position k and,
   when RL0 and RL1 differ, READs to the other position. For a WRITE to
-  position k they are READs to position k. The oldest entry's ACT then also
+  position k they are READs to position k. The same flags are registered for
+  the next oldest entry, and a pick made in the cycle in which the oldest
+  leaves applies those instead. The oldest entry's ACT then also
   goes by age, ahead of the shorter-RL preference. The flags are computed in
   the same cycle and from the same tables as the column flags, so they have
   the same lead. The bound that follows is in the Caerleon-CMS interface

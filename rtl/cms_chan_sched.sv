@@ -435,7 +435,9 @@ module cms_chan_sched
     end
   end
 
-  // Per-entry flags, registered every cycle from the tables
+  // Per-entry flags, registered every cycle from the tables. The column flag leaves out the
+  // older requests of the entry's line, which are registered as a set, so that a pick can drop
+  // the ones that leave in its own cycle.
   logic [N-1:0] col_flag_q;
   logic [N-1:0] pre_flag_q;
   logic [N-1:0] act_flag_q;
@@ -443,7 +445,8 @@ module cms_chan_sched
   logic [N-1:0] pre_flag;
   logic [N-1:0] act_flag;
   logic [N-1:0] oldest_to_bank;
-  logic [N-1:0] older_same_line;
+  logic [N-1:0][N-1:0] older_same_line;
+  logic [N-1:0][N-1:0] older_same_line_q;
   logic [N-1:0] bank_has_hit;
   logic [N-1:0] behind_oldest;
   logic [N-1:0] oldest_entry;
@@ -470,7 +473,7 @@ module cms_chan_sched
   always_comb begin
     for (int e = 0; e < N; e++) begin
       oldest_to_bank[e] = 1'b1;
-      older_same_line[e] = 1'b0;
+      older_same_line[e] = '0;
       bank_has_hit[e] = 1'b0;
       behind_oldest[e] = 1'b0;
       behind_next[e] = 1'b0;
@@ -479,7 +482,7 @@ module cms_chan_sched
           oldest_to_bank[e] = 1'b0;
         end
         if (j != e && valid_q[j] && older[j][e] && same_line[e][j]) begin
-          older_same_line[e] = 1'b1;
+          older_same_line[e][j] = 1'b1;
         end
         if (valid_q[j] && hit_q[j] && same_bank[e][j]) begin
           bank_has_hit[e] = 1'b1;
@@ -498,7 +501,6 @@ module cms_chan_sched
                   && (entry_write[e] ? pos_write_ok[entry_pos[e]]
                                      : rank_read_ok[entry_rank[e]] && pos_read_ok[entry_pos[e]])
                   && !refresh_block[entry_rank[e]]
-                  && !older_same_line[e]
                   && !behind_oldest[e];
       pre_flag[e] = valid_q[e]
                   && oldest_to_bank[e]
@@ -526,6 +528,7 @@ module cms_chan_sched
   always_ff @(posedge clk) begin
     if (reset) begin
       col_flag_q <= '0;
+      older_same_line_q <= '0;
       pre_flag_q <= '0;
       act_flag_q <= '0;
       rank_prea_ok_q <= '0;
@@ -534,6 +537,7 @@ module cms_chan_sched
       behind_next_q <= '0;
     end else begin
       col_flag_q <= col_flag;
+      older_same_line_q <= older_same_line;
       pre_flag_q <= pre_flag;
       act_flag_q <= act_flag;
       rank_prea_ok_q <= rank_prea_ok;
@@ -548,11 +552,17 @@ module cms_chan_sched
   logic [N-1:0][5:0] age_q;
   logic [N-1:0]      aged;
   logic [N-1:0]      aged_ready;
+  logic [N-1:0]      aged_ready_next;
   logic [1:0]        aged_read;
   logic [1:0]        aged_write;
+  logic [1:0]        aged_read_next;
+  logic [1:0]        aged_write_next;
   logic [1:0]        aged_read_q;
   logic [1:0]        aged_link_q;
   logic [1:0]        aged_write_q;
+  logic [1:0]        aged_read_next_q;
+  logic [1:0]        aged_link_next_q;
+  logic [1:0]        aged_write_next_q;
   logic              oldest_aged_q;
 
   always_ff @(posedge clk) begin
@@ -567,10 +577,14 @@ module cms_chan_sched
 
   // The oldest entry, once aged and held back only by turnarounds, stops the column commands
   // that would restart them or take its link cycles. With equal read latencies a read of the
-  // other position takes only the link cycles of its own slot, so it is not stopped.
+  // other position takes only the link cycles of its own slot, so it is not stopped. The same
+  // holds are registered for the next oldest entry, which a pick made in the cycle in which the
+  // oldest leaves applies instead.
   always_comb begin
     aged_read = '0;
     aged_write = '0;
+    aged_read_next = '0;
+    aged_write_next = '0;
     for (int e = 0; e < N; e++) begin
       aged[e] = age_q[e] == 6'(AGE_LIMIT - AGE_LEAD);
       aged_ready[e] = valid_q[e]
@@ -580,9 +594,20 @@ module cms_chan_sched
                     && col_wait_q[e] <= 5'd6
                     && rank_col_ok[entry_rank[e]]
                     && !refresh_block[entry_rank[e]];
+      aged_ready_next[e] = valid_q[e]
+                         && next_entry[e]
+                         && aged[e]
+                         && hit_q[e]
+                         && col_wait_q[e] <= 5'd6
+                         && rank_col_ok[entry_rank[e]]
+                         && !refresh_block[entry_rank[e]];
       if (aged_ready[e]) begin
         aged_read[entry_pos[e]] = !entry_write[e];
         aged_write[entry_pos[e]] = entry_write[e];
+      end
+      if (aged_ready_next[e]) begin
+        aged_read_next[entry_pos[e]] = !entry_write[e];
+        aged_write_next[entry_pos[e]] = entry_write[e];
       end
     end
   end
@@ -592,11 +617,17 @@ module cms_chan_sched
       aged_read_q <= '0;
       aged_link_q <= '0;
       aged_write_q <= '0;
+      aged_read_next_q <= '0;
+      aged_link_next_q <= '0;
+      aged_write_next_q <= '0;
       oldest_aged_q <= 1'b0;
     end else begin
       aged_read_q <= aged_read;
       aged_link_q <= params.rl0 == params.rl1 ? 2'b00 : aged_read;
       aged_write_q <= aged_write;
+      aged_read_next_q <= aged_read_next;
+      aged_link_next_q <= params.rl0 == params.rl1 ? 2'b00 : aged_read_next;
+      aged_write_next_q <= aged_write_next;
       oldest_aged_q <= |(oldest_entry & valid_q & aged);
     end
   end
@@ -740,7 +771,11 @@ module cms_chan_sched
     equal_latency_q <= params.rl1 == params.rl0;
   end
 
-  assign bank_ready_read = col_flag_q & valid_q & ~entry_write;
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      bank_ready_read[e] = col_flag_q[e] && valid_q[e] && !entry_write[e] && !(|older_same_line_q[e]);
+    end
+  end
 
   cms_sched_oldest #(.N(N)) u_oldest_read (
     .request (bank_ready_read),
@@ -792,6 +827,12 @@ module cms_chan_sched
   // Commands picked for this frame that the flags do not show yet
   logic [N-1:0]         granted_entry;
   logic [N-1:0]         withheld;
+  logic [N-1:0]         leaving;
+  logic                 leaving_oldest;
+  logic [N-1:0]         col_ready;
+  logic [1:0]           aged_read_use;
+  logic [1:0]           aged_link_use;
+  logic [1:0]           aged_write_use;
   logic [N-1:0]         bank_block;
   logic [NUM_RANKS-1:0] rank_read_block;
   logic [NUM_RANKS-1:0] rank_write_block;
@@ -860,14 +901,14 @@ module cms_chan_sched
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      ready_write[e] = col_flag_q[e]
+      ready_write[e] = col_ready[e]
                      && valid_q[e]
                      && entry_write[e]
                      && !withheld[e]
                      && !bank_block[e]
                      && !rank_write_block[entry_rank[e]]
                      && !pos_write_block[entry_pos[e]]
-                     && !aged_read_q[entry_pos[e]];
+                     && !aged_read_use[entry_pos[e]];
     end
   end
 
@@ -931,6 +972,20 @@ module cms_chan_sched
   // in the slot 0 form cycle.
   assign withheld = grant_valid ? cand_leaving[grant_port] : fallback_leaving;
 
+  // The picks of a form cycle also drop the leaving entry from the older requests of each line,
+  // and, when it is the oldest, apply the ageing holds of the next oldest instead of its own.
+  assign leaving = grant_valid ? cand_entry_q[grant_port] : (fallback_ready ? fallback_entry_q : '0);
+  assign leaving_oldest = |(leaving & oldest_q);
+  assign aged_read_use = leaving_oldest ? aged_read_next_q : aged_read_q;
+  assign aged_link_use = leaving_oldest ? aged_link_next_q : aged_link_q;
+  assign aged_write_use = leaving_oldest ? aged_write_next_q : aged_write_q;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      col_ready[e] = col_flag_q[e] && !(|(older_same_line_q[e] & ~leaving));
+    end
+  end
+
   // Slot 1 must not read a rank that slot 0 writes, nor its position within tWRRD
   logic [NUM_RANKS-1:0] slot1_rank_block;
   logic [1:0]           slot1_pos_block;
@@ -966,7 +1021,7 @@ module cms_chan_sched
   // Ready reads, one candidate per port
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      ready_read[e] = col_flag_q[e]
+      ready_read[e] = col_ready[e]
                     && valid_q[e]
                     && !entry_write[e]
                     && !withheld[e]
@@ -975,8 +1030,8 @@ module cms_chan_sched
                     && !slot1_rank_block[entry_rank[e]]
                     && !pos_read_block[entry_pos[e]]
                     && !slot1_pos_block[entry_pos[e]]
-                    && !aged_link_q[!entry_pos[e]]
-                    && !aged_write_q[entry_pos[e]]
+                    && !aged_link_use[!entry_pos[e]]
+                    && !aged_write_use[entry_pos[e]]
                     && link_ok[entry_pos[e]]
                     && !claim_block_q[entry_port[e]][entry_pos[e]]
                     && (!hold || entry_pos[e] == hold_pos_q || claim_round[entry_port[e]]);
