@@ -357,6 +357,7 @@ module caerleon_cms_tb;
     longint read_header_at [int unsigned];
     longint write_header_at [int unsigned];
     longint rd_at [int unsigned];
+    longint rd_next_at [int unsigned];
     longint wr_at [int unsigned];
     longint max_cycles = 60000;
     longint last_progress = 0;
@@ -427,6 +428,8 @@ module caerleon_cms_tb;
               if (problem != "")
                 bench_fail($sformatf("channel %0d: %s", c, problem));
               rd_version[ev.at * 4 + c] = version;
+              if (track_order && rd_at.exists(ev.addr) && !rd_next_at.exists(ev.addr))
+                rd_next_at[ev.addr] = ev.at;
               if (track_order && !rd_at.exists(ev.addr))
                 rd_at[ev.addr] = ev.at;
             end
@@ -3430,6 +3433,160 @@ module caerleon_cms_tb;
       bench.bench_fail($sformatf("only %0d of %0d triples were placed behind the fillers as intended", placed, 2 * CHANNELS));
   endtask
 
+  // Ageing when the oldest request leaves. A WRITE O to position 0 waits out tRDWR0 of 40
+  // behind a stream of READs to position 0, which nothing stops while an older READ A to
+  // position 1 is the oldest request: A waits for its bank's third ACT with tRC = 127. Once A
+  // has its RD, O is the oldest request, aged and with its row open, so no RD to position 0
+  // may follow A's before O's WR, not even in the decision made in the cycle in which A leaves.
+  // The last RD of the older READs comes in slot 1 of its frame, so the decision checked is the
+  // slot 0 one made in the cycle of its grant. The rounds shift O and the stream by up to three
+  // cycles.
+  task automatic test_aged_handover();
+    cms_params params;
+    int checked;
+    start_phase("aged_handover", 20000);
+    params = new();
+    params.set_fast(20, 20, 16383);
+    params.value[P_TRAS] = 63;
+    params.value[P_TRC] = 127;
+    params.value[P_TRFC] = 40;
+    params.value[P_TRDWR0] = 40;
+    configure(params);
+    wait_cycles(600);
+    checked = 0;
+    for (int round = 0; round < 8; round++) begin
+      int unsigned line_x [2];
+      int unsigned line_a;
+      int unsigned line_o;
+      longint rd_a;
+      longint rd_last;
+      longint wr_o;
+      longint o_queued;
+      line_x[0] = line_address(1, 1, 0, 0, 10 + 4 * round, 5);
+      line_x[1] = line_address(1, 1, 0, 0, 11 + 4 * round, 9);
+      line_a = line_address(1, 1, 0, 0, 12 + 4 * round, 3);
+      line_o = line_address(1, 0, 0, 1, 5 + round, 99);
+      for (int b = 2; b <= 5; b++)
+        bench.add_fixed_target(2, 1, 0, 1, b, 3 + round);
+      bench.start_stream(2, 24, 0);
+      wait_cycles(80 + round % 4);
+      bench.rd_at.delete();
+      bench.rd_next_at.delete();
+      bench.wr_at.delete();
+      bench.read_header_at.delete();
+      bench.track_order = 1;
+      bench.push_header(3, CMD_READ, 2 * round, 1'b0, 0, line_x[0], 0);
+      bench.push_header(3, CMD_READ, 2 * round + 1, 1'b0, 0, line_x[1], 1);
+      bench.push_header(0, CMD_READ, round, 1'b0, 0, line_a, 3);
+      bench.push_write(1, line_o, 40 + round / 4);
+      wait_port_taken(1, 200);
+      o_queued = bench.write_queued_at[1];
+      wait_command(line_a, 0, 600);
+      wait_command(line_x[0], 0, 600);
+      wait_command(line_x[1], 0, 600);
+      wait_command(line_o, 1, 200);
+      bench.track_order = 0;
+      rd_a = command_cycle(line_a, 0);
+      rd_last = rd_a;
+      for (int k = 0; k < 2; k++)
+        if (command_cycle(line_x[k], 0) > rd_last)
+          rd_last = command_cycle(line_x[k], 0);
+      wr_o = command_cycle(line_o, 1);
+      if (rd_last == NEVER || wr_o == NEVER) begin
+        bench.bench_fail($sformatf("round %0d: a READ to position 1 or the WRITE of line %h had no column command", round, line_o));
+      end else if (wr_o > rd_last && rd_last - o_queued >= 64) begin
+        checked++;
+        foreach (bench.rd_at[r])
+          if (addr_channel(r) == 1 && addr_position(r) == 0 && bench.rd_at[r] > rd_last && bench.rd_at[r] < wr_o)
+            bench.bench_fail($sformatf("round %0d: RD of line %h in cycle %0d, after the last RD of the older READs to position 1 in cycle %0d, pushed back the WRITE of line %h queued in cycle %0d, the oldest and aged, whose WR came in cycle %0d",
+                                       round, r, bench.rd_at[r], rd_last, line_o, o_queued, wr_o));
+      end
+      drain(3000);
+      bench.quiet_ports();
+    end
+    bench.rd_at.delete();
+    bench.rd_next_at.delete();
+    bench.wr_at.delete();
+    bench.read_header_at.delete();
+    $display("%0d of 8 rounds had the aged WRITE wait behind the older READ", checked);
+    if (checked < 8)
+      bench.bench_fail($sformatf("only %0d of 8 rounds had the aged WRITE wait behind the older READ", checked));
+  endtask
+
+  // Same-line order when a READ leaves. Port 1 alone uses channel 1: the WR of a WRITE W0 to
+  // rank 0 of position 0 holds the READs of that position for tWRRD0, two READs of one line
+  // of another bank of that rank follow it, and a WRITE W1 of the READs' row reaches the queue
+  // about when the hold ends. Once the first READ has its RD, only W1 is younger than the second READ, and no
+  // hold of the list in the interface specification (Latency and throughput) stops that READ,
+  // so W1's WR must not come before it. A tWRRD0 of 48 puts the first READ's RD in slot 0 of
+  // its frame and one of 50 in slot 1, and the rounds move W1 over sixteen cycles.
+  task automatic test_line_handover();
+    cms_params params;
+    int checked;
+    start_phase("line_handover", 20000);
+    params = new();
+    params.set_fast(20, 20, 16383);
+    checked = 0;
+    for (int round = 0; round < 32; round++) begin
+      int unsigned line_w0;
+      int unsigned line_x;
+      int unsigned line_w1;
+      longint wr_w0;
+      longint rd_first;
+      longint rd_second;
+      longint wr_w1;
+      int row;
+      if (round % 16 == 0) begin
+        params.value[P_TWRRD0] = 48 + 2 * (round / 16);
+        configure(params);
+        wait_cycles(600);
+      end
+      row = 200 + round;
+      line_w0 = line_address(1, 0, 0, 2, row, 7);
+      line_x = line_address(1, 0, 0, 1, row, 8);
+      line_w1 = line_address(1, 0, 0, 1, row, 9);
+      bench.rd_at.delete();
+      bench.rd_next_at.delete();
+      bench.wr_at.delete();
+      bench.read_header_at.delete();
+      bench.track_order = 1;
+      bench.push_write(1, line_w0, 0);
+      wait_command(line_w0, 1, 200);
+      wr_w0 = command_cycle(line_w0, 1);
+      if (wr_w0 == NEVER)
+        bench.bench_fail($sformatf("round %0d: WRITE of line %h had no WR", round, line_w0));
+      bench.push_header(1, CMD_READ, 2 * round, 1'b0, 0, line_x, 0);
+      bench.push_header(1, CMD_READ, 2 * round + 1, 1'b0, 0, line_x, 0);
+      wait_port_taken(1, 100);
+      while (bench.cycle < wr_w0 + params.value[P_TWRRD0] - 24 + round % 16)
+        @(cycle_done);
+      bench.push_write(1, line_w1, 0);
+      wait_command(line_w1, 1, 300);
+      while (!bench.rd_next_at.exists(line_x) && bench.cycle < wr_w0 + 300)
+        @(cycle_done);
+      bench.track_order = 0;
+      rd_first = command_cycle(line_x, 0);
+      rd_second = bench.rd_next_at.exists(line_x) ? bench.rd_next_at[line_x] : NEVER;
+      wr_w1 = command_cycle(line_w1, 1);
+      if (rd_first == NEVER || rd_second == NEVER || wr_w1 == NEVER) begin
+        bench.bench_fail($sformatf("round %0d: the READs of line %h or the WRITE of line %h had no column command", round, line_x, line_w1));
+      end else if (wr_w1 > rd_first && bench.write_queued_at[1] < rd_first) begin
+        checked++;
+        if (wr_w1 < rd_second)
+          bench.bench_fail($sformatf("round %0d: WR of line %h in cycle %0d went before the second RD of line %h in cycle %0d, whose older READ of the line had its RD in cycle %0d",
+                                     round, line_w1, wr_w1, line_x, rd_second, rd_first));
+      end
+      drain(2000);
+    end
+    bench.rd_at.delete();
+    bench.rd_next_at.delete();
+    bench.wr_at.delete();
+    bench.read_header_at.delete();
+    $display("%0d of 32 rounds had the WRITE queued before the first RD of the line and its WR after it", checked);
+    if (checked < 8)
+      bench.bench_fail($sformatf("only %0d of 32 rounds had the WRITE queued before the first RD of the line and its WR after it", checked));
+  endtask
+
   function automatic int larger(int a, int b);
     return a > b ? a : b;
   endfunction
@@ -3567,7 +3724,8 @@ module caerleon_cms_tb;
       "errors": test_errors();
       "reset": test_reset();
       "turnaround", "write_recovery", "starvation", "hold_order", "hold_grant", "claims", "claim_pairs", "fallback", "config_write", "double_config",
-      "config_drain", "refresh_reset", "config_refresh", "bank_order", "bank_entries", "held_write": ;
+      "config_drain", "refresh_reset", "config_refresh", "bank_order", "bank_entries", "held_write",
+      "aged_handover", "line_handover": ;
       default: bench.bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3583,6 +3741,8 @@ module caerleon_cms_tb;
       test_hold_order();
     if (test_name == "cascade" || test_name == "hold_grant")
       test_hold_grant();
+    if (test_name == "cascade" || test_name == "aged_handover")
+      test_aged_handover();
     if (test_name == "collide" || test_name == "claims")
       test_claims();
     if (test_name == "collide" || test_name == "claim_pairs")
@@ -3595,6 +3755,8 @@ module caerleon_cms_tb;
       test_bank_entries();
     if (test_name == "hazard" || test_name == "held_write")
       test_held_write();
+    if (test_name == "hazard" || test_name == "line_handover")
+      test_line_handover();
     if (test_name == "config" || test_name == "config_write")
       test_config_write();
     if (test_name == "config" || test_name == "double_config")
