@@ -496,3 +496,19 @@ fix.
      - Bench: phase ``bank_order`` of the hazard run (64 triples to one
        bank, READs and WRITEs mixed).
      - Passes. 13 of the 64 triples fail on the scheduler before the fix.
+   * - R37
+     - major
+     - In the cycle in which a request left the channel queue, the picks
+       still applied its ageing holds and its hold on the younger requests of
+       its line. An aged WRITE to position 0 that became the oldest request
+       when an older READ to position 1 left was pushed back by one more READ
+       to position 0, and a WRITE went before an older READ of its row whose
+       only older request of the line had just left.
+     - The older requests of each line are registered as a set, from which a
+       pick drops the request that leaves in its own cycle, and the ageing
+       holds are registered for the next oldest entry too, which a pick
+       applies when the oldest leaves.
+     - Bench: phases ``aged_handover`` of the cascade run and
+       ``line_handover`` of the hazard run.
+     - Passes. On the scheduler before the fix ``aged_handover`` fails 8 of
+       its 8 rounds and ``line_handover`` 4 of its 32.

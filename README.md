@@ -10,12 +10,14 @@ link. The block is built on ASAP7 at 900 MHz with sixteen 64x256 SRAMs.
 ![Routed design of run r10-record, the layout that the flow now builds from the head](runs/pictures/r10_record.png)
 
 The RTL was frozen at commit e620909. It has since changed only to mend the
-three faults of review findings R34 to R36 (doc/design_review.rst), found by
+four faults of review findings R34 to R37 (doc/design_review.rst), found by
 testing the block at its ports against the interface specification: a
 requester that held back a WRITE's data beats kept the WRITE's channel from
 every other port, a refresh that a rank could postpone still ran in a CONFIG
-wait, and a younger row hit could pass the new oldest request at its bank
-(commits f9c239b, 319ad6b and 2258064). Each has a bench phase that fails on
+wait, a younger row hit could pass the new oldest request at its bank, and
+the picks made in the cycle in which a request left its channel queue still
+applied that request's ageing holds and its hold on the younger requests of
+its line (commits f9c239b, 319ad6b, 2258064 and 86a489f). Each has a bench phase that fails on
 the RTL before the change and passes after it. A later RTL change needs a
 reason from a report, a review or a failing test.
 
