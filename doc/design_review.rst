@@ -180,7 +180,9 @@ Findings of the plan review
        outer taps on trunk buffers of their own gave 342.8 ps (far-trial).
        Listed in signoff/pending after these attempts, with what limits it.
        394.2 ps on r8-record, the layout of the RTL with R34 to R36 fixed,
-       whose latest registers are those of lane 3 of the return crossbar.
+       whose latest registers are those of lane 3 of the return crossbar,
+       357.1 ps on r10-record with the 55 ps clock tree stage margin, and
+       342.9 ps on r11-record, the layout of the RTL with R34 to R37 fixed.
    * - R14
      - minor
      - No bare RELEASE, so the last line of a burst cannot be released
@@ -205,7 +207,9 @@ Findings of the plan review
        raised it to 78.2 ps at the tree stage, at 359.5 ps of insertion
        (lanes03-trial). 45.9 ps again on r6-signoff and r7-release; listed in
        signoff/pending with the insertion, since the two trade through the
-       shared trunk. 63.8 ps on r8-record (met), at 394.2 ps of insertion.
+       shared trunk. 63.8 ps on r8-record (met), at 394.2 ps of insertion,
+       and 60.7 ps on r10-record (met). 46.0 ps on r11-record, again at
+       SRAM 0 of write buffer 3, at 342.9 ps of insertion.
 
 Findings since
 --------------

@@ -9,18 +9,19 @@ M7, and its supply mesh on M8 and M9 is open for the host to land on. These
 notes give what the top needs beyond the Caerleon-CMS interface
 specification, which defines every port and its behaviour.
 
-The layout figures below come from the layout of run r8-record and its
+The layout figures below come from the layout of run r11-record and its
 views, unless a row names another source. That layout was built from kit
-setup to the views in a clean clone of commit bfedd33, whose RTL carries the
-repairs of design review findings R34 to R36, with the same flow and layout
-settings as run r7-release. Run r8-record is
-``make signoff SIGNOFF_FLAGS=--record`` in the same clone at commit 42d886d,
-which adds only the rebuilt views. Against close-r3, the layout of release
-1.0, the kit prices the reference wires with OpenROAD's extractor, synthesis
-writes its netlist from that kit, the clock tree is built of SLVT buffers
-with two centre buffers, one for the west taps and one for the east taps,
-and the ECO repairs hold to the block's margin plus 2 ps. The final layout
-has 136,329 cells against close-r3's 141,782 (``reports/6_final.rpt``).
+setup to the views in a clean clone of commit 86a489f, whose RTL carries the
+repairs of design review findings R34 to R37, with the flow and layout
+settings of run r7-release and the clock tree stage's setup margin at 55 ps.
+Run r11-record is ``make signoff SIGNOFF_FLAGS=--record`` in a second clean
+clone at commit a8763d3, which adds those views. Against close-r3, the
+layout of release 1.0, the kit prices the reference wires with OpenROAD's
+extractor, synthesis writes its netlist from that kit, the clock tree is
+built of SLVT buffers with two centre buffers, one for the west taps and one
+for the east taps, and the ECO repairs hold to the block's margin plus 2 ps.
+The final layout has 137,332 cells against close-r3's 141,782
+(``reports/6_final.rpt``).
 
 Figures of sign-off and of the views check that a paragraph gives for run
 r5-record belong to the layout of the RTL before those repairs. That run
@@ -95,7 +96,7 @@ clock-to-output arcs.
 
 The abstract and the three models are the views the top reads from a
 checkout. ``make views-commit`` copies them into ``views/``, which is
-committed and holds those of run r8-record (commit 42d886d). Sign-off's
+committed and holds those of run r11-record (commit f18b93b). Sign-off's
 ``rebuilt`` check compares the committed files with the ones built in the
 same ``make signoff`` run, Liberty figures within 1%.
 The GDS, netlists, SPEF and SDC are rebuilt from the commit with
@@ -113,7 +114,7 @@ each group under or over its own slice of the block, p0 and c0 in the west.
 between ports 1 and 2. The scan inputs and ``scan_en`` are on the west edge
 and the scan outputs on the east edge.
 
-.. list-table:: Signal pins of run r8-record (``final.def``)
+.. list-table:: Signal pins of run r11-record (``final.def``)
    :header-rows: 1
    :widths: 16 9 8 15 26 26
 
@@ -127,7 +128,7 @@ and the scan outputs on the east edge.
      - south
      - M5
      - 538 (259, 279)
-     - 2.748, 80.076
+     - 3.900, 81.228
      - ``rp0_req_valid``, ``rp0_stat_code[5]``
    * - Requester 1
      - south
@@ -169,7 +170,7 @@ and the scan outputs on the east edge.
      - north
      - M5
      - 438 (257, 181)
-     - 108.012, 170.940
+     - 108.300, 171.228
      - ``ch1_dn_frame``, ``ch1_up_data[255]``
    * - Channel 2
      - north
@@ -181,25 +182,25 @@ and the scan outputs on the east edge.
      - north
      - M5
      - 438 (257, 181)
-     - 262.812, 325.740
+     - 265.404, 328.332
      - ``ch3_dn_frame``, ``ch3_up_data[255]``
    * - Scan inputs
      - west
      - M4
      - 16 (16, 0)
-     - 128.172, 130.332
+     - 128.748, 130.908
      - ``scan_in[0]``, ``scan_in[15]``
    * - Scan enable
      - west
      - M4
      - 1 (1, 0)
-     - 130.476
+     - 131.052
      - ``scan_en``
    * - Scan outputs
      - east
      - M4
      - 16 (0, 16)
-     - 114.204, 116.364
+     - 113.916, 116.076
      - ``scan_out[0]``, ``scan_out[15]``
 
 Positions are pin centres from the die's lower left corner, in x on the south
@@ -207,7 +208,7 @@ and north edges and in y on the west and east edges. The 3,939 signal pins
 stand 0.144 um apart within every group, and ``clk_core`` and ``rst_n``
 0.48 um apart. The table is the output of
 ``python3 scripts/integration_tables.py pins build/layout/final.def`` on
-r8-record's build folder. ``make integration-tables`` prints it with the
+r11-record's build folder. ``make integration-tables`` prints it with the
 supply, chain and latency tables.
 
 Within a group the pins follow the order of the port table of the interface
@@ -223,7 +224,7 @@ neighbouring pins.
 The abstract makes pins of the supply straps on M8 and M9, so the host can
 land on either layer.
 
-.. list-table:: Supply pins of run r8-record (``views/caerleon_cms.lef``)
+.. list-table:: Supply pins of run r11-record (``views/caerleon_cms.lef``)
    :header-rows: 1
    :widths: 8 8 13 9 26 36
 
@@ -314,7 +315,7 @@ and the whole tree is built of SLVT buffers. The register taps are balanced
 on the mean arrival of the port registers under each of them (Caerleon-CMS
 plan, Clocking and Clock tree).
 
-.. list-table:: Clock arrival after the ``clk_core`` pin, run r8-record (ps)
+.. list-table:: Clock arrival after the ``clk_core`` pin, run r11-record (ps)
    :header-rows: 1
    :widths: 10 18 24 14 34
 
@@ -324,35 +325,35 @@ plan, Clocking and Clock tree).
      - Window
      - Latest register or SRAM (insertion)
    * - SS
-     - 310.3
-     - 296.5, 318.6
-     - 13.8
-     - 367.1
+     - 277.7
+     - 262.9, 287.1
+     - 14.8
+     - 318.2
    * - TT
-     - 250.4
-     - 235.2, 258.9
-     - 15.2
-     - 309.1
+     - 224.4
+     - 211.3, 233.9
+     - 13.1
+     - 263.9
    * - FF
-     - 218.8
-     - 202.4, 228.9
-     - 16.4
-     - 279.6
+     - 196.7
+     - 179.2, 206.9
+     - 17.5
+     - 235.9
 
-These figures are timed on the views of r8-record, one corner a run, by
+These figures are timed on the views of r11-record, one corner a run, by
 ``BLOCK_DIR=flow/caerleon_cms VIEWS_DIR=build/layout/views VIEWS_CORNER=SS
 sta -no_init -exit scripts/port_clock.tcl``. They count from the pin with no
-driver and no derates, over the 3,955 port registers. The window is the
+driver and no derates, over the 3,961 port registers. The window is the
 larger distance of a port register from the mean. The insertion agrees
 within 0.2 ps with the models' ``max_clock_tree_path`` at 0 ps of input
-slew, which at 20 ps reads 371.9, 313.1 and 282.9 ps. The clock report of
+slew, which at 20 ps reads 322.9, 267.9 and 239.2 ps. The clock report of
 the layout (``make clock-report``) drives the pin through the
 ``BUFx4_ASAP7_75t_L`` of the port budgets and applies the derates. On
-r8-record it reads a mean of 318.3 and 222.9 ps, a window of 13.7 and
-16.4 ps and an insertion of 394.2 and 297.9 ps at SS and FF, the same in
+r11-record it reads a mean of 285.7 and 200.8 ps, a window of 14.8 and
+17.6 ps and an insertion of 342.9 and 252.1 ps at SS and FF, the same in
 both modes. The window is within the plan's aim of 30 ps, and the insertion
-is above its aim of 300 ps at SS. The least SRAM advance is 63.8 ps at FF,
-at SRAM 0 of write buffer 0, which meets the aim of at least 60 ps.
+is above its aim of 300 ps at SS. The least SRAM advance is 46.0 ps at FF,
+at SRAM 0 of write buffer 3, which misses the aim of at least 60 ps.
 
 Against close-r3, whose LVT tree had a single centre buffer, the tree of
 close-r4, whose settings the flow keeps, took 84 ps off the insertion at SS
@@ -373,13 +374,15 @@ Hold margin
 The plan gives the block 6 ps of hold margin at every corner, as sign-off
 reads it, because a top that times the block flat reads hold inside a block
 4 to 6 ps worse than the block alone (Caerleon-CMS plan, Clock tree).
-On r8-record sign-off's slack check passes with +19.3 ps of hold at SS,
-+16.9 ps at TT and +8.6 ps at FF, and with +76.6 ps of setup at SS (Runs,
-row r8-record), so the margin is met. The worst hold path at FF runs from
-``rp3_req_data[52]`` to its pin register. On r5-record, before the repairs,
-it read +20.4, +13.3 and +7.8 ps. On close-r4, with the ECO's
-earlier guard of 1 ps, it read +5.9 ps at FF, and on close-r3, the layout
-of release 1.0, +17.8, +11.8 and +7.6 ps.
+On r11-record sign-off's slack check passes with +23.9 ps of hold at SS,
++15.9 ps at TT and +9.4 ps at FF, and with +106.6 ps of setup at SS (Runs,
+row r11-record), so the margin is met. The worst hold path at FF runs from
+``rp0_req_data[200]`` to its pin register. On the layouts of the RTL with
+R34 to R36 fixed it read +19.3, +16.9 and +8.6 ps (r8-record) and +18.4,
++16.1 and +9.4 ps (r10-record), and on r5-record, before the repairs, +20.4,
++13.3 and +7.8 ps. On close-r4, with the ECO's earlier guard of 1 ps, it
+read +5.9 ps at FF, and on close-r3, the layout of release 1.0, +17.8,
++11.8 and +7.6 ps.
 
 The flow repairs hold to the margin at the clock tree, after global routing
 and in the ECO. On close-r2 it met the margin by its own figure and missed it
@@ -393,9 +396,9 @@ register is picked again on the new wires; with 1 ps, close-r4 ended at
 +7.2 ps by the flow and +5.9 ps by sign-off. It then runs in rounds, each
 repairing on the last extraction and routing again what it changed, until
 hold keeps the margin at every corner, with three rounds at most. Run
-r8-record took one.
+r11-record took one.
 
-.. list-table:: ECO rounds of run r8-record (``5_3_eco.log``)
+.. list-table:: ECO rounds of run r11-record (``5_3_eco.log``)
    :header-rows: 1
    :widths: 12 30 22 36
 
@@ -404,23 +407,23 @@ r8-record took one.
      - Nets routed again
      - Worst hold at FF once extracted
    * - 1
-     - 2,430
-     - 3,804
-     - 8.9 ps
+     - 2,919
+     - 4,731
+     - 8.1 ps
 
-The final report of r8-record reads +19 ps of hold at SS and +9 ps at FF,
-with +75 ps of setup at SS (``reports/6_final.rpt``). The hand-off SDC read
-on the final database with its SPEF gives +19.3 ps of hold at SS, +16.9 ps
-at TT and +8.2 ps at FF (the ``sdc_func`` step of ``make views``, in its
+The final report of r11-record reads +24 ps of hold at SS and +8 ps at FF,
+with +105 ps of setup at SS (``reports/6_final.rpt``). The hand-off SDC read
+on the final database with its SPEF gives +23.9 ps of hold at SS, +15.9 ps
+at TT and +7.8 ps at FF (the ``sdc_func`` step of ``make views``, in its
 log). The hand-off SDCs of r5-record named the SS library for their driving
 cells, so a session with the FF libraries alone stopped on them (STA-0115).
 The views step now writes the driving cells without a library, and the views
 check has OpenSTA read each hand-off SDC with the final netlist and SPEF of
-the views at SS and at FF, with each corner's libraries alone. On r8-record
-that read gives +76.6 ps of setup and +19.3 ps of hold at SS in the
-functional mode, as sign-off does. At FF it gives +8.1 ps of hold in both
-modes, against +8.6 ps by sign-off, and +303.7 ps of setup in the functional
-mode. On close-r4 the same kind of read at FF had given +4.2 ps, 3 ps under
+the views at SS and at FF, with each corner's libraries alone. On r11-record
+that read gives +106.5 ps of setup and +23.9 ps of hold at SS in the
+functional mode, against +106.6 and +23.9 ps by sign-off. At FF it gives
++7.8 ps of hold in both modes, against +9.4 ps by sign-off, and +309.6 ps of
+setup in the functional mode. On close-r4 the same kind of read at FF had given +4.2 ps, 3 ps under
 the router's figure.
 
 A top that times the block flat reads hold inside it a few picoseconds
@@ -482,7 +485,7 @@ Every flip-flop of the block is on one of 16 chains, from ``scan_in[i]`` to
 by leaf after the clock tree, so their order comes from the layout and is
 listed in ``scan_chains.txt`` of the layout folder.
 
-.. list-table:: Scan chains of run r8-record (``scan_chains.txt``)
+.. list-table:: Scan chains of run r11-record (``scan_chains.txt``)
    :header-rows: 1
    :widths: 14 20 36 30
 
@@ -491,9 +494,9 @@ listed in ``scan_chains.txt`` of the layout folder.
      - Length
      - One load at 100 MHz
    * - 16
-     - 28,659
-     - 1,792 (chains 0 to 2), 1,791 (chains 3 to 15)
-     - 1,792 cycles, 17.9 us
+     - 28,827
+     - 1,802 (chains 0 to 10), 1,801 (chains 11 to 15)
+     - 1,802 cycles, 18.0 us
 
 In mode ``shift`` ``scan_en`` is high and the tester clock ``clk_shift``
 runs at 100 MHz on the ``clk_core`` pin. Every clock gate takes ``scan_en``
@@ -552,7 +555,11 @@ the core, and by the estimate below that band no longer sets the block's drop.
      - ``VDD``
      - ``VSS``
      - Power at TT
-   * - Sign-off, r8-record
+   * - Sign-off, r11-record
+     - 1.24% (8.7 mV)
+     - 1.31% (9.2 mV)
+     - 137.0 mW
+   * - Sign-off, r8-record, before R37 was fixed
      - 1.27% (8.9 mV)
      - 1.37% (9.6 mV)
      - 138.7 mW
@@ -584,9 +591,9 @@ points as sign-off. On close-r2 its worst node is an SRAM clock buffer at
 37.4) um on ``VSS``.
 
 The host's own drop, from its bumps to the landings, comes on top of the
-block's, and the two share the 2%. By sign-off's figure on r8-record the
-block leaves the host 0.73% (5.1 mV) on ``VDD`` and 0.63%
-(4.4 mV) on ``VSS``. By the estimate on close-r2 it leaves 0.58% (4.1 mV) and 0.61%
+block's, and the two share the 2%. By sign-off's figure on r11-record the
+block leaves the host 0.76% (5.3 mV) on ``VDD`` and 0.69% (4.8 mV) on
+``VSS``. By the estimate on close-r2 it leaves 0.58% (4.1 mV) and 0.61%
 (4.3 mV).
 
 SRAM view
@@ -622,23 +629,24 @@ Model against flat timing
 ``make check-views`` times each model against flat timing of the final
 netlist with its SPEF, at SS and FF, for a sample of ports of every
 interface (94 rows a corner). The table below gives some of them from that
-run on the layout of r8-record (``views/check/check_views.rpt``), which
+run on the layout of r11-record (``views/check/check_views.rpt``), which
 passes. Setup and hold are the model's constraint and the flat path's
 equivalent, late and early are output delays, and the clock rows are the
-insertion. Every row with a value agrees within 1 ps, except the setup rows
-of ``rst_n`` and three rows of ``rp3_rsp_ready``, which the model reads
-higher. Those of ``rst_n`` read 2.9 and 3.9 ps higher at SS and 1.6 and 1.9
-ps higher at FF. Those of ``rp3_rsp_ready``, its two setup rows and its hold
-at the falling edge, read 6.2 to 9.8 ps higher at SS. At FF its setup rows
-read 4.6 and 4.9 ps higher, and that hold row agrees within 1 ps. On
-close-r3 the rows of ``rp3_rsp_ready`` were traced to the two timers, not to
-the model. The router's timer, which writes the model, read the same values
-flat there, and timed that port's path of 16 stages 374.4 ps long where
-OpenSTA timed it 358.7 ps. The model is pessimistic on that port. On
-r8-record the most pessimistic row at FF is the setup of ``rp3_rsp_ready``
-at the falling edge, 4.91 ps, and at SS its setup at the rising edge, 9.80
-ps. The most optimistic rows read 0.12 ps at SS and 0.09 ps at FF. The check
-allows 2 ps on the optimistic side and 11.1 ps on the pessimistic side.
+insertion. Every row with a value agrees within 1 ps, except the two setup
+rows of ``scan_en`` at SS (1.1 and 1.2 ps higher in the model), the setup of
+``rst_n`` at the falling edge at FF (1.1 ps) and three setup rows of
+``rp3_rsp_ready``: 9.5 ps higher at the rising edge at SS, and 6.9 and
+5.3 ps higher at the falling and rising edges at FF. On close-r3 the rows
+of ``rp3_rsp_ready`` were traced to the two timers, not to the model. The
+router's timer, which writes the model, read the same values flat there,
+and timed that port's path of 16 stages 374.4 ps long where OpenSTA timed
+it 358.7 ps, and on r10-record one OA332x2 on that path alone took 11.2 ps
+more in the router's timer than in OpenSTA at the same slew and load. The
+model is pessimistic on that port. On r11-record the most pessimistic row
+is the setup of ``rp3_rsp_ready`` at the rising edge at SS, 9.47 ps, and at
+the falling edge at FF, 6.94 ps. The most optimistic rows read 0.11 ps at
+SS and 0.05 ps at FF. The check allows 2 ps on the optimistic side and
+11.1 ps on the pessimistic side.
 
 .. list-table:: Model against flat timing
    :header-rows: 1
@@ -652,136 +660,136 @@ allows 2 ps on the optimistic side and 11.1 ps on the pessimistic side.
      - FF flat (ps)
    * - ``ch0_up_data[5]``
      - setup rise
-     - -125.3
-     - -125.2
-     - -118.8
-     - -118.8
+     - -106.4
+     - -106.4
+     - -102.6
+     - -102.6
    * - ``ch0_up_data[5]``
      - hold rise
-     - 203.0
-     - 202.9
-     - 167.5
-     - 167.6
+     - 177.3
+     - 177.3
+     - 145.4
+     - 145.4
    * - ``ch2_up_data[250]``
      - hold fall
-     - 172.3
-     - 172.2
-     - 151.6
-     - 151.6
+     - 189.5
+     - 189.6
+     - 158.9
+     - 158.9
    * - ``ch1_dn_row[3]``
      - late rise
-     - 518.0
-     - 517.8
-     - 333.0
-     - 332.6
+     - 531.4
+     - 531.3
+     - 328.3
+     - 328.1
    * - ``clk_core``
      - latency_max rise
-     - 367.2
-     - 367.1
-     - 279.6
-     - 279.6
+     - 318.2
+     - 318.2
+     - 235.9
+     - 235.9
    * - ``clk_core``
      - latency_min rise
-     - 141.8
-     - 141.7
-     - 101.9
-     - 101.9
+     - 134.7
+     - 134.7
+     - 96.2
+     - 96.1
    * - ``rp0_req_data[48]``
      - setup fall
-     - -112.1
-     - -112.0
-     - -117.7
-     - -117.7
+     - -53.1
+     - -53.1
+     - -81.3
+     - -81.3
    * - ``rp0_req_valid``
      - setup rise
-     - -74.1
-     - -74.1
-     - -90.7
-     - -90.8
+     - -62.9
+     - -63.0
+     - -77.6
+     - -77.6
    * - ``rp0_req_valid``
      - hold rise
-     - 161.7
-     - 161.6
-     - 143.1
-     - 143.2
+     - 143.4
+     - 143.4
+     - 126.3
+     - 126.3
    * - ``rp2_req_data[77]``
      - setup fall
-     - -119.7
-     - -119.6
-     - -113.9
-     - -113.9
+     - -107.9
+     - -107.9
+     - -101.0
+     - -101.0
    * - ``rp2_req_data[77]``
      - hold fall
-     - 207.9
-     - 207.8
-     - 171.0
-     - 171.0
+     - 191.6
+     - 191.6
+     - 154.1
+     - 154.1
    * - ``rp3_rsp_ready``
      - setup fall
-     - 115.0
-     - 107.7
-     - 19.7
-     - 14.7
+     - 100.8
+     - 100.8
+     - 22.6
+     - 15.7
    * - ``rp3_rsp_ready``
      - setup rise
-     - 103.4
-     - 93.6
-     - 16.0
-     - 11.4
+     - 95.7
+     - 86.2
+     - 21.5
+     - 16.2
    * - ``rp3_rsp_ready``
      - hold fall
-     - 173.1
-     - 166.8
-     - 153.8
-     - 153.5
+     - 186.2
+     - 186.2
+     - 152.5
+     - 152.5
    * - ``rp0_req_ready``
      - late rise
-     - 664.4
-     - 663.6
-     - 401.4
-     - 400.8
+     - 627.7
+     - 627.1
+     - 405.4
+     - 405.0
    * - ``rp0_req_ready``
      - early rise
-     - 574.2
-     - 574.7
-     - 348.5
-     - 348.5
+     - 534.9
+     - 534.9
+     - 344.9
+     - 344.9
    * - ``rst_n``
      - setup fall
-     - 58.0
-     - 54.1
-     - -10.3
-     - -12.2
+     - 59.9
+     - 59.7
+     - -3.3
+     - -4.5
    * - ``rst_n``
      - hold fall
-     - 201.0
-     - 201.1
-     - 155.1
-     - 155.0
+     - 200.1
+     - 200.1
+     - 147.7
+     - 147.7
    * - ``scan_en``
      - setup rise
-     - 1537.9
-     - 1537.6
-     - 811.4
-     - 811.1
+     - 2002.5
+     - 2001.3
+     - 1140.8
+     - 1140.7
    * - ``scan_en``
      - hold rise
-     - 266.7
-     - 266.7
-     - 204.6
-     - 204.6
+     - 243.4
+     - 243.5
+     - 182.5
+     - 182.5
    * - ``scan_in[0]``
      - hold fall
-     - 198.1
-     - 198.1
-     - 158.4
-     - 158.5
+     - 166.9
+     - 167.0
+     - 142.1
+     - 142.1
    * - ``scan_out[3]``
      - late rise
-     - 492.0
-     - 491.9
-     - 323.2
-     - 322.9
+     - 435.3
+     - 435.2
+     - 289.0
+     - 288.7
 
 
 Flow library

@@ -498,13 +498,13 @@ the outer taps cross the SRAM pairs in the channel. Every register
 and clock gate hangs from the nearest tap, which is always in its own logic
 column, and the tree builder builds the tree below each tap, so no tap's
 tree crosses an SRAM pair. A gate's own tree still does where the gate's
-registers lie on both sides of a pair: 65 of the 912 gates on the layout of
-run r8-record (``make clock-branches``). Their trees hold the latest
-registers. The latest of all are registers of lane 3 of the return crossbar
-in the centre column. Their clock gate stands in the same column and serves
-15 registers there and 241 in the east column, and their leaf buffer hangs
-from a buffer beyond the east pair. The way across the pair and back, with
-its two buffers, takes 161 ps at SS.
+registers lie on both sides of a pair: 66 of the 912 gates on the layout of
+run r11-record (``make clock-branches``). Their trees hold the latest
+registers. The latest of all are registers of the configuration unit's
+pending parameters in the west column. Their clock gate stands in the same
+column and serves 8 registers there and 5 in the centre column, and their
+leaf buffer hangs from a buffer beyond the west pair. The way across the
+pair and back, with its two buffers, takes 94 ps at SS.
 Trunk wires are routed at double width and spacing.
 The whole tree, trunk, taps, SRAM buffers and the tree builder's cells, is
 built of SLVT buffers. In the kit's flavours LVT is the base and SLVT is for
@@ -513,8 +513,8 @@ repair, but the tree's latency counts against the insertion aim. SLVT took
 flavours on one placement, and the split centre another 7 ps (run
 tree-trials). On the routed layout of run close-r4 the insertion at SS is
 341.2 ps, against 379.3 ps for the LVT tree on the same netlist
-(runs/clock_taps.rst). On the layout of run r8-record the tree holds 2,094
-cells, 1.5% of the block, against the 25% cap on SLVT.
+(runs/clock_taps.rst). On the layout of run r11-record the tree holds 2,278
+cells, 1.7% of the block, against the 25% cap on SLVT.
 
 The four trees end at different times, because each is as deep as its
 deepest gated branch and the outer taps sit at the end of longer wires. Once
@@ -541,8 +541,9 @@ while the registers that drive them are those of lane 3 of the request
 crossbar in the centre region, which hung on a shallow branch of tap 2 at
 the clock tree stage. That advance
 misses its aim, where close-r3's tree met it at 62.8 ps. On the layout of
-run r8-record every SRAM leads its driving registers by at least 63.8 ps at
-FF, the least at SRAM 0 of write buffer 0, which meets the aim.
+run r11-record the two SRAMs of write buffer 3 again lead the least, by 46.0
+and 51.1 ps at FF, and every other SRAM by at least 60.6 ps, so the advance
+misses its aim there.
 
 The block keeps at least 6 ps of hold slack at every corner, as read by
 sign-off. A top that times the block flat reads hold inside a block 4 to
@@ -573,7 +574,8 @@ second at 7.1 ps. With 1 ps over the margin sign-off read +7.6 ps at FF on
 close-r3 (run r3-slack) but +5.9 ps on close-r4, 0.1 ps short, where the
 ECO read +7.2 ps. With 2 ps (commit e27784b) the same routed database reads
 +7.8 ps (runs eco-margin and r5-record, runs/hold_margin.rst), and the
-layout of the repaired RTL +8.6 ps after one round (run r8-record).
+layout of the RTL with review findings R34 to R37 fixed +9.4 ps after one
+round (run r11-record).
 
 Data that crosses an SRAM pair now goes from one tree to another, and the
 clock paths of the two ends part at the centre buffer, so the 5% derates
@@ -705,9 +707,11 @@ and the frozen netlist is twice that size. The planned size is now the frozen
 netlist's, about 102,500 cells at synthesis and about 139,000 once routed.
 Synthesis reads the flow's wire RC, so its count moves a little with it: the
 netlist had 102,415 cells with the platform's fitted C (run final-r1) and
-102,695 with the C derived from the extraction rules (run close-r1). The
-breakdown below is that of the synthesized netlist and the final layout of
-run r8-record.
+102,695 with the C derived from the extraction rules (run close-r1). The RTL
+with review findings R34 to R37 fixed synthesizes to 104,428 cells, of them
+168 more flip-flops in the schedulers for R37. The breakdown below is that of
+its synthesized netlist and of the final layout of run r11-record, whose
+layout cells are counted by the instance names that each stage gives them.
 
 .. list-table::
    :header-rows: 1
@@ -717,43 +721,43 @@ run r8-record.
      - Cells
      - Where they come from
    * - Flip-flops
-     - 28,659
+     - 28,827
      - Port queues (1,060 a requester port, 1,324 a response port), bank
-       tables and queue flags (1,942 a scheduler), return crossbar 5,510,
+       tables and queue flags (1,984 a scheduler), return crossbar 5,510,
        request crossbar 1,474, read buffers 751 each, the rest 1,367
    * - Inverters
-     - 21,054
+     - 20,257
      - Every scan-capable flip-flop of the kit has only QN, and synthesis
        keeps each register's polarity, so most flip-flops get an inverter
    * - Clock gates
      - 912
      - One for each enable of a wide register bank
    * - Other logic and buffers
-     - 52,036
+     - 54,416
      - Queue selection, crossbar multiplexers, bank timers and compares
    * - SRAMs
      - 16
      - Four for each channel
    * - At synthesis
-     - 102,677
+     - 104,428
      -
    * - Hold buffers
-     - 17,191
+     - 16,429
      - Clock skew between taps, and the SRAM inputs at FF
    * - Timing and slew repair
-     - 11,271
+     - 11,222
      - Buffers and resized drivers of long nets across the die
    * - Port buffers
-     - 3,890
+     - 3,905
      - One on every signal port that drives or loads logic
    * - Clock tree
-     - 2,094
+     - 2,278
      - Trunk, taps, SRAM taps and the tree below them
    * - Routed, without taps, ties, fillers and SRAMs
-     - 136,329
-     - Synthesis cells that repair removed are not counted (778)
+     - 137,332
+     - Synthesis cells that repair removed are not counted (914)
 
-Taps (7,145) and tie cells (44) come on top. The flip-flops alone are 28,659
+Taps (7,145) and tie cells (68) come on top. The flip-flops alone are 28,827
 cells, so with their inverters the registers take more than the whole first
 estimate. The size check of sign-off holds synthesis to 1.5 times the 100,000
 cells of the specification's limits, which the frozen netlist meets.
@@ -770,8 +774,8 @@ all. At 56% that asks for 76,605 um2, so a 3:2 core of about 339.0 x 226.0 um.
 The height is rounded up to 105 rows (226.8 um) and the width to the grid at
 3:2, 340.416 um, which gives 77,206 um2 and 55.6%. With the
 2.16 um margin the die is 344.736 x 231.120 um (79,675.4 um2). The logic
-columns are about 52 um wide instead of 43. On run r8-record placement
-reaches 57.4% once port buffers and the first repair have been added.
+columns are about 52 um wide instead of 43. On run r11-record placement
+reaches 57.9% once port buffers and the first repair have been added.
 
 Each SRAM column is 33.25 um wide, so the four take 133 um and leave about
 173 um, or 43 um per logic column. The 202.5 um stack fits the 226.8 um core
@@ -1051,6 +1055,18 @@ spare: 55 ps.
      - a tap for each logic column
      - 55
      - 41.5
+     - 0
+   * - r10-record
+     - extraction rules
+     - a tap for each logic column
+     - 55
+     - 41.5
+     - 0
+   * - r11-record
+     - extraction rules
+     - a tap for each logic column
+     - 55
+     - 16.7
      - 0
 
 With the four central taps, more data paths ran between trees, and the hold
