@@ -414,6 +414,16 @@ run was made from and the record that explains it.
      - 0 router violations
      - 137,226 cells, 60.7%; worst loss from the tree 41.5 ps (slack-correlation pass at 55 ps); insertion 357.1 ps, SRAM advance 60.7 ps; not signed off
      - `Sign-off of the repaired RTL <r8_record.rst>`_
+   * - r11-record
+     - layout at 86a489f, sign-off at a8763d3
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the RTL with review findings R34 to R37 fixed, layout built in a fresh clone
+     - +106.6 (sign-off)
+     - 0
+     - +23.9 SS, +15.9 TT, +9.4 FF (sign-off)
+     - 0
+     - 0 (sign-off drc and routing pass)
+     - SIGNOFF PASS, 29 passed, record written; 104,428 cells at synthesis, 137,332 routed, 60.7%; drop 1.24% VDD, 1.31% VSS; 137.0 mW; insertion 342.9 ps, SRAM advance 46.0 ps; slack-correlation (worst loss 16.7 ps) and check-views pass, clock-aims fails
+     - `Sign-off of the RTL with R37 fixed <r11_record.rst>`_
    * - copies8-trial
      - e27784b with ins-trial's gate copies at 8 registers
      - clock tree on close-r4's placement

@@ -7,7 +7,7 @@ fixed four-cycle frame, so read data returns at a cycle the switch has chosen,
 and each beat is steered into the requester's read buffer with no tag on the
 link. The block is built on ASAP7 at 900 MHz with sixteen 64x256 SRAMs.
 
-![Routed design of run r10-record, the layout that the flow now builds from the head](runs/pictures/r10_record.png)
+![Routed design of run r11-record, the layout that the flow now builds from the head](runs/pictures/r11_record.png)
 
 The RTL was frozen at commit e620909. It has since changed only to mend the
 four faults of review findings R34 to R37 (doc/design_review.rst), found by
@@ -26,37 +26,39 @@ reason from a report, a review or a failing test.
 30 checks passed and 4 not applicable (run release-1.0,
 [runs/release_1_0.rst](runs/release_1_0.rst)).**
 
-**On the layout that the head builds, with the clock tree stage margin at 55
-ps, one `make signoff SIGNOFF_FLAGS=--record` gives SIGNOFF PASS, with 29
-checks passed and 5 not applicable** (run r10-record,
-[runs/r10_record.rst](runs/r10_record.rst)). The design is not signed off on
-this layout, because two of the project's own checks fail (below). Its
-layout and views were built in a fresh clone of commit 7e2bc40, the views
-were committed as 4a913a4, and the sign-off rebuilt the layout and views in
-a second fresh clone of 4a913a4 with an empty build folder and ran there.
-With `--record` the record check writes the figures to `runs/signoff.csv`
-and compares none; no `--release` run has been made on this layout. The
-layout meets the block's 6 ps hold margin at every corner (+9.4 ps at FF).
+**On the layout that the head builds, of the RTL with review findings R34 to
+R37 fixed, one `make signoff SIGNOFF_FLAGS=--record` gives SIGNOFF PASS, with
+29 checks passed and 5 not applicable** (run r11-record,
+[runs/r11_record.rst](runs/r11_record.rst)). Its layout and views were built
+in a fresh clone of commit 86a489f, the views were committed as f18b93b, and
+the sign-off rebuilt the layout and views in a second fresh clone of a8763d3
+with an empty build folder, equal to the first build byte for byte in the
+final DEF and netlist, and ran there. With `--record` the record check
+writes the figures to `runs/signoff.csv` and compares none; no `--release`
+run has been made on this layout. The layout meets the block's 6 ps hold
+margin at every corner (+9.4 ps at FF).
 
-Run r8-record signed off the repaired RTL's layout with the 40 ps margin
-([runs/r8_record.rst](runs/r8_record.rst)), and run r9-release gave SIGNOFF
-PASS with the release bars on that layout at commit 38c2be4
+Of the project's own checks, check-final, scan-shift, reset-x,
+rc-correlation, slack-correlation and check-views pass on r11-record's
+layout, and clock-aims fails, so `make signoff` exits 1. Clock-aims reads an
+insertion of 342.9 ps at SS against the plan's aim of 300 ps, and a least
+SRAM advance of 46.0 ps at FF, at SRAM 0 of write buffer 3, against its aim
+of 60 ps. These are the plan's aims for the tree, not sign-off limits
+(sign-off's clocks check passes, and hold passes at the SRAM inputs), and
+they stand in `signoff/pending`. Slack-correlation passes: no endpoint loses
+more than the 55 ps margin from the clock tree to the routed layout (worst
+16.7 ps). Check-views passes: the most pessimistic model row reads 9.47 ps
+above flat timing, the setup of `rp3_rsp_ready` at SS, within the check's
+11.1 ps.
+
+Runs r10-record and r8-record signed off the layout of the RTL with R34 to
+R36 fixed, with the clock tree stage margin at 55 ps and 40 ps
+([runs/r10_record.rst](runs/r10_record.rst),
+[runs/r8_record.rst](runs/r8_record.rst)), and run r9-release gave SIGNOFF
+PASS with the release bars on r8-record's layout at commit 38c2be4
 ([runs/r9_release.rst](runs/r9_release.rst)). Run r7-release gave SIGNOFF
 PASS with the release bars on the layout before the repairs
 ([runs/r7_release.rst](runs/r7_release.rst)).
-
-On r10-record's layout the project's own checks check-final, scan-shift,
-reset-x, rc-correlation and slack-correlation pass, and two fail, so `make
-signoff` exits 1. Clock-aims fails with an insertion of 357.1 ps at SS
-against 300 ps, while the least SRAM advance, 60.7 ps at FF, meets its 60 ps
-aim. These are the plan's aims for the tree, not sign-off limits (sign-off's
-clocks check passes). Check-views fails on one row: the model's setup of
-`rp3_rsp_ready` at SS reads 11.3 ps above flat timing, against the check's
-11.1 ps on the pessimistic side, because the router's timer, which writes
-the models, times one cell on that path 11.2 ps slower than OpenSTA. Both
-stand in `signoff/pending` with their causes. Slack-correlation passes: no
-endpoint loses more than the 55 ps margin from the clock tree to the routed
-layout (worst 41.5 ps).
 
 The core outline is fixed at 340.416 x 226.800 um (die 344.736 x 231.120 um,
 79,675.4 um2), 3:2 from 56% starting utilization of the frozen netlist, as
@@ -65,49 +67,52 @@ integration needs are in [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-Figures come from run r10-record, the sign-off of the layout with the 55 ps
-clock tree stage margin (layout built at commit 7e2bc40, sign-off at
-4a913a4, named 4a913a4 below), unless the last column names another run. Release 1.0's figures are in
-[runs/release_1_0.rst](runs/release_1_0.rst), and the figures of the layout
-before the repairs in [runs/r7_release.rst](runs/r7_release.rst).
+Figures come from run r11-record, the sign-off of the layout of the RTL
+with R34 to R37 fixed (layout built at commit 86a489f, sign-off at a8763d3,
+named a8763d3 below), unless the last column names another run. Release
+1.0's figures are in [runs/release_1_0.rst](runs/release_1_0.rst), and the
+figures of the layout before the repairs in
+[runs/r7_release.rst](runs/r7_release.rst).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Clock at SS, both modes | 900 MHz, setup met | met, +96.2 ps at SS (func), +6485.2 ps (shift) | r10-record, 4a913a4 |
-| Hold at SS, TT and FF, both modes | met | met, +18.4 ps SS, +16.1 ps TT, +9.4 ps FF | r10-record, 4a913a4 |
-| Block hold margin (plan, Clock tree) | 6 ps at every corner | met, +9.4 ps at FF | r10-record, 4a913a4 |
-| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r10-record, 4a913a4 |
-| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r10-record, 4a913a4 |
-| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r10-record, 4a913a4 |
-| Coverage of lines and branches | at least 90% | 99.86% and 98.95% | r10-record, 4a913a4 |
-| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 30 and 19 (mutants check pass), the one survivor changing nothing at the ports | r10-record, 4a913a4 |
-| Four streams over every channel, 25% gaps (R8): port p sends only READs, to channels p, p+1, p+2 and p+3 (mod 4) in turn, and reads consecutive lines at cascade position p mod 2 from bank 0 of rank 0 of row 100 + channel (ports 0 and 2 read the same lines, and so do 1 and 3), with RL0 = RL1 = 16, tRCD = tRP = 2, tRAS = 4, tRC = 6, tRTP = 1, tWR = tWTR = 8, tRRD = 1, tFAW = 4, tRFC = 16, tREFI = 16000, the bus turnarounds that those latencies need and a 25% chance of one idle cycle before each header, over 1000 cycles of bench test `collide` | recorded | 93.72 GB/s | r10-record, 4a913a4 |
+| Clock at SS, both modes | 900 MHz, setup met | met, +106.6 ps at SS (func), +6498.2 ps (shift) | r11-record, a8763d3 |
+| Hold at SS, TT and FF, both modes | met | met, +23.9 ps SS, +15.9 ps TT, +9.4 ps FF | r11-record, a8763d3 |
+| Block hold margin (plan, Clock tree) | 6 ps at every corner | met, +9.4 ps at FF | r11-record, a8763d3 |
+| Sustained read rate, four channels | at least 115.0 GB/s | 115.21 GB/s | r11-record, a8763d3 |
+| Read rate of the slowest channel | at least 28.8 GB/s | 28.80 GB/s | r11-record, a8763d3 |
+| Bench on the RTL and netlists | all pass | 15 of 15 bench items and 24 of 24 gate-level items (bench pass, gatesim pass) | r11-record, a8763d3 |
+| Coverage of lines and branches | at least 90% | 99.86% and 98.98% | r11-record, a8763d3 |
+| Mutants caught, all modules and control | at least 26 of 30 and 14 of 20 | 30 and 19 (mutants check pass); the one survivor, 100, changes nothing at the ports: it loads 4 instead of 0 into the third ACT window counter of a rank of channel 3, which feeds only the fourth, and that is only compared with 3 | r11-record, a8763d3 |
+| Four streams over every channel, 25% gaps (R8): port p sends only READs, to channels p, p+1, p+2 and p+3 (mod 4) in turn, and reads consecutive lines at cascade position p mod 2 from bank 0 of rank 0 of row 100 + channel (ports 0 and 2 read the same lines, and so do 1 and 3), with RL0 = RL1 = 16, tRCD = tRP = 2, tRAS = 4, tRC = 6, tRTP = 1, tWR = tWTR = 8, tRRD = 1, tFAW = 4, tRFC = 16, tREFI = 16000, the bus turnarounds that those latencies need and a 25% chance of one idle cycle before each header, over 1000 cycles of bench test `collide` | recorded | 87.73 GB/s | r11-record, a8763d3 |
 | Protocol models | pass within five minutes each | pass, longest 169 s | `make model`, 88ddfb8 |
-| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 102,677 at synthesis, 137,226 routed | r10-record, 4a913a4, and its final report |
-| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r10-record, 4a913a4 |
+| Cells | first estimate about 50,000; corrected plan about 102,500 at synthesis and 139,000 routed (doc/plan.rst, Sizes) | 104,428 at synthesis, 137,332 routed | r11-record, a8763d3, and its final report |
+| Outline goal | die at most 79,676 um2 | 79,675 um2, goals check pass | r11-record, a8763d3 |
 | `QUEUE_DEPTH` | 6 to 12 | 6 | close-r3, 895d379 |
-| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.4% placed, 60.7% routed | r10-record, 4a913a4 |
-| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | met, +34 ps | r10-record, 4a913a4 |
-| SLVT share | at most 25% | 5.2% of the cells (check-final) | r10-record, 4a913a4 |
-| Global-route overflow | 0 | 0 on every layer | r10-record, 4a913a4 |
-| Router violations and DRC | 0 | 0: routing and drc checks pass | r10-record, 4a913a4 |
-| Equivalence, LVS | pass | equiv pass, lvs pass | r10-record, 4a913a4 |
-| Exceptions, constraints, SDC | pass | exceptions (2, both with reasons, 0 excepted endpoints), constrained and sdc checks pass | r10-record, 4a913a4 |
-| Power at TT, workload activity | recorded | 139.5 mW | r10-record, 4a913a4 |
-| Static IR drop | within 2% per rail | 1.26% VDD, 1.39% VSS (ir check pass) | r10-record, 4a913a4 |
+| Outline | 3:2 from 56% utilization | 340.416 x 226.800 um core, 57.9% placed, 60.7% routed | r11-record, a8763d3 |
+| Placed setup WNS at SS, ideal clocks | no worse than -56 ps (5% of the period) | missed, -66 ps, in the slot checker (open); +106.6 ps once routed | r11-record, a8763d3 |
+| SLVT share | at most 25% | 6.1% of the cells (check-final) | r11-record, a8763d3 |
+| Global-route overflow | 0 | 0 on every layer | r11-record, a8763d3 |
+| Router violations and DRC | 0 | 0: routing and drc checks pass | r11-record, a8763d3 |
+| Equivalence, LVS | pass | equiv pass, lvs pass | r11-record, a8763d3 |
+| Exceptions, constraints, SDC | pass | exceptions (2, both with reasons, 0 excepted endpoints), constrained and sdc checks pass | r11-record, a8763d3 |
+| Power at TT, workload activity | recorded | 137.0 mW | r11-record, a8763d3 |
+| Static IR drop | within 2% per rail | 1.24% VDD, 1.31% VSS (ir check pass) | r11-record, a8763d3 |
 | Flow's drop estimate against sign-off | within about 10% | 3% to 12% high on the routed layouts | base-ir and grid-trial, 2d36777 and 7d3353b |
-| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 15.2 ps at SS and 17.3 ps at FF by our report | r10-record, 4a913a4 |
-| Clock insertion at SS | aim under 300 ps | 357.1 ps (open) | r10-record, 4a913a4 |
-| SRAM clock advance at FF | aim at least 60 ps | 60.7 ps | r10-record, 4a913a4 |
-| Wire R and C of M2 to M7 against extraction | within 5% | C 0.963 to 1.038 of the flow's, R within 0.1% (rc-correlation pass) | r10-record, 4a913a4 |
-| Post-route slack of the 1,000 worst endpoints | within the clock tree stage margin of post-CTS, 55 ps (doc/plan.rst, Stage margins) | met, worst loss 41.5 ps (slack-correlation pass) | r10-record, 4a913a4 |
-| Scan shift through every chain, four-state reset | pass | pass | r10-record, 4a913a4 |
-| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views fails, 11.31 ps pessimistic on one row at SS (open), at most 0.13 ps optimistic | r10-record, 4a913a4 |
-| Sign-off record | main figures within 2% of `runs/signoff.csv` | written by r10-record; not yet compared by a `--release` run on this layout (r9-release compared r8-record's record, 21 of 21) | r10-record, 4a913a4 |
+| Port-register window | sign-off's clocks check; our aim 30 ps of the mean | clocks check pass; 14.8 ps at SS and 17.6 ps at FF by our report | r11-record, a8763d3 |
+| Clock insertion at SS | aim under 300 ps | 342.9 ps (open) | r11-record, a8763d3 |
+| SRAM clock advance at FF | aim at least 60 ps | 46.0 ps (open) | r11-record, a8763d3 |
+| Wire R and C of M2 to M7 against extraction | within 5% | C 0.968 to 1.027 of the flow's, R within 0.1% (rc-correlation pass) | r11-record, a8763d3 |
+| Post-route slack of the 1,000 worst endpoints | within the clock tree stage margin of post-CTS, 55 ps (doc/plan.rst, Stage margins) | met, worst loss 16.7 ps (slack-correlation pass) | r11-record, a8763d3 |
+| Scan shift through every chain, four-state reset | pass | pass | r11-record, a8763d3 |
+| Hand-off views against the layout | sign-off's rebuilt check; models within 2 ps optimistic and 11.1 ps pessimistic of flat timing | rebuilt pass; check-views pass, at most 9.47 ps pessimistic and 0.11 ps optimistic | r11-record, a8763d3 |
+| Sign-off record | main figures within 2% of `runs/signoff.csv` | written by r11-record; not yet compared by a `--release` run on this layout (r9-release compared r8-record's record, 21 of 21) | r11-record, a8763d3 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a short
-record. [runs/r10_record.rst](runs/r10_record.rst) covers the sign-off of
-the layout with the 55 ps clock tree stage margin,
+record. [runs/r11_record.rst](runs/r11_record.rst) covers the sign-off of
+the layout of the RTL with R34 to R37 fixed,
+[runs/r10_record.rst](runs/r10_record.rst) that of the RTL with R34 to R36
+fixed and the 55 ps clock tree stage margin,
 [runs/r8_record.rst](runs/r8_record.rst) the sign-off of the repaired RTL's
 layout with the 40 ps margin, [runs/r7_release.rst](runs/r7_release.rst) the
 sign-off of the layout before the repairs with the release bars,
@@ -121,10 +126,11 @@ commit named is the one the run was made from.
 ## What is open
 
 - The open items stand in `signoff/pending`, each with its figure and
-  attempts. The clock insertion misses its aim on the head's layout: 357.1 ps
-  at SS against 300 ps (394.2 ps with the 40 ps margin, run r8-record). The
-  least SRAM advance, 60.7 ps at FF, meets its aim on this layout, where it
-  was 45.9 ps on the layout before the repairs. Tree-stage trials on close-r4's
+  attempts. The clock tree misses both of the plan's aims on the head's
+  layout: an insertion of 342.9 ps at SS against 300 ps, and a least SRAM
+  advance of 46.0 ps at FF, at SRAM 0 of write buffer 3, against 60 ps. On
+  the layout of the RTL with R34 to R36 fixed the insertion was 357.1 ps and
+  the advance 60.7 ps (run r10-record). Tree-stage trials on close-r4's
   placement cut the insertion with gate copies (314.4 ps at the tree stage)
   or raised the advance with placement regions for the SRAM drivers
   (78.2 ps), but none met both, and none was routed (runs/clock_taps.rst,
@@ -132,6 +138,14 @@ commit named is the one the run was made from.
   registers share the trunk, so the two aims trade against each other.
   After more than three such attempts the class stays listed, with its best
   figures, in `signoff/pending`.
+- The placed design misses the project's placement aim for setup at SS
+  with ideal clocks: -66 ps against -56 ps (5% of the period), where the
+  layout of the RTL with R34 to R36 fixed read +34 ps. The worst path runs
+  in the slot checker, from `own_q[4]`, whose flip-flop drives 17.9 fF at a
+  slew of 231 ps before the clock tree stage's repair, to `window_q[112]`.
+  The clock tree stage's worst slack is +75.9 ps and the routed block's
+  +106.6 ps by sign-off, so no later stage is short; the placement stage's
+  repair has not been changed for it.
 - A port takes back-to-back WRITEs at one beat every other cycle, since a
   WRITE header waits in the port's queue of three entries for its data beats
   (interface specification, Flow control). In a simulator trial a fourth
@@ -139,13 +153,6 @@ commit named is the one the run was made from.
   back-to-back WRITEs had before R34 was mended, at the cost of a 262-bit
   entry a port. No document states a WRITE rate, so the queue stays at
   three.
-- The views check misses by 0.2 ps on r10-record: the model's setup of
-  `rp3_rsp_ready` at the rising edge at SS reads 11.3 ps above flat timing,
-  where the check allows 11.1 ps (1% of the period) on the pessimistic side.
-  The router's timer, which writes the models, gives the same 111.9 ps flat,
-  and times one OA332x2 on that path 11.2 ps slower than OpenSTA at the same
-  slew and load (runs/r10_record.rst, Own checks). The model errs on the safe
-  side; the check's limit is kept, and the row stands in `signoff/pending`.
 - The flow's static drop estimate reads a fifth low on the placed design,
   which lacks the clock tree and the hold buffers, so a grid is judged after
   the clock tree.
