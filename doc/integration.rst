@@ -423,8 +423,8 @@ the views at SS and at FF, with each corner's libraries alone. On r11-record
 that read gives +106.5 ps of setup and +23.9 ps of hold at SS in the
 functional mode, against +106.6 and +23.9 ps by sign-off. At FF it gives
 +7.8 ps of hold in both modes, against +9.4 ps by sign-off, and +309.6 ps of
-setup in the functional mode. On close-r4 the same kind of read at FF had given +4.2 ps, 3 ps under
-the router's figure.
+setup in the functional mode. On close-r4 the same kind of read at FF had
+given +4.2 ps, 3 ps under the router's figure.
 
 A top that times the block flat reads hold inside it a few picoseconds
 worse than sign-off does. By the plan's figure that leaves about 1.6 to

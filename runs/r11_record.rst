@@ -79,7 +79,7 @@ none.
      - 15.5 ps (at most 55.6); 51.0 ps (at most 60)
    * - Power at TT
      - 139.5 mW
-     - 137.0
+     - 137.0 mW
    * - Cell area, wire length
      - 21,734 um2, 1,992,500 um
      - 21,795 um2, 1,993,400 um

@@ -145,7 +145,8 @@ commit named is the one the run was made from.
   slew of 231 ps before the clock tree stage's repair, to `window_q[112]`.
   The clock tree stage's worst slack is +75.9 ps and the routed block's
   +106.6 ps by sign-off, so no later stage is short; the placement stage's
-  repair has not been changed for it.
+  repair has not been changed for it, and the miss stands in
+  `signoff/pending`.
 - A port takes back-to-back WRITEs at one beat every other cycle, since a
   WRITE header waits in the port's queue of three entries for its data beats
   (interface specification, Flow control). In a simulator trial a fourth
